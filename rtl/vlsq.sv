@@ -1,0 +1,927 @@
+// vlsq top level
+
+module vlsq
+  import vlsq_pkg::*;
+(
+  input  logic clk,
+  input  logic rst_n,
+  input  logic reg_clk,
+  input  logic reg_rst_n,
+
+  // dispatch
+  input  logic disp_valid,
+  output logic disp_ready,
+  input  logic [63:0] disp_op,
+
+  // scalar writeback
+  input  logic wb0_valid,
+  input  logic [7:0] wb0_tag,
+  input  logic [63:0] wb0_data,
+  input  logic wb1_valid,
+  input  logic [7:0] wb1_tag,
+  input  logic [63:0] wb1_data,
+
+  // commit and flush
+  input  logic commit_valid,
+  input  logic [7:0] commit_id,
+  input  logic commit_flush,
+  input  logic [7:0] commit_flush_id,
+
+  // squash
+  output logic squash_valid,
+  output logic [7:0] squash_id,
+  output logic squash_safe_valid,
+  output logic [7:0] squash_safe_id,
+
+  // index vectors
+  input  logic idx_valid,
+  output logic idx_ready,
+  input  logic [511:0] idx_data,
+
+  // L1 request ports
+  output logic l1_req0_valid,
+  output logic [56:0] l1_req0_data,
+  input  logic l1_credit0,
+  output logic l1_req1_valid,
+  output logic [56:0] l1_req1_data,
+  input  logic l1_credit1,
+  output logic l1_req2_valid,
+  output logic [56:0] l1_req2_data,
+  input  logic l1_credit2,
+  output logic l1_req3_valid,
+  output logic [56:0] l1_req3_data,
+  input  logic l1_credit3,
+  output logic l1_req4_valid,
+  output logic [56:0] l1_req4_data,
+  input  logic l1_credit4,
+  output logic l1_req5_valid,
+  output logic [56:0] l1_req5_data,
+  input  logic l1_credit5,
+  output logic l1_req6_valid,
+  output logic [56:0] l1_req6_data,
+  input  logic l1_credit6,
+  output logic l1_req7_valid,
+  output logic [56:0] l1_req7_data,
+  input  logic l1_credit7,
+  // register port
+  input  logic reg_req,
+  input  logic reg_write,
+  input  logic [7:0] reg_addr,
+  input  logic [31:0] reg_wdata,
+  output logic reg_ack,
+  output logic [31:0] reg_rdata,
+
+  // scan
+  input  logic scan_en,
+  input  logic [8:0] scan_in,
+  output logic [8:0] scan_out
+);
+
+  localparam int RECENT_STAGES = 5;
+  localparam int TRACK_DEPTH = 16;
+
+  logic core_rst_n;
+  logic reg_rst_sync_n;
+
+  // op queue
+  op_t op;
+  logic disp_accept;
+  logic opq_room;
+  logic ready_next;
+  logic [SEQ_BITS-1:0] next_seq;
+  logic [OPQ_ENTRIES-1:0] disp_write;
+  logic disp_indexed;
+  logic protocol_error;
+  logic [7:0] lookup_index;
+  logic lookup_wait;
+  logic train_down_valid;
+  logic [7:0] train_down_index;
+  logic [OPQ_ENTRIES-1:0] entry_valid;
+  logic [OPQ_ENTRIES-1:0][SEQ_BITS-1:0] entry_seq;
+  logic [OPQ_ENTRIES-1:0] entry_store;
+  logic [OPQ_ENTRIES-1:0][1:0] entry_mode;
+  logic [OPQ_ENTRIES-1:0][1:0] entry_eew;
+  logic [OPQ_ENTRIES-1:0][1:0] entry_ieew;
+  logic [OPQ_ENTRIES-1:0][6:0] entry_vlm1;
+  logic [OPQ_ENTRIES-1:0] entry_base_valid;
+  logic [OPQ_ENTRIES-1:0][ADDR_BITS-1:0] entry_base;
+  logic [OPQ_ENTRIES-1:0] entry_stride_valid;
+  logic [OPQ_ENTRIES-1:0][ADDR_BITS:0] entry_stride;
+  logic [OPQ_ENTRIES-1:0] entry_range_valid;
+  logic [OPQ_ENTRIES-1:0] entry_range_empty;
+  logic [OPQ_ENTRIES-1:0][ADDR_BITS-1:0] entry_low;
+  logic [OPQ_ENTRIES-1:0][ADDR_BITS-1:0] entry_high;
+  logic [OPQ_ENTRIES-1:0] entry_in_range;
+  logic [OPQ_ENTRIES-1:0] entry_issued;
+  logic [OPQ_ENTRIES-1:0] entry_agen_done;
+  logic [OPQ_ENTRIES-1:0] entry_predict_wait;
+  logic [OPQ_ENTRIES-1:0][7:0] entry_lwt_index;
+
+  // coarse checker and range unit
+  logic [OPQ_ENTRIES-1:0] issue_grant;
+  logic issue_ahead;
+  logic [OPQ_ENTRIES-1:0] held_set;
+  logic [OPQ_ENTRIES-1:0] overlap_set;
+  logic [OPQ_ENTRIES-1:0][OPQ_ENTRIES-1:0] age;
+  logic squash_pick;
+  logic flush_pending;
+  logic kill_valid;
+  logic [SEQ_BITS-1:0] kill_seq;
+  logic [7:0] squash_lwt_index;
+  logic [OPQ_ENTRIES-1:0] range_start;
+  logic resolve_valid;
+  logic [2:0] resolve_entry;
+  logic [SEQ_BITS-1:0] resolve_seq;
+  logic resolve_store;
+  logic [ADDR_BITS-1:0] resolve_low;
+  logic [ADDR_BITS-1:0] resolve_high;
+  logic predict_enable;
+
+  // index buffer
+  logic expect_room;
+  logic [1:0] slot_valid;
+  logic [1:0] slot_ready;
+  logic [1:0][SEQ_BITS-1:0] slot_seq;
+  logic [1:0][ADDR_BITS-1:0] slot_min;
+  logic [1:0][ADDR_BITS-1:0] slot_max;
+  logic [1:0][1023:0] slot_data;
+  logic release_valid;
+  logic [SEQ_BITS-1:0] release_seq;
+
+  // address generation and crossbar
+  logic issue_free;
+  logic [LANES-1:0] lane_sent;
+  logic [LANES-1:0] lane_pending;
+  logic [LANES-1:0][LINE_BITS-1:0] lane_line;
+  logic [LANES-1:0] lane_pending_next;
+  logic [LANES-1:0][SLICES-1:0] lane_target_next;
+  logic [LANES-1:0][7:0] lane_mask;
+  logic [LANES-1:0][INDEX_BITS-1:0] lane_index;
+  logic [SEQ_BITS-1:0] lane_seq;
+  logic lane_store;
+  logic agen_done_valid;
+  logic [2:0] agen_done_entry;
+  logic group_valid;
+  logic first_group;
+  logic [SEQ_BITS-1:0] group_seq;
+  logic group_store;
+
+  // slice interface
+  logic [SLICES-1:0] elem_valid;
+  logic [SLICES-1:0] elem_store;
+  logic [SLICES-1:0][SEQ_BITS-1:0] elem_seq;
+  logic [SLICES-1:0][INDEX_BITS-1:0] elem_index;
+  logic [SLICES-1:0][LINE_BITS-1:0] elem_addr;
+  logic [SLICES-1:0][7:0] elem_mask;
+  logic [SLICES-1:0] credit_full;
+  logic [SLICES-1:0] elem_credit;
+  logic [SLICES-1:0] verdict_valid;
+  logic [SLICES-1:0][SEQ_BITS-1:0] verdict_seq;
+  logic [SLICES-1:0] verdict_store;
+  logic [SLICES-1:0] verdict_wait;
+  logic [SLICES-1:0] oldest_valid;
+  logic [SLICES-1:0][SEQ_BITS-1:0] oldest_seq;
+  logic [SLICES-1:0] verdict_valid_q;
+  logic [SLICES-1:0][SEQ_BITS-1:0] verdict_seq_q;
+  logic [SLICES-1:0] verdict_store_q;
+  logic [SLICES-1:0] verdict_wait_q;
+  logic [SLICES-1:0] oldest_valid_q;
+  logic [SLICES-1:0][SEQ_BITS-1:0] oldest_seq_q;
+  logic [SLICES-1:0][3:0] slice_scan_out;
+
+  // commit boundary and dispatch window
+  logic [SEQ_BITS-1:0] commit_seq;
+  logic window_ok;
+  logic commit_ok;
+  logic [RECENT_STAGES-1:0] recent_valid;
+  logic [RECENT_STAGES-1:0][SEQ_BITS-1:0] recent_seq;
+  logic [3:0] check_events;
+  logic [3:0] wait_events;
+
+  // synchronize both resets, then use them synchronously
+  vlsq_sync u_reset_sync (
+    .clk(clk),
+    .d(rst_n),
+    .q(core_rst_n)
+  );
+
+  vlsq_sync u_reg_reset_sync (
+    .clk(reg_clk),
+    .d(reg_rst_n),
+    .q(reg_rst_sync_n)
+  );
+
+  // Register the dispatch ready. It is worked out for the next cycle as if an op were accepted
+  // now and no entry were freed by a kill, and it drops for the cycles in which a kill is applied.
+  assign op = disp_op;
+  assign disp_accept = disp_valid & disp_ready;
+  assign ready_next = opq_room & expect_room & window_ok & commit_ok & ~squash_pick & ~commit_flush & ~flush_pending;
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      disp_ready <= 1'b0;
+    end else begin
+      disp_ready <= ready_next;
+    end
+  end
+
+  // Ops whose elements have left the crossbar stay in the window until the slices report them.
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      recent_valid <= '0;
+    end else begin
+      recent_valid <= {recent_valid[RECENT_STAGES-2:0], |lane_sent};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    recent_seq <= {recent_seq[RECENT_STAGES-2:0], lane_seq};
+  end
+
+  // stall before any id with state would be 64 or more behind the next one
+  always_comb begin
+    logic [SEQ_BITS-1:0] limit;
+    limit = disp_accept ? SEQ_BITS'(63) : SEQ_BITS'(64);
+    window_ok = 1'b1;
+    for (int i = 0; i < OPQ_ENTRIES; i++) begin
+      logic [SEQ_BITS-1:0] distance;
+      distance = next_seq - entry_seq[i];
+      if (entry_valid[i] && distance >= limit) begin
+        window_ok = 1'b0;
+      end
+    end
+    for (int s = 0; s < SLICES; s++) begin
+      logic [SEQ_BITS-1:0] distance;
+      distance = next_seq - oldest_seq_q[s];
+      if (oldest_valid_q[s] && distance >= limit) begin
+        window_ok = 1'b0;
+      end
+    end
+    for (int r = 0; r < RECENT_STAGES; r++) begin
+      logic [SEQ_BITS-1:0] distance;
+      distance = next_seq - recent_seq[r];
+      if (recent_valid[r] && distance >= limit) begin
+        window_ok = 1'b0;
+      end
+    end
+    begin
+      logic [SEQ_BITS-1:0] distance;
+      distance = next_seq - lane_seq;
+      if (|lane_pending && distance >= limit) begin
+        window_ok = 1'b0;
+      end
+    end
+  end
+
+  // The slices compare commit_seq modulo 256, so it must never lag dispatch by 128 or more.
+  always_comb begin
+    logic [SEQ_BITS-1:0] lag;
+    lag = next_seq - commit_seq;
+    commit_ok = disp_accept ? lag < SEQ_BITS'(127) : lag < SEQ_BITS'(128);
+  end
+
+  // commit boundary for the slices
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      commit_seq <= '0;
+    end else if (commit_valid) begin
+      commit_seq <= commit_id + SEQ_BITS'(1);
+    end
+  end
+
+  vlsq_opq u_opq (
+    .clk(clk),
+    .rst_n(core_rst_n),
+    .scan_en(scan_en),
+    .disp_accept(disp_accept),
+    .disp_op(op),
+    .room_next(opq_room),
+    .next_seq(next_seq),
+    .disp_write(disp_write),
+    .disp_indexed(disp_indexed),
+    .protocol_error(protocol_error),
+    .wb0_valid(wb0_valid),
+    .wb0_tag(wb0_tag),
+    .wb0_data(wb0_data),
+    .wb1_valid(wb1_valid),
+    .wb1_tag(wb1_tag),
+    .wb1_data(wb1_data),
+    .kill_valid(kill_valid),
+    .kill_seq(kill_seq),
+    .range_start(range_start),
+    .range_write(resolve_valid),
+    .range_entry(resolve_entry),
+    .range_low(resolve_low),
+    .range_high(resolve_high),
+    .issue_grant(issue_grant),
+    .issue_ahead(issue_ahead),
+    .held_set(held_set),
+    .overlap_set(overlap_set),
+    .agen_done_valid(agen_done_valid),
+    .agen_done_entry(agen_done_entry),
+    .lookup_index(lookup_index),
+    .lookup_wait(lookup_wait),
+    .train_down_valid(train_down_valid),
+    .train_down_index(train_down_index),
+    .entry_valid(entry_valid),
+    .entry_seq(entry_seq),
+    .entry_store(entry_store),
+    .entry_mode(entry_mode),
+    .entry_eew(entry_eew),
+    .entry_ieew(entry_ieew),
+    .entry_vlm1(entry_vlm1),
+    .entry_base_valid(entry_base_valid),
+    .entry_base(entry_base),
+    .entry_stride_valid(entry_stride_valid),
+    .entry_stride(entry_stride),
+    .entry_range_valid(entry_range_valid),
+    .entry_range_empty(entry_range_empty),
+    .entry_low(entry_low),
+    .entry_high(entry_high),
+    .entry_in_range(entry_in_range),
+    .entry_issued(entry_issued),
+    .entry_agen_done(entry_agen_done),
+    .entry_predict_wait(entry_predict_wait),
+    .entry_lwt_index(entry_lwt_index)
+  );
+
+  vlsq_coarse u_coarse (
+    .clk(clk),
+    .rst_n(core_rst_n),
+    .disp_write(disp_write),
+    .entry_valid(entry_valid),
+    .entry_seq(entry_seq),
+    .entry_store(entry_store),
+    .entry_range_valid(entry_range_valid),
+    .entry_range_empty(entry_range_empty),
+    .entry_low(entry_low),
+    .entry_high(entry_high),
+    .entry_issued(entry_issued),
+    .entry_predict_wait(entry_predict_wait),
+    .entry_lwt_index(entry_lwt_index),
+    .predict_enable(predict_enable),
+    .resolve_valid(resolve_valid),
+    .resolve_entry(resolve_entry),
+    .resolve_seq(resolve_seq),
+    .resolve_store(resolve_store),
+    .resolve_low(resolve_low),
+    .resolve_high(resolve_high),
+    .issue_free(issue_free),
+    .issue_grant(issue_grant),
+    .issue_ahead(issue_ahead),
+    .held_set(held_set),
+    .overlap_set(overlap_set),
+    .age(age),
+    .commit_flush(commit_flush & core_rst_n),
+    .commit_flush_id(commit_flush_id),
+    .squash_pick(squash_pick),
+    .flush_pending(flush_pending),
+    .kill_valid(kill_valid),
+    .kill_seq(kill_seq),
+    .squash_valid(squash_valid),
+    .squash_id(squash_id),
+    .squash_lwt_index(squash_lwt_index),
+    .safe_valid(squash_safe_valid),
+    .safe_id(squash_safe_id)
+  );
+
+  vlsq_range u_range (
+    .clk(clk),
+    .rst_n(core_rst_n),
+    .entry_valid(entry_valid),
+    .entry_seq(entry_seq),
+    .entry_store(entry_store),
+    .entry_mode(entry_mode),
+    .entry_eew(entry_eew),
+    .entry_vlm1(entry_vlm1),
+    .entry_base_valid(entry_base_valid),
+    .entry_base(entry_base),
+    .entry_stride_valid(entry_stride_valid),
+    .entry_stride(entry_stride),
+    .entry_range_valid(entry_range_valid),
+    .entry_in_range(entry_in_range),
+    .age(age),
+    .index_ready(slot_ready),
+    .index_seq(slot_seq),
+    .index_min(slot_min),
+    .index_max(slot_max),
+    .kill_valid(kill_valid),
+    .kill_seq(kill_seq),
+    .range_start(range_start),
+    .resolve_valid(resolve_valid),
+    .resolve_entry(resolve_entry),
+    .resolve_seq(resolve_seq),
+    .resolve_store(resolve_store),
+    .resolve_low(resolve_low),
+    .resolve_high(resolve_high)
+  );
+
+  vlsq_idxbuf u_idxbuf (
+    .clk(clk),
+    .rst_n(core_rst_n),
+    .scan_en(scan_en),
+    .disp_indexed(disp_indexed),
+    .disp_seq(next_seq),
+    .disp_ieew(op.ieew),
+    .disp_vlm1(op.vlm1),
+    .expect_room(expect_room),
+    .idx_valid(idx_valid),
+    .idx_ready(idx_ready),
+    .idx_data(idx_data),
+    .kill_valid(kill_valid),
+    .kill_seq(kill_seq),
+    .slot_valid(slot_valid),
+    .slot_ready(slot_ready),
+    .slot_seq(slot_seq),
+    .slot_min(slot_min),
+    .slot_max(slot_max),
+    .slot_data(slot_data),
+    .release_valid(release_valid),
+    .release_seq(release_seq)
+  );
+
+  vlsq_lwt u_lwt (
+    .clk(clk),
+    .rst_n(core_rst_n),
+    .scan_en(scan_en),
+    .lookup_index(lookup_index),
+    .lookup_wait(lookup_wait),
+    .up_valid(squash_valid),
+    .up_index(squash_lwt_index),
+    .down_valid(train_down_valid),
+    .down_index(train_down_index)
+  );
+
+  vlsq_agu u_agu (
+    .clk(clk),
+    .rst_n(core_rst_n),
+    .scan_en(scan_en),
+    .issue_grant(issue_grant),
+    .issue_free(issue_free),
+    .entry_seq(entry_seq),
+    .entry_store(entry_store),
+    .entry_mode(entry_mode),
+    .entry_eew(entry_eew),
+    .entry_ieew(entry_ieew),
+    .entry_vlm1(entry_vlm1),
+    .entry_base(entry_base),
+    .entry_stride(entry_stride),
+    .kill_valid(kill_valid),
+    .kill_seq(kill_seq),
+    .slot_valid(slot_valid),
+    .slot_seq(slot_seq),
+    .slot_data(slot_data),
+    .release_valid(release_valid),
+    .release_seq(release_seq),
+    .lane_sent(lane_sent),
+    .lane_pending(lane_pending),
+    .lane_line(lane_line),
+    .lane_pending_next(lane_pending_next),
+    .lane_target_next(lane_target_next),
+    .lane_mask(lane_mask),
+    .lane_index(lane_index),
+    .lane_seq(lane_seq),
+    .lane_store(lane_store),
+    .agen_done_valid(agen_done_valid),
+    .agen_done_entry(agen_done_entry),
+    .group_valid(group_valid),
+    .first_group(first_group),
+    .group_seq(group_seq),
+    .group_store(group_store)
+  );
+
+  vlsq_xbar u_xbar (
+    .clk(clk),
+    .rst_n(core_rst_n),
+    .lane_pending_next(lane_pending_next),
+    .lane_target_next(lane_target_next),
+    .lane_line(lane_line),
+    .lane_mask(lane_mask),
+    .lane_index(lane_index),
+    .lane_seq(lane_seq),
+    .lane_store(lane_store),
+    .lane_sent(lane_sent),
+    .elem_valid(elem_valid),
+    .elem_store(elem_store),
+    .elem_seq(elem_seq),
+    .elem_index(elem_index),
+    .elem_addr(elem_addr),
+    .elem_mask(elem_mask),
+    .credit_full(credit_full),
+    .elem_credit(elem_credit),
+    .verdict_valid(verdict_valid),
+    .verdict_seq(verdict_seq),
+    .verdict_store(verdict_store),
+    .verdict_wait(verdict_wait),
+    .oldest_valid(oldest_valid),
+    .oldest_seq(oldest_seq),
+    .verdict_valid_q(verdict_valid_q),
+    .verdict_seq_q(verdict_seq_q),
+    .verdict_store_q(verdict_store_q),
+    .verdict_wait_q(verdict_wait_q),
+    .oldest_valid_q(oldest_valid_q),
+    .oldest_seq_q(oldest_seq_q)
+  );
+
+  // count verdicts and waits for the registers
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      check_events <= '0;
+      wait_events <= '0;
+    end else begin
+      logic [3:0] checks;
+      logic [3:0] waits;
+      checks = '0;
+      waits = '0;
+      for (int s = 0; s < SLICES; s++) begin
+        logic load_wait;
+        load_wait = verdict_valid_q[s] & verdict_wait_q[s] & ~verdict_store_q[s];
+        checks = checks + 4'(verdict_valid_q[s]);
+        waits = waits + 4'(load_wait);
+      end
+      check_events <= checks;
+      wait_events <= waits;
+    end
+  end
+
+  vlsq_regs u_regs (
+    .reg_clk(reg_clk),
+    .reg_rst_n(reg_rst_sync_n),
+    .reg_req(reg_req),
+    .reg_write(reg_write),
+    .reg_addr(reg_addr),
+    .reg_wdata(reg_wdata),
+    .reg_ack(reg_ack),
+    .reg_rdata(reg_rdata),
+    .clk(clk),
+    .rst_n(core_rst_n),
+    .squash_event(squash_valid),
+    .check_events(check_events),
+    .wait_events(wait_events),
+    .protocol_error_event(protocol_error),
+    .flush_event(flush_pending),
+    .predict_enable(predict_enable)
+  );
+
+  // bank slices, each chain threaded through its own four slice chains
+  vlsq_slice u_slice0 (
+    .clk(clk),
+    .rst_n(core_rst_n),
+    .scan_en(scan_en),
+    .scan_in({slice_scan_out[0][2:0], scan_in[0]}),
+    .scan_out(slice_scan_out[0]),
+    .elem_valid(elem_valid[0]),
+    .elem_store(elem_store[0]),
+    .elem_seq(elem_seq[0]),
+    .elem_index(elem_index[0]),
+    .elem_addr(elem_addr[0]),
+    .elem_mask(elem_mask[0]),
+    .elem_credit(elem_credit[0]),
+    .kill_valid(kill_valid),
+    .kill_seq(kill_seq),
+    .commit_seq(commit_seq),
+    .verdict_valid(verdict_valid[0]),
+    .verdict_seq(verdict_seq[0]),
+    .verdict_store(verdict_store[0]),
+    .verdict_wait(verdict_wait[0]),
+    .oldest_valid(oldest_valid[0]),
+    .oldest_seq(oldest_seq[0]),
+    .l1_credit(l1_credit0),
+    .l1_req_valid(l1_req0_valid),
+    .l1_req_data(l1_req0_data)
+  );
+
+  vlsq_slice u_slice1 (
+    .clk(clk),
+    .rst_n(core_rst_n),
+    .scan_en(scan_en),
+    .scan_in({slice_scan_out[1][2:0], scan_in[1]}),
+    .scan_out(slice_scan_out[1]),
+    .elem_valid(elem_valid[1]),
+    .elem_store(elem_store[1]),
+    .elem_seq(elem_seq[1]),
+    .elem_index(elem_index[1]),
+    .elem_addr(elem_addr[1]),
+    .elem_mask(elem_mask[1]),
+    .elem_credit(elem_credit[1]),
+    .kill_valid(kill_valid),
+    .kill_seq(kill_seq),
+    .commit_seq(commit_seq),
+    .verdict_valid(verdict_valid[1]),
+    .verdict_seq(verdict_seq[1]),
+    .verdict_store(verdict_store[1]),
+    .verdict_wait(verdict_wait[1]),
+    .oldest_valid(oldest_valid[1]),
+    .oldest_seq(oldest_seq[1]),
+    .l1_credit(l1_credit1),
+    .l1_req_valid(l1_req1_valid),
+    .l1_req_data(l1_req1_data)
+  );
+
+  vlsq_slice u_slice2 (
+    .clk(clk),
+    .rst_n(core_rst_n),
+    .scan_en(scan_en),
+    .scan_in({slice_scan_out[2][2:0], scan_in[2]}),
+    .scan_out(slice_scan_out[2]),
+    .elem_valid(elem_valid[2]),
+    .elem_store(elem_store[2]),
+    .elem_seq(elem_seq[2]),
+    .elem_index(elem_index[2]),
+    .elem_addr(elem_addr[2]),
+    .elem_mask(elem_mask[2]),
+    .elem_credit(elem_credit[2]),
+    .kill_valid(kill_valid),
+    .kill_seq(kill_seq),
+    .commit_seq(commit_seq),
+    .verdict_valid(verdict_valid[2]),
+    .verdict_seq(verdict_seq[2]),
+    .verdict_store(verdict_store[2]),
+    .verdict_wait(verdict_wait[2]),
+    .oldest_valid(oldest_valid[2]),
+    .oldest_seq(oldest_seq[2]),
+    .l1_credit(l1_credit2),
+    .l1_req_valid(l1_req2_valid),
+    .l1_req_data(l1_req2_data)
+  );
+
+  vlsq_slice u_slice3 (
+    .clk(clk),
+    .rst_n(core_rst_n),
+    .scan_en(scan_en),
+    .scan_in({slice_scan_out[3][2:0], scan_in[3]}),
+    .scan_out(slice_scan_out[3]),
+    .elem_valid(elem_valid[3]),
+    .elem_store(elem_store[3]),
+    .elem_seq(elem_seq[3]),
+    .elem_index(elem_index[3]),
+    .elem_addr(elem_addr[3]),
+    .elem_mask(elem_mask[3]),
+    .elem_credit(elem_credit[3]),
+    .kill_valid(kill_valid),
+    .kill_seq(kill_seq),
+    .commit_seq(commit_seq),
+    .verdict_valid(verdict_valid[3]),
+    .verdict_seq(verdict_seq[3]),
+    .verdict_store(verdict_store[3]),
+    .verdict_wait(verdict_wait[3]),
+    .oldest_valid(oldest_valid[3]),
+    .oldest_seq(oldest_seq[3]),
+    .l1_credit(l1_credit3),
+    .l1_req_valid(l1_req3_valid),
+    .l1_req_data(l1_req3_data)
+  );
+
+  vlsq_slice u_slice4 (
+    .clk(clk),
+    .rst_n(core_rst_n),
+    .scan_en(scan_en),
+    .scan_in({slice_scan_out[4][2:0], scan_in[4]}),
+    .scan_out(slice_scan_out[4]),
+    .elem_valid(elem_valid[4]),
+    .elem_store(elem_store[4]),
+    .elem_seq(elem_seq[4]),
+    .elem_index(elem_index[4]),
+    .elem_addr(elem_addr[4]),
+    .elem_mask(elem_mask[4]),
+    .elem_credit(elem_credit[4]),
+    .kill_valid(kill_valid),
+    .kill_seq(kill_seq),
+    .commit_seq(commit_seq),
+    .verdict_valid(verdict_valid[4]),
+    .verdict_seq(verdict_seq[4]),
+    .verdict_store(verdict_store[4]),
+    .verdict_wait(verdict_wait[4]),
+    .oldest_valid(oldest_valid[4]),
+    .oldest_seq(oldest_seq[4]),
+    .l1_credit(l1_credit4),
+    .l1_req_valid(l1_req4_valid),
+    .l1_req_data(l1_req4_data)
+  );
+
+  vlsq_slice u_slice5 (
+    .clk(clk),
+    .rst_n(core_rst_n),
+    .scan_en(scan_en),
+    .scan_in({slice_scan_out[5][2:0], scan_in[5]}),
+    .scan_out(slice_scan_out[5]),
+    .elem_valid(elem_valid[5]),
+    .elem_store(elem_store[5]),
+    .elem_seq(elem_seq[5]),
+    .elem_index(elem_index[5]),
+    .elem_addr(elem_addr[5]),
+    .elem_mask(elem_mask[5]),
+    .elem_credit(elem_credit[5]),
+    .kill_valid(kill_valid),
+    .kill_seq(kill_seq),
+    .commit_seq(commit_seq),
+    .verdict_valid(verdict_valid[5]),
+    .verdict_seq(verdict_seq[5]),
+    .verdict_store(verdict_store[5]),
+    .verdict_wait(verdict_wait[5]),
+    .oldest_valid(oldest_valid[5]),
+    .oldest_seq(oldest_seq[5]),
+    .l1_credit(l1_credit5),
+    .l1_req_valid(l1_req5_valid),
+    .l1_req_data(l1_req5_data)
+  );
+
+  vlsq_slice u_slice6 (
+    .clk(clk),
+    .rst_n(core_rst_n),
+    .scan_en(scan_en),
+    .scan_in({slice_scan_out[6][2:0], scan_in[6]}),
+    .scan_out(slice_scan_out[6]),
+    .elem_valid(elem_valid[6]),
+    .elem_store(elem_store[6]),
+    .elem_seq(elem_seq[6]),
+    .elem_index(elem_index[6]),
+    .elem_addr(elem_addr[6]),
+    .elem_mask(elem_mask[6]),
+    .elem_credit(elem_credit[6]),
+    .kill_valid(kill_valid),
+    .kill_seq(kill_seq),
+    .commit_seq(commit_seq),
+    .verdict_valid(verdict_valid[6]),
+    .verdict_seq(verdict_seq[6]),
+    .verdict_store(verdict_store[6]),
+    .verdict_wait(verdict_wait[6]),
+    .oldest_valid(oldest_valid[6]),
+    .oldest_seq(oldest_seq[6]),
+    .l1_credit(l1_credit6),
+    .l1_req_valid(l1_req6_valid),
+    .l1_req_data(l1_req6_data)
+  );
+
+  vlsq_slice u_slice7 (
+    .clk(clk),
+    .rst_n(core_rst_n),
+    .scan_en(scan_en),
+    .scan_in({slice_scan_out[7][2:0], scan_in[7]}),
+    .scan_out(slice_scan_out[7]),
+    .elem_valid(elem_valid[7]),
+    .elem_store(elem_store[7]),
+    .elem_seq(elem_seq[7]),
+    .elem_index(elem_index[7]),
+    .elem_addr(elem_addr[7]),
+    .elem_mask(elem_mask[7]),
+    .elem_credit(elem_credit[7]),
+    .kill_valid(kill_valid),
+    .kill_seq(kill_seq),
+    .commit_seq(commit_seq),
+    .verdict_valid(verdict_valid[7]),
+    .verdict_seq(verdict_seq[7]),
+    .verdict_store(verdict_store[7]),
+    .verdict_wait(verdict_wait[7]),
+    .oldest_valid(oldest_valid[7]),
+    .oldest_seq(oldest_seq[7]),
+    .l1_credit(l1_credit7),
+    .l1_req_valid(l1_req7_valid),
+    .l1_req_data(l1_req7_data)
+  );
+
+  // each chain leaves through the last chain of its slice
+  always_comb begin
+    for (int i = 0; i < SLICES; i++) begin
+      scan_out[i] = slice_scan_out[i][3];
+    end
+    scan_out[8] = 1'b0;
+  end
+
+  // The register-port chain (scan_in[8]) is stitched by scan insertion, so the RTL leaves it open.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic unused_scan;
+  /* verilator lint_on UNUSEDSIGNAL */
+  assign unused_scan = scan_in[8];
+
+  // assertion state
+  logic [31:0] cycle;
+  logic [31:0] lane_birth;
+  logic kill_seen;
+  logic [SEQ_BITS-1:0] kill_seen_seq;
+  logic [SLICES-1:0][TRACK_DEPTH-1:0][SEQ_BITS-1:0] track_seq;
+  logic [SLICES-1:0][TRACK_DEPTH-1:0][31:0] track_birth;
+  logic [SLICES-1:0][TRACK_DEPTH-1:0] track_timed;
+  logic [SLICES-1:0][TRACK_DEPTH-1:0] track_killed;
+  logic [SLICES-1:0][3:0] track_head;
+  logic [SLICES-1:0][3:0] track_tail;
+  logic [SLICES-1:0][4:0] track_count;
+  logic [SLICES-1:0][2:0] recent_send;
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      cycle <= '0;
+      kill_seen <= 1'b0;
+    end else begin
+      cycle <= cycle + 32'd1;
+      kill_seen <= kill_valid;
+    end
+    kill_seen_seq <= kill_seq;
+    if (group_valid) begin
+      lane_birth <= cycle;
+    end
+  end
+
+  // squash, store issue, dispatch window and lane checks
+  always_ff @(posedge clk) begin
+    if (core_rst_n) begin
+      logic older_pending;
+      logic window_wide;
+      older_pending = 1'b0;
+      window_wide = 1'b0;
+      for (int i = 0; i < OPQ_ENTRIES; i++) begin
+        logic [SEQ_BITS-1:0] distance;
+        distance = next_seq - entry_seq[i];
+        if (entry_valid[i] && older(entry_seq[i], group_seq) && !entry_agen_done[i]) begin
+          older_pending = 1'b1;
+        end
+        if (entry_valid[i] && (distance == '0 || distance > SEQ_BITS'(64))) begin
+          window_wide = 1'b1;
+        end
+      end
+      for (int s = 0; s < SLICES; s++) begin
+        logic [SEQ_BITS-1:0] distance;
+        distance = next_seq - oldest_seq_q[s];
+        if (oldest_valid_q[s] && (distance == '0 || distance > SEQ_BITS'(64))) begin
+          window_wide = 1'b1;
+        end
+      end
+      if (squash_valid) begin
+        a_squash_not_committed: assert (!older(squash_id, commit_seq))
+          else $error("squash_id %0d names a committed op (commit_seq %0d)", squash_id, commit_seq);
+      end
+      if (first_group && group_store) begin
+        a_store_after_older_agen: assert (!older_pending)
+          else $error("store %0d starts before an older op finished address generation", group_seq);
+      end
+      a_dispatch_window: assert (!window_wide)
+        else $error("an op with state is more than 64 ids behind %0d", next_seq);
+      if (kill_seen && |lane_pending) begin
+        a_lanes_not_killed: assert (!at_or_younger(lane_seq, kill_seen_seq))
+          else $error("lane holds killed op %0d after the kill of %0d", lane_seq, kill_seen_seq);
+      end
+    end
+  end
+
+  // Track each element per slice in send order. An element sent the cycle after generation, to a
+  // slice with all its element credits and no element in the previous three cycles, must have
+  // its verdict captured at the top within seven cycles of generation.
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      track_head <= '0;
+      track_tail <= '0;
+      track_count <= '0;
+      recent_send <= '0;
+    end else begin
+      logic [SLICES-1:0] order_bad;
+      logic [SLICES-1:0] latency_bad;
+      order_bad = '0;
+      latency_bad = '0;
+      for (int s = 0; s < SLICES; s++) begin
+        logic [3:0] head;
+        logic [4:0] count;
+        logic found;
+        head = track_head[s];
+        count = track_count[s];
+        found = 1'b0;
+        recent_send[s] <= {recent_send[s][1:0], elem_valid[s]};
+        if (kill_valid) begin
+          for (int e = 0; e < TRACK_DEPTH; e++) begin
+            if (at_or_younger(track_seq[s][e], kill_seq)) begin
+              track_killed[s][e] <= 1'b1;
+            end
+          end
+        end
+        if (verdict_valid_q[s]) begin
+          for (int k = 0; k < TRACK_DEPTH; k++) begin
+            if (!found && count != '0) begin
+              if (!track_killed[s][head] || track_seq[s][head] == verdict_seq_q[s]) begin
+                found = 1'b1;
+                order_bad[s] = track_seq[s][head] != verdict_seq_q[s];
+                latency_bad[s] = track_timed[s][head] && !track_killed[s][head] && cycle - track_birth[s][head] > 32'd7;
+              end
+              head = head + 4'd1;
+              count = count - 5'd1;
+            end
+          end
+          order_bad[s] = order_bad[s] | ~found;
+        end
+        if (elem_valid[s]) begin
+          track_seq[s][track_tail[s]] <= elem_seq[s];
+          track_birth[s][track_tail[s]] <= lane_birth;
+          track_timed[s][track_tail[s]] <= cycle == lane_birth + 32'd1 && credit_full[s] && recent_send[s] == '0;
+          track_killed[s][track_tail[s]] <= kill_valid && at_or_younger(elem_seq[s], kill_seq);
+          track_tail[s] <= track_tail[s] + 4'd1;
+          count = count + 5'd1;
+        end
+        track_head[s] <= head;
+        track_count[s] <= count;
+      end
+      a_verdict_order: assert (order_bad == '0)
+        else $error("verdicts out of send order from slices %b", order_bad);
+      a_verdict_latency: assert (latency_bad == '0)
+        else $error("verdicts later than 8 cycles after generation from slices %b", latency_bad);
+    end
+  end
+
+endmodule

@@ -1,0 +1,320 @@
+// Address generation
+
+module vlsq_agu
+  import vlsq_pkg::*;
+(
+  input  logic clk,
+  input  logic rst_n,
+  input  logic scan_en,
+
+  // issue
+  input  logic [OPQ_ENTRIES-1:0] issue_grant,
+  output logic issue_free,
+  input  logic [OPQ_ENTRIES-1:0][SEQ_BITS-1:0] entry_seq,
+  input  logic [OPQ_ENTRIES-1:0] entry_store,
+  input  logic [OPQ_ENTRIES-1:0][1:0] entry_mode,
+  input  logic [OPQ_ENTRIES-1:0][1:0] entry_eew,
+  input  logic [OPQ_ENTRIES-1:0][1:0] entry_ieew,
+  input  logic [OPQ_ENTRIES-1:0][6:0] entry_vlm1,
+  input  logic [OPQ_ENTRIES-1:0][ADDR_BITS-1:0] entry_base,
+  input  logic [OPQ_ENTRIES-1:0][ADDR_BITS:0] entry_stride,
+
+  // kill
+  input  logic kill_valid,
+  input  logic [SEQ_BITS-1:0] kill_seq,
+
+  // index vectors
+  input  logic [1:0] slot_valid,
+  input  logic [1:0][SEQ_BITS-1:0] slot_seq,
+  input  logic [1:0][1023:0] slot_data,
+  output logic release_valid,
+  output logic [SEQ_BITS-1:0] release_seq,
+
+  // lanes to the crossbar
+  input  logic [LANES-1:0] lane_sent,
+  output logic [LANES-1:0] lane_pending,
+  output logic [LANES-1:0][LINE_BITS-1:0] lane_line,
+  output logic [LANES-1:0] lane_pending_next,
+  output logic [LANES-1:0][SLICES-1:0] lane_target_next,
+  output logic [LANES-1:0][7:0] lane_mask,
+  output logic [LANES-1:0][INDEX_BITS-1:0] lane_index,
+  output logic [SEQ_BITS-1:0] lane_seq,
+  output logic lane_store,
+
+  // progress
+  output logic agen_done_valid,
+  output logic [2:0] agen_done_entry,
+  output logic group_valid,
+  output logic first_group,
+  output logic [SEQ_BITS-1:0] group_seq,
+  output logic group_store
+);
+
+  // issued op waiting to start
+  logic next_valid;
+  logic [2:0] next_entry;
+  logic [SEQ_BITS-1:0] next_seq;
+  logic next_store;
+  logic [1:0] next_mode;
+  logic [1:0] next_eew;
+  logic [1:0] next_ieew;
+  logic [6:0] next_vlm1;
+  logic [ADDR_BITS-1:0] next_base;
+  logic [ADDR_BITS-1:0] next_stride;
+
+  // op being generated
+  logic cur_valid;
+  logic [2:0] cur_entry;
+  logic [SEQ_BITS-1:0] cur_seq;
+  logic cur_store;
+  logic [1:0] cur_mode;
+  logic [1:0] cur_eew;
+  logic [1:0] cur_ieew;
+  logic [6:0] cur_vlm1;
+  logic [2:0] cur_first_byte;
+  logic [ADDR_BITS-1:0] cur_stride;
+  logic cur_indexed;
+  logic [ADDR_BITS-1:0] cur_group_base;
+  logic [7:0] cur_end;
+  logic [3:0] cur_group;
+  logic cur_slot;
+  logic [3:0] cur_start;
+  logic [LANES-1:0][SLICES-1:0] lane_target;
+  logic [LANES-1:0][SLICES-1:0] elem_target;
+
+  logic next_killed;
+  logic cur_killed;
+  logic lanes_killed;
+  logic lanes_clear;
+  logic generate_group;
+  logic lane_clk;
+  logic last_group;
+  logic finish;
+  logic load_cur;
+  logic next_slot;
+  logic [1:0][15:0][63:0] slot_words;
+  logic [15:0][63:0] vector;
+  logic [7:0][63:0] chunk;
+  logic [LANES-1:0][ADDR_BITS-1:0] lane_offset;
+  logic [LANES-1:0] elem_ok;
+  logic [LANES-1:0][ADDR_BITS-1:0] elem_addr;
+  logic [LANES-1:0][7:0] elem_mask;
+  logic [LANES-1:0][INDEX_BITS-1:0] elem_index;
+  logic [7:0] width_mask;
+
+  assign issue_free = ~next_valid;
+
+  // hold the granted op
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < OPQ_ENTRIES; i++) begin
+      if (issue_grant[i]) begin
+        next_entry <= 3'(i);
+        next_seq <= entry_seq[i];
+        next_store <= entry_store[i];
+        next_mode <= entry_mode[i];
+        next_eew <= entry_eew[i];
+        next_ieew <= entry_ieew[i];
+        next_vlm1 <= entry_vlm1[i];
+        next_base <= entry_base[i];
+        next_stride <= entry_stride[i][ADDR_BITS-1:0];
+      end
+    end
+  end
+
+  assign next_killed = kill_valid & next_valid & at_or_younger(next_seq, kill_seq);
+  assign cur_killed = kill_valid & cur_valid & at_or_younger(cur_seq, kill_seq);
+  assign lanes_killed = kill_valid & at_or_younger(lane_seq, kill_seq);
+  assign lanes_clear = ~|(lane_pending & ~lane_sent);
+  assign generate_group = cur_valid & lanes_clear & ~cur_killed;
+  assign last_group = (cur_mode == MODE_UNIT) ? cur_group == {2'b0, cur_end[7:6]} : cur_group == cur_vlm1[6:3];
+  assign finish = generate_group & last_group;
+  assign load_cur = (~cur_valid | finish | cur_killed) & next_valid & ~next_killed;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      next_valid <= 1'b0;
+      cur_valid <= 1'b0;
+    end else begin
+      if (|issue_grant) begin
+        next_valid <= 1'b1;
+      end else if (load_cur || next_killed) begin
+        next_valid <= 1'b0;
+      end
+      if (load_cur) begin
+        cur_valid <= 1'b1;
+      end else if (finish || cur_killed) begin
+        cur_valid <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load_cur) begin
+      cur_entry <= next_entry;
+      cur_seq <= next_seq;
+      cur_store <= next_store;
+      cur_mode <= next_mode;
+      cur_eew <= next_eew;
+      cur_ieew <= next_ieew;
+      cur_vlm1 <= next_vlm1;
+      cur_first_byte <= next_base[2:0];
+      cur_indexed <= next_mode == MODE_INDEXED;
+      case (next_mode)
+        MODE_UNIT: begin
+          cur_stride <= ADDR_BITS'(8);
+          cur_group_base <= {next_base[ADDR_BITS-1:3], 3'b000};
+        end
+        MODE_STRIDED: begin
+          cur_stride <= next_stride;
+          cur_group_base <= next_base;
+        end
+        default: begin
+          cur_stride <= '0;
+          cur_group_base <= next_base;
+        end
+      endcase
+      cur_end <= 8'({8'd0, next_base[2:0]} + (11'(next_vlm1) << next_eew) + (11'd1 << next_eew) - 11'd1);
+      cur_group <= '0;
+      cur_slot <= next_slot;
+      cur_start <= '0;
+    end else if (generate_group) begin
+      cur_group <= cur_group + 4'd1;
+      cur_group_base <= cur_group_base + (cur_stride << 3);
+      cur_start <= cur_start + (4'd1 << cur_ieew);
+    end
+  end
+
+  // the slot that holds the next op's index vector
+  assign next_slot = slot_valid[1] && slot_seq[1] == next_seq;
+
+  always_ff @(posedge clk) begin
+    if (rst_n && load_cur && next_mode == MODE_INDEXED) begin
+      a_index_vector_present: assert ((slot_valid[0] && slot_seq[0] == next_seq) || next_slot)
+        else $error("indexed op %0d starts without its index vector", next_seq);
+    end
+  end
+
+  // Lane offsets: lane times stride. A unit-stride op walks its 8-byte chunks as a stride of 8,
+  // and an indexed op has a stride of 0, so one adder per lane serves every mode.
+  always_comb begin
+    lane_offset[0] = '0;
+    lane_offset[1] = cur_stride;
+    lane_offset[2] = cur_stride << 1;
+    lane_offset[3] = cur_stride + (cur_stride << 1);
+    lane_offset[4] = cur_stride << 2;
+    lane_offset[5] = cur_stride + (cur_stride << 2);
+    lane_offset[6] = lane_offset[3] << 1;
+    lane_offset[7] = (cur_stride << 3) - cur_stride;
+  end
+
+  // Take the group's indices as up to eight words from cur_start. The first word can start
+  // anywhere, later words only at the alignments that a wider index allows.
+  assign slot_words = slot_data;
+  assign vector = slot_words[cur_slot];
+
+  always_comb begin
+    chunk[0] = vector[cur_start];
+    chunk[1] = vector[{cur_start[3:1], 1'b1}];
+    chunk[2] = vector[{cur_start[3:2], 2'd2}];
+    chunk[3] = vector[{cur_start[3:2], 2'd3}];
+    for (int k = 4; k < 8; k++) begin
+      chunk[k] = vector[{cur_start[3], 3'(k)}];
+    end
+  end
+
+  assign width_mask = 8'((9'd1 << (4'd1 << cur_eew)) - 9'd1);
+
+  // element address, mask and index per lane
+  always_comb begin
+    for (int l = 0; l < LANES; l++) begin
+      logic [6:0] element;
+      logic [4:0] chunk_number;
+      logic [2:0] low_byte;
+      logic [2:0] high_byte;
+      logic [ADDR_BITS-1:0] index_value;
+      logic [ADDR_BITS-1:0] addend;
+      low_byte = '0;
+      high_byte = '0;
+      element = {cur_group[3:0], 3'(l)};
+      chunk_number = {cur_group[1:0], 3'(l)};
+      case (cur_ieew)
+        2'd0: index_value = ADDR_BITS'(chunk[0][8*l +: 8]);
+        2'd1: index_value = ADDR_BITS'(chunk[l/4][16*(l%4) +: 16]);
+        2'd2: index_value = ADDR_BITS'(chunk[l/2][32*(l%2) +: 32]);
+        default: index_value = chunk[l][ADDR_BITS-1:0];
+      endcase
+      case (cur_mode)
+        MODE_UNIT: begin
+          elem_ok[l] = chunk_number <= cur_end[7:3];
+          low_byte = (chunk_number == 5'd0) ? cur_first_byte : 3'd0;
+          high_byte = (chunk_number == cur_end[7:3]) ? cur_end[2:0] : 3'd7;
+          for (int b = 0; b < 8; b++) begin
+            elem_mask[l][b] = 3'(b) >= low_byte && 3'(b) <= high_byte;
+          end
+          elem_index[l] = {2'b00, chunk_number};
+        end
+        default: begin
+          elem_ok[l] = element <= cur_vlm1;
+          elem_index[l] = element;
+        end
+      endcase
+      addend = cur_indexed ? index_value : lane_offset[l];
+      elem_addr[l] = cur_group_base + addend;
+      elem_target[l] = SLICES'(1) << elem_addr[l][5:3];
+      if (cur_mode != MODE_UNIT) begin
+        elem_mask[l] = width_mask << elem_addr[l][2:0];
+      end
+    end
+  end
+
+  // lane register: the crossbar clears each lane as it is sent
+  always_comb begin
+    if (generate_group) begin
+      lane_pending_next = elem_ok;
+      lane_target_next = elem_target;
+    end else if (lanes_killed) begin
+      lane_pending_next = '0;
+      lane_target_next = lane_target;
+    end else begin
+      lane_pending_next = lane_pending & ~lane_sent;
+      lane_target_next = lane_target;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lane_pending <= '0;
+    end else begin
+      lane_pending <= lane_pending_next;
+    end
+  end
+
+  // The lane payload changes only when a group is generated, so it sits behind a clock gate.
+  vlsq_clock_gate u_lane_gate (
+    .clk(clk),
+    .enable(generate_group),
+    .test_enable(scan_en),
+    .gated_clk(lane_clk)
+  );
+
+  always_ff @(posedge lane_clk) begin
+    lane_seq <= cur_seq;
+    lane_store <= cur_store;
+    for (int l = 0; l < LANES; l++) begin
+      lane_line[l] <= elem_addr[l][ADDR_BITS-1:6];
+      lane_target[l] <= elem_target[l];
+      lane_mask[l] <= elem_mask[l];
+      lane_index[l] <= elem_index[l];
+    end
+  end
+
+  assign agen_done_valid = finish;
+  assign agen_done_entry = cur_entry;
+  assign release_valid = finish & cur_mode == MODE_INDEXED;
+  assign release_seq = cur_seq;
+  assign group_valid = generate_group;
+  assign first_group = generate_group & cur_group == 4'd0;
+  assign group_seq = cur_seq;
+  assign group_store = cur_store;
+
+endmodule

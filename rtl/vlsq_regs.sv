@@ -1,0 +1,157 @@
+// Register port
+
+module vlsq_regs
+  import vlsq_pkg::*;
+(
+  // register-port side
+  input  logic reg_clk,
+  input  logic reg_rst_n,
+  input  logic reg_req,
+  input  logic reg_write,
+  input  logic [7:0] reg_addr,
+  // CTRL holds the only writable bit
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [31:0] reg_wdata,
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic reg_ack,
+  output logic [31:0] reg_rdata,
+
+  // core side
+  input  logic clk,
+  input  logic rst_n,
+  input  logic squash_event,
+  input  logic [3:0] check_events,
+  input  logic [3:0] wait_events,
+  input  logic protocol_error_event,
+  input  logic flush_event,
+  output logic predict_enable
+);
+
+  // register-port side
+  logic ack_clear;
+  logic request_level;
+  logic ack_seen;
+  logic command_write;
+  logic [7:0] command_addr;
+  logic command_enable;
+
+  // core side
+  logic request_seen;
+  logic core_ack;
+  logic perform;
+  logic [31:0] read_data;
+  logic [31:0] squashes;
+  logic [31:0] checks;
+  logic [31:0] waits;
+  logic [31:0] protocol_errors;
+  logic [31:0] flushes;
+  logic [31:0] read_value;
+  logic clear_squashes;
+  logic clear_checks;
+  logic clear_waits;
+  logic clear_protocol_errors;
+  logic clear_flushes;
+
+  // synchronize the request level into clk and the acknowledge level back
+  vlsq_sync u_request_sync (
+    .clk(clk),
+    .d(request_level),
+    .q(request_seen)
+  );
+
+  vlsq_sync u_ack_sync (
+    .clk(reg_clk),
+    .d(core_ack),
+    .q(ack_seen)
+  );
+
+  // After a register-port reset, wait for a stale acknowledge to drop before taking a request.
+  always_ff @(posedge reg_clk) begin
+    if (!reg_rst_n) begin
+      ack_clear <= 1'b0;
+      request_level <= 1'b0;
+      reg_ack <= 1'b0;
+    end else begin
+      if (!ack_seen) begin
+        ack_clear <= 1'b1;
+      end
+      if (!reg_req) begin
+        request_level <= 1'b0;
+      end else if (ack_clear && !ack_seen && !reg_ack) begin
+        request_level <= 1'b1;
+      end
+      reg_ack <= ack_clear & ack_seen & (request_level | reg_ack);
+    end
+  end
+
+  // hold the command while the request is raised
+  always_ff @(posedge reg_clk) begin
+    if (!request_level) begin
+      command_write <= reg_write;
+      command_addr <= reg_addr;
+      command_enable <= reg_wdata[0];
+    end
+    if (ack_seen && !reg_ack) begin
+      reg_rdata <= read_data;
+    end
+  end
+
+  // perform the access once per request
+  assign perform = request_seen & ~core_ack;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      core_ack <= 1'b0;
+    end else if (perform) begin
+      core_ack <= 1'b1;
+    end else if (!request_seen) begin
+      core_ack <= 1'b0;
+    end
+  end
+
+  always_comb begin
+    case (command_addr)
+      REG_CTRL: read_value = {31'd0, predict_enable};
+      REG_SQUASHES: read_value = squashes;
+      REG_CHECKS: read_value = checks;
+      REG_WAITS: read_value = waits;
+      REG_PROTOCOL_ERRORS: read_value = protocol_errors;
+      REG_FLUSHES: read_value = flushes;
+      default: read_value = '0;
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (perform) begin
+      read_data <= command_write ? '0 : read_value;
+    end
+  end
+
+  assign clear_squashes = perform && command_write && command_addr == REG_SQUASHES;
+  assign clear_checks = perform && command_write && command_addr == REG_CHECKS;
+  assign clear_waits = perform && command_write && command_addr == REG_WAITS;
+  assign clear_protocol_errors = perform && command_write && command_addr == REG_PROTOCOL_ERRORS;
+  assign clear_flushes = perform && command_write && command_addr == REG_FLUSHES;
+
+  // mode and counters
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      predict_enable <= 1'b1;
+      squashes <= '0;
+      checks <= '0;
+      waits <= '0;
+      protocol_errors <= '0;
+      flushes <= '0;
+    end else begin
+      if (perform && command_write && command_addr == REG_CTRL) begin
+        predict_enable <= command_enable;
+      end
+      squashes <= clear_squashes ? '0 : squashes + 32'(squash_event);
+      checks <= clear_checks ? '0 : checks + 32'(check_events);
+      waits <= clear_waits ? '0 : waits + 32'(wait_events);
+      protocol_errors <= clear_protocol_errors ? '0 : protocol_errors + 32'(protocol_error_event);
+      flushes <= clear_flushes ? '0 : flushes + 32'(flush_event);
+    end
+  end
+
+endmodule
