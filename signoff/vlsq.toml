@@ -6,7 +6,7 @@ design = "design.json"
 # layout stages that the layout checks read: final, or placed before routing
 [vars]
 layout = "final"
-slice_views = "build/vlsq_slice"
+slice_views = "build/vlsq_slice/views"
 
 [files]
 synth = "build/vlsq/synth.v"
