@@ -89,8 +89,9 @@ in simulation until their first transfer.
 
 The unit needs no settling time. The first transfer on a port can take
 place at the first rising edge at which its ready (or, for inputs without
-a ready, the logic behind it) is out of reset. With an empty unit,
-``disp_ready`` is 1 in the first cycle after the core domain leaves reset.
+a ready, the logic behind it) is out of reset. ``disp_ready`` comes from a
+flop, so with an empty unit it rises in the second cycle in which the core
+domain is out of reset.
 
 A reset of the core domain alone (``rst_n`` asserted, ``reg_rst_n`` not)
 clears every op, every store and load element, the load-wait table, the L1
@@ -317,9 +318,46 @@ An op is accepted at a rising edge of ``clk`` at which ``disp_valid`` and
 ``disp_ready`` are both 1. The n-th op accepted since the core domain left
 reset gets op id n mod 256, starting at 0. The core keeps the same count.
 Every accepted op gets a new id, including an op that is dispatched again
-after a squash. The unit holds ``disp_ready`` at 0 while accepting another
-op would put it 64 or more ids ahead of the oldest op that still has state
-anywhere in the unit, so ids never alias.
+after a squash.
+
+``disp_ready`` is worked out one cycle ahead and registered, assuming that
+an op offered in the current cycle is taken. It is 0 in every cycle that
+follows a cycle in which one of the following holds.
+
+.. list-table:: Dispatch stalls
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Stall
+     - Condition in the cycle before
+   * - Op queue
+     - All 8 op queue entries would be in use. Entries that a kill frees in
+       that cycle still count as in use, so ``disp_ready`` can stay 0 for
+       one cycle after a kill.
+   * - Id window
+     - The next op would get an id 64 or more ahead of the oldest op that
+       still has state in the unit (in the op queue, in address generation,
+       on its way to a slice, or as a store entry in a slice).
+   * - Commit lag
+     - The next op would get an id 128 or more ahead of the commit
+       boundary, the last ``commit_id`` plus 1 (0 after reset).
+   * - Index vectors
+     - 15 or more index vectors are owed on the index port. One more
+       indexed op can still be taken in that cycle, so up to 16 are owed.
+   * - Squash
+     - The unit picks a squash, so ``disp_ready`` is 0 in the cycle of
+       ``squash_valid``.
+   * - Flush
+     - ``commit_flush`` is 1, or was 1 in the cycle before. ``disp_ready``
+       is 0 in the two cycles after a flush.
+
+The id window and the commit lag keep op ids from aliasing in the modulo
+256 compares. Load elements in the slices are bounded by the commit lag,
+because the core commits a load only after its data has returned. A core
+that stops committing therefore stalls dispatch after 128 ops. Killed ops
+use up ids as well. If the 128 ids after the last commit all go to ops
+that are then killed, for example by repeated flushes, no op is left to
+commit and dispatch stays stalled until the core domain is reset.
 
 .. list-table:: ``disp_op`` fields
    :header-rows: 1
@@ -368,10 +406,11 @@ protocol error when any of the following holds:
 * The op is indexed and vl x 2^ieew is more than 128 bytes.
 
 An op with a protocol error is accepted, counted in ``PROTOCOL_ERRORS`` and
-given an op id. It then finishes at once as an op without elements. It
-waits for no writeback and no index vector, issues no element and sends no
-L1 request, and its range is empty, so it overlaps nothing and is never
-squashed and squashes nothing.
+given an op id. It then finishes as an op without elements and leaves the
+op queue as soon as every older op has left it. It waits for no writeback
+and no index vector, issues no element and sends no L1 request, and its
+range is empty, so it overlaps nothing and is never squashed and squashes
+nothing.
 
 Element addresses are 48 bits, the low 48 bits of base plus offset. The
 offsets are the following.
@@ -440,9 +479,10 @@ vector and beat 1 bits 1023:512. Index element j lies at bits
 
 A beat is taken at a rising edge at which ``idx_valid`` and ``idx_ready``
 are both 1. ``idx_ready`` is 1 only when an indexed op accepted at least
-one cycle earlier still awaits its vector or its second beat, and the
-buffer (two vectors) has room. So a vector can never arrive ahead of its
-op.
+one cycle earlier still awaits its vector or its second beat, so a vector
+can never arrive ahead of its op. A first beat also needs room in the
+buffer (two vectors). The beats of an op that has been killed are taken
+without waiting for room and dropped.
 
 
 Commit and flush
@@ -456,6 +496,33 @@ has not been dispatched.
 op, exactly as a squash does. ``FLUSHES`` counts every cycle in which
 ``commit_flush`` is 1 and the core domain is out of reset.
 
+The unit registers ``commit_flush`` at the port, so a flush takes effect
+two cycles after it is sent. A kill reaches only ops accepted before it
+takes effect. Ops accepted later get new ids and are not killed, although
+their ids are younger. The table gives the timing for a flush sent in cycle
+*c* and a squash reported in cycle *s*.
+
+.. list-table:: Kill timing
+   :header-rows: 1
+   :widths: 16 44 18 22
+
+   * - Kill
+     - Ops killed
+     - ``disp_ready`` at 0
+     - Last L1 request of a killed load
+   * - Flush
+     - ``commit_flush_id`` and every younger op accepted in cycle *c* or
+       earlier
+     - *c* + 1 and *c* + 2
+     - *c* + 3
+   * - Squash
+     - ``squash_id`` and every younger op accepted before cycle *s*
+     - *s*
+     - *s* + 1
+
+An L1 request of a killed load is handled by the bank as any other request,
+and the core discards its data. A store of a killed op never reaches L1.
+
 The core must keep three rules, which the unit relies on.
 
 1. **Safe boundary.** A load is committed only when it is older than the
@@ -468,8 +535,8 @@ The core must keep three rules, which the unit relies on.
    still waiting in its slice, so a store cannot reach L1 ahead of an older
    load to the same bytes.
 3. **Stores early.** A store may be committed before its addresses have
-   been generated. Its elements are then marked committed as they reach
-   their slices, and leave as they come.
+   been generated. Its elements then leave as soon as they reach the head
+   of their slice's store buffer.
 
 The cases in which commits and flushes meet other events are these.
 
@@ -482,8 +549,8 @@ The cases in which commits and flushes meet other events are these.
    * - Commit and flush in one cycle
      - Both take effect. The committed op must be older than the flushed
        one.
-   * - Squash and flush in one cycle, or a flush while a squash is
-       already decided
+   * - Squash and flush taking effect in one cycle (the flush sent two
+       cycles before ``squash_valid``)
      - Both take effect, and every op at or younger than the older of the
        two boundaries is killed. ``squash_valid`` is still reported for
        the squash.
@@ -493,16 +560,18 @@ The cases in which commits and flushes meet other events are these.
        ignores it.
    * - Flush of an op that a squash has killed
      - A flush sent in the cycle of ``squash_valid`` or the cycle after may
-       name a squashed op. It then kills nothing more than the squash did.
+       name a squashed op. It then kills nothing more than the squash did,
+       except the ops accepted in the flush cycle.
    * - Commit while a store's addresses are being generated
-     - The remaining elements reach their slices already committed. Every
-       element still leaves in age order within its bank.
+     - The remaining elements can leave as soon as they reach their slices.
+       Every element still leaves in age order within its bank.
    * - Flush while a store's addresses are being generated
      - Address generation stops producing elements of the store. Elements
        already sent are killed in their slices and drain without an L1
        request. No element of a killed store ever reaches L1.
    * - Flush of an indexed op whose vector has not arrived
-     - The vector (both beats) is still taken when it comes, and dropped.
+     - The vector (both beats) is still taken when it comes, without
+       waiting for room, and dropped.
 
 
 Squash and the safe boundary
@@ -524,11 +593,18 @@ every op accepted two or more cycles earlier. When a store's range resolves,
 the squash that it causes, if any, is on ``squash_valid`` no later than the
 cycle in which the boundary first moves past the squashed load.
 
+A store's range resolves at the earliest 5 cycles after the last
+writeback that it needs (base, and stride for a strided store). An indexed
+store's range resolves at the earliest 12 cycles after the last beat of a
+one-beat index vector and 16 cycles after the second beat of a two-beat
+vector, or 5 cycles after its base if that comes later. Ranges resolve one
+at a time, oldest first, so they can be later. A squash that the range
+causes is on ``squash_valid`` in the next cycle, and the boundary moves one
+cycle after that.
+
 ``squash_id`` never names a committed op, as long as the core keeps the
-safe boundary rule. An L1 request of a squashed or flushed load can still
-appear up to 4 cycles after ``squash_valid`` or ``commit_flush``. The L1
-bank handles it as any other request and the core discards its data. A
-store of a killed op never reaches L1.
+safe boundary rule. A squashed load can still make an L1 request for a
+cycle after ``squash_valid`` (see `Commit and flush`_).
 
 
 L1 request ports
@@ -665,14 +741,21 @@ falls.
      -
      - Writes are ignored
 
-Counters are 32 bits and wrap. A write of any value clears a counter.
-``CHECKS`` and ``WAITS`` can grow by up to 8 in one cycle. A read returns
-the value of a counter in some core cycle between the request's arrival and
-the acknowledge, so traffic in that window may or may not be included. A
-clear and events in the same core cycle leave the counter at the number of
-those events. A write of ``CTRL`` applies to every load that issues after
-``reg_ack`` rises. Loads that are waiting at that time may see either
-value.
+Counters are 32 bits and wrap. A write of any value clears a counter, and
+events that reach the counter in the core cycle of the clear are lost.
+``CHECKS`` and ``WAITS`` can grow by up to 8 in one cycle. ``CHECKS``
+counts every verdict that reaches the top, including those of killed ops
+that were already on their way.
+
+An event reaches its counter a few core cycles after it is seen at the
+ports. A squash is counted 1 cycle after ``squash_valid``, a flush 2 cycles
+after ``commit_flush`` and a protocol error 1 cycle after its dispatch. A
+verdict is counted 3 cycles after it leaves its slice, which for a load
+sent to L1 at once is 3 cycles after its L1 request. A read returns the
+value of a counter in some core cycle between the request's arrival and the
+acknowledge, so events in that window may or may not be included. A write
+of ``CTRL`` applies to every load that issues after ``reg_ack`` rises.
+Loads that are waiting at that time may see either value.
 
 Resets and the register port meet as follows.
 
@@ -722,8 +805,11 @@ Bank slice ports
 ``vlsq_slice`` is one hardened block, instantiated eight times as
 ``u_slice0`` to ``u_slice7`` with no parameter override. Slice *i* serves
 the elements whose address bits [5:3] equal *i*. It sees ``clk`` only.
-Every signal between the top and a slice is registered at both ends, so the
-long leg of the floorplan is a full cycle of wire.
+The slice registers every input and drives every output from a flop. The
+top registers every slice output and drives every slice input from a flop,
+except ``elem_*``, which leave the lane registers of address generation
+through one AND-OR multiplexer whose one-hot select is itself a flop. The
+long leg of the floorplan is therefore a full cycle of wire.
 
 Budgets are in percent of the ``clk`` period (1,176 ps), counted from the
 mean clock arrival at the slice's registers. Input minimum delays are 0.
@@ -836,12 +922,13 @@ mean clock arrival at the slice's registers. Input minimum delays are 0.
      - out
      - 1
      - out 70% (823)
-     - The slice holds store entries (valid or killed, not yet drained)
+     - The slice held store entries (valid or killed, not yet drained) in
+       the cycle before
    * - ``oldest_seq``
      - out
      - 8
      - out 70% (823)
-     - Op id of the oldest such entry
+     - Op id of the oldest such entry, also one cycle late
    * - ``l1_credit``
      - in
      - 1
@@ -864,8 +951,10 @@ for every input slot that it frees, including slots of killed elements, so
 every element sent earns exactly one credit back.
 
 ``commit_seq`` is the commit boundary, ``commit_id`` + 1, held as a level.
-A store element that arrives for an op older than ``commit_seq`` is stored
-as committed. ``kill_seq`` never names a committed op.
+The slice keeps no committed bit per entry. It compares the op id of the
+head store entry with ``commit_seq``, which is exact because dispatch keeps
+every store entry within 64 ids of the newest op. ``kill_seq`` never names
+a committed op.
 
 The top sends ``kill_valid`` in the same cycle as the last elements that it
 sends of killed ops, and from the next cycle sends no element of a killed
@@ -875,15 +964,23 @@ input, to everything it holds. Store entries are marked killed and drain at
 the head without a request and without using a credit, and load elements
 are dropped. If ``kill_valid`` is 1 at the slice pin in cycle *c*, verdicts
 and L1 requests of killed ops can still appear at the slice's outputs in
-cycles *c* and *c* + 1, and none appear from cycle *c* + 2 on. The top
-discards verdicts of killed ops.
+cycles *c* and *c* + 1, and none appear from cycle *c* + 2 on.
 
 Every store element that reaches a slice is older than every load element
 that reaches it later, because a store issues only after every older op has
-finished address generation and the crossbar keeps issue order for each
+issued, and address generation and the crossbar keep issue order for each
 slice. The slice checks this with an assertion.
 
 The slice produces exactly one verdict for every element of an op that is
-not killed, stores included (``verdict_store`` = 1). Without contention the
-verdict reaches the top's op queue within 8 cycles of the element's address
-generation.
+not killed, stores included (``verdict_store`` = 1). An element that leaves
+the input queue at once has its verdict at the slice's outputs exactly 5
+cycles after its ``elem_valid``, and every cycle that it waits in the queue
+adds one. The queue holds a store while the store buffer is full, and a
+load while the load tracker could overflow or for one cycle behind a load
+with two or more partial-tag hits.
+
+An element sent in the cycle after its address generation, to a slice that
+holds all 4 element credits and took no element in the 3 cycles before,
+has its verdict registered at the top within 8 cycles of its address
+generation, counting the generation cycle as the first. An assertion at the
+top checks this.

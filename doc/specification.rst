@@ -47,18 +47,20 @@ Units
    * - Op queue
      - ``vlsq_opq``
      - 8 entries in age order. Assigns op ids, captures base and stride from
-       the writeback ports, selects ops for issue, and keeps the safe
-       boundary and the commit, flush and squash state.
+       the writeback ports, selects ops for issue, retires them in order
+       from its head, and keeps the safe boundary and the commit, flush and
+       squash state.
    * - Range unit
      - ``vlsq_range``
-     - Computes the byte range [low, high] of one op per cycle once its
-       base, stride and, for an indexed op, index minimum and maximum are
-       known.
+     - Computes the byte range [low, high] of one op per cycle, oldest
+       first, once its base, stride and, for an indexed op, index minimum
+       and maximum are known. The result follows 3 cycles after the start.
    * - Index buffer
      - ``vlsq_idxbuf``
      - Takes each indexed op's vector (one or two 512-bit beats), gives the
        minimum and maximum to the range unit and holds the vector for
-       address generation. Two vectors deep.
+       address generation. Two vectors deep, with a list of up to 16
+       vectors still owed.
    * - Coarse checker
      - ``vlsq_coarse``
      - 8x8 age matrix and range overlap matrix. Issue check for loads and
@@ -72,7 +74,8 @@ Units
    * - Crossbar
      - ``vlsq_xbar``
      - Routes elements to slices by address bits [5:3] in issue order for
-       each slice, with element credits, and returns the verdicts.
+       each slice, with element credits, and returns the verdicts. The
+       select for each slice is worked out a cycle ahead and registered.
    * - Register port
      - ``vlsq_regs``
      - Four-phase port on ``reg_clk``. The control register and the
@@ -85,6 +88,14 @@ two-flop synchronizer), ``vlsq_clock_gate`` (the kit's
 ``fakeregfile_32x46``, with one clock on both ports and the write mask tied
 to ones). The package ``vlsq_pkg`` holds the widths, field positions and
 age functions that both levels use.
+
+The index buffer reduces a vector to its minimum and maximum 128 bits a
+cycle, through a four-stage pipeline that handles one vector at a time. The
+extremes are ready 9 cycles after the last beat of a one-beat vector and 13
+cycles after the second beat of a two-beat vector, so an indexed op's range
+resolves 12 or 16 cycles after its last beat when its base is known and
+neither unit is busy. Dispatch stalls while 15 vectors are owed, which
+keeps the list of owed vectors from overflowing.
 
 
 Bank slice
@@ -102,7 +113,7 @@ eight copies are the same hardened block, with no parameter override.
      - Content
    * - Store-element buffer
      - flops, ``STORE_ENTRIES`` entries
-     - Valid, committed, generation bit, 12-bit partial tag, 8-bit byte
+     - Valid, killed, generation bit, 12-bit partial tag, 8-bit byte
        mask, op id
    * - Store-element store
      - ``fakeregfile_64x64``
@@ -116,7 +127,7 @@ eight copies are the same hardened block, with no parameter override.
      - Elements from the crossbar, returned as element credits
    * - L1 port
      - flops
-     - Credit counter (8), request register, staged store
+     - Credit counter (8), request register
 
 ``STORE_ENTRIES`` is 64 until the first synthesis fixes it, and any value
 from 40 to 64 is accepted. At 64 a slice holds the chunks of 32 unit-stride
@@ -124,7 +135,7 @@ stores of 128 bytes. The entry index is 6 bits at every size.
 
 The store-element buffer is a circular FIFO in age order. Stores arrive at
 a slice in age order, because a store issues only after every older op has
-finished address generation and the crossbar keeps issue order for each
+issued, and address generation and the crossbar keep issue order for each
 slice. For the same reason every resident entry is older than an arriving
 load, so the load check needs no age compare. An assertion checks it.
 
@@ -138,35 +149,45 @@ entry that is not killed. The youngest hit is confirmed by reading its full
 address from the store-element store. If it proves false, the next hit is
 read. After two reads the load waits on the youngest hit still unconfirmed.
 This is safe because stores leave in age order, so the wait ends no later
-than it would for a true hit. A hit is carried as an entry number and a
-generation bit. It counts as cleared once that entry's valid bit is 0 or its
-generation bit differs, and this is checked in E4, E5, E6 and in the load
-tracker every cycle. Once the youngest hit is cleared, every older hit is
-too.
+than it would for a true hit. A hit counts as cleared once its entry has
+been freed. In E4 to E6 the hits are kept as a vector, and the entry freed
+in each cycle is removed from it. An entry cannot be freed and allocated
+again within one cycle, so this equals a compare of entry and generation.
+The load tracker keeps the entry and generation bit that a load waits on,
+and an entry becomes ready when that entry and generation is freed. Once
+the youngest hit is cleared, every older hit is too.
 
 A load with no hit left is sent to L1 at once. A load that waits enters
 the load tracker, with its address in the 32x46 SRAM and the rest in flops.
 When its hit clears, the tracker reads the address one cycle ahead and
 releases the request.
 
-The head store entry leaves when it is valid and committed. Its address is
-read from the 64x64 SRAM in a cycle in which no load check needs the read
-port, into a staged register, and the staged store is sent when the port
-and a credit allow. A killed entry leaves without a request and without a
-credit. The L1 port takes, in this order of priority: a released tracker
-load, the load cleared in E6, and the staged store.
+The head store entry leaves once it is valid and its op id is older than
+``commit_seq``. No entry keeps a committed bit. The compare is exact
+because dispatch keeps every store entry within 64 ids of the newest op.
+The drain reads the head's address from the 64x64 SRAM in a cycle in which
+no load check needs the read port and the tracker releases no load. That
+read reserves a credit and the L1 port for the next cycle, and the store
+goes out from the SRAM output straight into the request register. A killed
+entry leaves without a request and without a credit. The L1 port takes, in
+this order of priority: a load released by the tracker, the drained store,
+and the load cleared in E6. An E6 load that loses the port or finds no
+credit enters the tracker as ready.
 
-The slice returns an element credit for every input slot that it frees. It
-stops taking elements from its input queue while the store buffer or the
-tracker could overflow with what is already in E3 to E6. An SRAM read and
-write never address the same word in one cycle, which an assertion checks.
+The slice returns an element credit for every input slot that it frees,
+killed elements included, and gives no verdict for an element that it has
+killed. It stops taking elements from its input queue while the store
+buffer or the tracker could overflow with what is already in E3 to E6.
+``oldest_valid`` and ``oldest_seq`` are registered behind the buffer's
+head, so they lag the buffer by one cycle. An SRAM read and write never
+address the same word in one cycle, which an assertion checks.
 
 
 Pipeline
 ========
 
 The element check takes at most eight cycles without contention, from
-address generation to the verdict at the op queue.
+address generation to the verdict registered at the top.
 
 .. list-table::
    :header-rows: 1
@@ -179,20 +200,24 @@ address generation to the verdict at the op queue.
      - top
      - Address generation, registered. A unit-stride op gives 8-byte chunks
        from its base (16 aligned chunks take two cycles). Strided and
-       indexed ops give one element per lane per cycle.
+       indexed ops give one element per lane per cycle. The crossbar
+       select for the next cycle is worked out from the same results and
+       registered as a one-hot lane choice for each slice.
    * - E2
      - top to slice
-     - Crossbar select. For each slice, the lowest pending lane whose
-       address names that slice is sent if the slice has an element
-       credit. The wire along the long leg ends in the slice's input
-       register. The E1 register advances when every lane has been sent,
-       and lanes of killed ops are dropped.
+     - Crossbar. For each slice, the lowest pending lane whose address
+       names that slice leaves the E1 register through an AND-OR
+       multiplexer, if the slice has an element credit. The wire along the
+       long leg ends in the slice's input register. The E1 register
+       advances when every lane has been sent, and lanes of killed ops are
+       dropped.
    * - E3
      - slice
-     - A store allocates the tail entry (valid, committed if already older
-       than ``commit_seq``, generation toggled, tag, mask, op id). A load
-       compares its tag and mask with every entry, and the hit vector is
-       registered.
+     - A store allocates the tail entry (valid, generation toggled, tag,
+       mask, op id). A load compares its tag and mask with every entry, and
+       the hit vector is registered. A load is held here for one cycle
+       while the load in E4 has two or more hits, and this is the only
+       stall after the input queue.
    * - E4
      - slice
      - A store writes its SRAM word. A load picks its youngest, second and
@@ -202,8 +227,8 @@ address generation to the verdict at the op queue.
      - slice
      - SRAM read (218 ps typical) and full-address compare. On a match the
        load waits on that entry. On a mismatch with a second hit, the
-       second read is launched, which stalls E3 and E4 for one cycle. This
-       is the only stall. Otherwise the load is cleared.
+       second read is launched, and the hold in E3 keeps the read port free
+       for it. Otherwise the load is cleared.
    * - E6
      - slice
      - Second compare where needed. A match waits on the second hit, a
@@ -216,10 +241,17 @@ address generation to the verdict at the op queue.
      - Verdict along the long leg, registered at the top.
    * - E8
      - top
-     - Op queue and register counters updated, visible to issue select.
+     - Verdicts counted, and the count registered.
+   * - E9
+     - top
+     - Register counters updated.
 
-Every signal between the top and a slice is registered at both ends, so E2
-and E7 each have a full cycle for about 800 um of wire.
+E4 to E6 never stall, so every verdict is at the slice's outputs exactly 4
+cycles after its element was in E3. The hold in E3 is decided from flops,
+so it costs a bubble also when the first read confirms the hit. Every
+signal between the top and a slice runs from a flop at one side to a flop
+at the other, except ``elem_*``, which pass the E2 multiplexer after the
+flop. E2 and E7 each have a full cycle for about 800 um of wire.
 
 At the slow corner a register-to-register path has about 930 ps for logic
 and wire, after 35 ps of uncertainty, 5% on-chip variation, clock-to-output
@@ -236,20 +268,22 @@ Issue rules
 
 An op issues (starts address generation) under three rules.
 
-1. A store issues only after every older op has finished address
-   generation. A store can therefore never fill a slice ahead of an older
-   load and block it.
-2. A load issues when every older store has finished address generation,
-   or has a known range that does not overlap the load's, or has an
-   unknown range and the load-wait table lets the load go ahead
-   (``CTRL.predict`` at 1).
+1. A store issues only after every older op has issued. Address
+   generation takes one op at a time in issue order, so the store's first
+   element group follows the last group of every older op, which an
+   assertion checks. A store can therefore never fill a slice ahead of an
+   older load and block it.
+2. A load issues when every older store has issued, or has a known range
+   that does not overlap the load's, or has an unknown range and the
+   load-wait table lets the load go ahead (``CTRL.predict`` at 1).
 3. The crossbar keeps issue order for each slice, so a store's elements
    reach a slice before any younger load's.
 
-A load leaves the op queue once its addresses are generated and it is older
-than the safe boundary. A store leaves once its addresses are generated.
-Commit reaches the slices as an age boundary, so no op has to stay in the
-op queue until commit. Holding loads until commit would give about 0.44 ops
+Ops leave the op queue in order from its head, each once its addresses are
+generated. A load at the head is always older than the safe boundary,
+because every older store has left before it with its range known. Commit
+reaches the slices as an age boundary, so no op has to stay in the op queue
+until commit. Holding loads until commit would give about 0.44 ops
 or 7.1 checks per cycle with an L1 latency of four cycles, which misses the
 throughput target.
 
@@ -260,21 +294,39 @@ Squash, flush and the safe boundary
 The squash loop is one cycle. When a store's range resolves, it is compared
 with the range of every younger issued load, including a load that issues
 in the same cycle. The oldest overlap is picked through the age matrix and
-registered. At the next edge that load and every younger op are killed in
-the op queue, address generation, the crossbar, the index buffer and,
-through ``kill_valid`` and ``kill_seq``, the slices. ``squash_valid`` and
-``squash_id`` report it, and the core dispatches the ops again under new
-ids.
+registered. In the next cycle ``squash_valid`` and ``squash_id`` report
+it, and at the end of that cycle the load and every younger op are killed
+in the op queue, the range unit, address generation, the crossbar and the
+index buffer. The slices get the same ``kill_valid`` and ``kill_seq``,
+register them and apply them one cycle later. The core dispatches the ops
+again under new ids.
 
-A flush kills in the same way. Because every dispatched op gets a new op
-id, each slice keeps the kill and commit boundaries as op ids and applies
+A flush kills in the same way, but ``commit_flush`` is registered at the
+port first, so its kill comes two cycles after the flush. When a squash and
+a flush meet in one cycle, the older of the two boundaries is used.
+Dispatch is closed while a kill is on its way (``disp_ready`` is 0 in the
+cycle of the squash and in the two cycles after a flush), so every op that
+is accepted before a kill and is at or younger than its boundary is killed,
+and no op accepted later is.
+
+Because every dispatched op gets a new op id, each slice keeps the kill and commit boundaries as op ids and applies
 them to its resident entries and to every element or verdict that arrives
 later. Killed store entries drain at the head without a request. The index
 buffer drops the vectors of killed ops and still takes, and drops, the
 vectors that are still to come for them, because the register file sends
-one for every indexed op that was dispatched. Dispatch stalls before the op
-ids of ops with state anywhere in the unit could wrap. The slices report
-their oldest store entry on ``oldest_seq`` for this purpose.
+one for every indexed op that was dispatched. It takes their beats without
+waiting for room.
+
+Dispatch stalls before op ids could alias in the modulo 256 compares. The
+next op must stay less than 64 ids ahead of every op in the op queue or in
+address generation, of every op that sent elements in the last five cycles,
+and of the oldest store entry in each slice, which the slices report on
+``oldest_seq``. That report lags by one cycle in the slice and one at the
+top, and the five cycles cover an element from the crossbar until it shows
+there. Load elements in the slices are not in the window. They are covered
+instead by a second limit, under which the next op stays less than 128 ids
+ahead of ``commit_seq``, because a load is committed only after its data
+has returned.
 
 The safe boundary is the oldest op younger than a store whose range is
 still unknown. No op older than it can be squashed. The core commits a load
@@ -293,10 +345,11 @@ is indexed by ``pc[7:0]`` XOR ``pc[15:8]`` XOR ``pc[23:16]`` XOR
 ``pc[31:24]`` of the load's ``disp_op[63:32]``, and predicts a wait when
 the upper bit is 1, as the two-bit counters of "Recopilación de Técnicas de
 Predicción de Saltos" (González and González), section 3.1, predict a
-branch. A squash increments the load's counter. A load that went ahead and
-passed the safe boundary unsquashed decrements it, and so does a load that
-waited when the store ranges it waited for turned out not to overlap. With
-``CTRL.predict`` at 0 the table is not consulted and every load waits.
+branch. A squash increments the load's counter. A load decrements it once,
+when it leaves the op queue unsquashed, if it went ahead of a store with an
+unknown range, or if it waited for such stores and none of them turned out
+to overlap it. With ``CTRL.predict`` at 0 the table is not consulted and
+every load waits, but the table is still trained.
 
 
 Clocks, resets and modes
@@ -645,16 +698,19 @@ path, and the slice keeps the rest less the uncertainty.
      - Why
    * - ``elem_*``, ``kill_*``, ``commit_seq``
      - in 70% (823 ps)
-     - The top's E1 flop (95 ps), the crossbar select (about 250 ps) and
-       about 800 um of repeated wire (390 ps) take 735 ps. The slice keeps
-       1,176 - 823 - 35 = 318 ps to its input register.
+     - The top's E1 flop (95 ps) and about 800 um of repeated wire
+       (390 ps) leave 338 ps for the ``elem_*`` multiplexer, whose lane
+       choice is registered in E1. The slice keeps 1,176 - 823 - 35 =
+       318 ps to its input register.
    * - ``rst_n``
      - in 50% (588 ps)
      - A top flop (95 ps) and 800 um of buffered wire (390 ps) take
        485 ps.
    * - ``l1_credit``
-     - in 50% (588 ps)
-     - The port's 40% (470 ps), its buffer and about 20 um of strip wire.
+     - in 70% (823 ps)
+     - The port's 40% (470 ps), its buffer and about 20 um of strip wire
+       need 50%. The slice is held to 70% already, so that the frozen slice
+       also meets the ECO revision below.
    * - ``scan_en``, ``scan_in``
      - in 50% (588 ps)
      - A top flop and the wire from the short leg, as for ``rst_n``.
@@ -672,10 +728,10 @@ path, and the slice keeps the rest less the uncertainty.
      - A top flop at the far end of 800 um of wire.
 
 The ECO moves the L1 credits 790 um from slice 0, so in the ECO revision
-the slice's ``l1_credit`` budget is 70% (823 ps): the port's 470 ps, its
+the credit's path to the slice takes 70% (823 ps): the port's 470 ps, its
 buffer and the repeated wire (about 250 ps). The slice registers
-``l1_credit`` in a flop at its south edge, which meets 70% without change
-to the frozen slice.
+``l1_credit`` in a flop at its south edge and is constrained at 70% in the
+base, so it meets the ECO without change.
 
 IR drop
 -------
@@ -847,7 +903,12 @@ Assertions in the RTL check, in every run, that every resident store entry
 is older than an arriving load, that no tracker entry waits on a younger
 store, that a committed store never has an older load waiting in its
 slice, and that an SRAM is never read and written at one word in one
-cycle.
+cycle. At the top they check that a store's first element group follows
+the last group of every older op, that no op with state falls 64 ids
+behind dispatch, and that an element sent the cycle after its generation
+to an idle slice has its verdict at the top within 8 cycles. Only such
+elements are timed, because an element that waits for a credit or behind
+another element is contention.
 
 The testbench runs on the RTL and on the netlists of both levels. A scan
 shift simulation passes a pattern through every chain, and a short
