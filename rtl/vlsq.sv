@@ -77,8 +77,16 @@ module vlsq
   output logic [8:0] scan_out
 );
 
-  localparam int RECENT_STAGES = 5;
+  // The recent ops cover an element from its send until the slices' relayed oldest id shows it.
+  localparam int RECENT_STAGES = 6;
   localparam int TRACK_DEPTH = 16;
+
+  // The queue and commit flags are a cycle old when disp_ready is worked out from them, and
+  // up to two ops can be accepted in between, so their limits are taken two ids early. The
+  // in-flight flags lag two cycles more, so theirs is taken four ids early.
+  localparam logic [SEQ_BITS-1:0] QUEUE_FAR = SEQ_BITS'(62);
+  localparam logic [SEQ_BITS-1:0] FLIGHT_FAR = SEQ_BITS'(60);
+  localparam logic [SEQ_BITS-1:0] COMMIT_FAR = SEQ_BITS'(126);
 
   logic core_rst_n;
   logic reg_rst_sync_n;
@@ -89,9 +97,12 @@ module vlsq
   logic opq_room;
   logic ready_next;
   logic [SEQ_BITS-1:0] next_seq;
+  logic opq_oldest_valid;
+  logic [SEQ_BITS-1:0] opq_oldest_seq;
   logic [OPQ_ENTRIES-1:0] disp_write;
   logic disp_indexed;
   logic protocol_error;
+  logic protocol_event;
   logic [7:0] lookup_index;
   logic lookup_wait;
   logic train_down_valid;
@@ -123,15 +134,28 @@ module vlsq
   logic [OPQ_ENTRIES-1:0] held_set;
   logic [OPQ_ENTRIES-1:0] overlap_set;
   logic [OPQ_ENTRIES-1:0][OPQ_ENTRIES-1:0] age;
-  logic squash_pick;
+  logic squash_possible;
   logic flush_pending;
-  logic kill_valid;
-  logic [SEQ_BITS-1:0] kill_seq;
+  logic kill_valid_next;
+  logic [SEQ_BITS-1:0] kill_seq_next;
+  logic [OPQ_ENTRIES-1:0] kill_mask_next;
+
+  // kill copies
+  logic opq_kill_valid;
+  logic [OPQ_ENTRIES-1:0] opq_kill_mask;
+  logic range_kill_valid;
+  logic [OPQ_ENTRIES-1:0] range_kill_mask;
+  logic agu_kill_valid;
+  logic [SEQ_BITS-1:0] agu_kill_seq;
+  logic [OPQ_ENTRIES-1:0] agu_kill_mask;
+  logic index_kill_valid;
+  logic [SEQ_BITS-1:0] index_kill_seq;
+  logic slice_kill_valid;
+  logic [SEQ_BITS-1:0] slice_kill_seq;
   logic [7:0] squash_lwt_index;
   logic [OPQ_ENTRIES-1:0] range_start;
   logic resolve_valid;
   logic [2:0] resolve_entry;
-  logic [SEQ_BITS-1:0] resolve_seq;
   logic resolve_store;
   logic [ADDR_BITS-1:0] resolve_low;
   logic [ADDR_BITS-1:0] resolve_high;
@@ -191,10 +215,21 @@ module vlsq
 
   // commit boundary and dispatch window
   logic [SEQ_BITS-1:0] commit_seq;
-  logic window_ok;
-  logic commit_ok;
+  logic [SEQ_BITS-1:0] slice_commit_seq;
+  logic flight_accept;
+  logic [SEQ_BITS-1:0] flight_seq;
+  logic lane_far;
+  logic [RECENT_STAGES-1:0] recent_far;
+  logic [SLICES-1:0] slice_far;
+  logic [SLICES-1:0] relay_oldest_valid;
+  logic [SLICES-1:0][SEQ_BITS-1:0] relay_oldest_seq;
+  logic queue_far;
+  logic flight_far;
+  logic commit_far;
   logic [RECENT_STAGES-1:0] recent_valid;
   logic [RECENT_STAGES-1:0][SEQ_BITS-1:0] recent_seq;
+  logic [3:0] check_count;
+  logic [3:0] wait_count;
   logic [3:0] check_events;
   logic [3:0] wait_events;
 
@@ -211,11 +246,12 @@ module vlsq
     .q(reg_rst_sync_n)
   );
 
-  // Register the dispatch ready. It is worked out for the next cycle as if an op were accepted
-  // now and no entry were freed by a kill, and it drops for the cycles in which a kill is applied.
+  // Register the dispatch ready. It is worked out for the next cycle from flags registered a
+  // cycle earlier, as if an op were accepted now and no entry were freed by a kill, and it
+  // drops for the cycles in which a kill may be applied.
   assign op = disp_op;
   assign disp_accept = disp_valid & disp_ready;
-  assign ready_next = opq_room & expect_room & window_ok & commit_ok & ~squash_pick & ~commit_flush & ~flush_pending;
+  assign ready_next = opq_room & expect_room & ~queue_far & ~flight_far & ~commit_far & ~squash_possible & ~commit_flush & ~flush_pending;
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
@@ -238,54 +274,67 @@ module vlsq
     recent_seq <= {recent_seq[RECENT_STAGES-2:0], lane_seq};
   end
 
-  // stall before any id with state would be 64 or more behind the next one
-  always_comb begin
-    logic [SEQ_BITS-1:0] limit;
-    limit = disp_accept ? SEQ_BITS'(63) : SEQ_BITS'(64);
-    window_ok = 1'b1;
-    for (int i = 0; i < OPQ_ENTRIES; i++) begin
-      logic [SEQ_BITS-1:0] distance;
-      distance = next_seq - entry_seq[i];
-      if (entry_valid[i] && distance >= limit) begin
-        window_ok = 1'b0;
-      end
-    end
-    for (int s = 0; s < SLICES; s++) begin
-      logic [SEQ_BITS-1:0] distance;
-      distance = next_seq - oldest_seq_q[s];
-      if (oldest_valid_q[s] && distance >= limit) begin
-        window_ok = 1'b0;
-      end
-    end
-    for (int r = 0; r < RECENT_STAGES; r++) begin
-      logic [SEQ_BITS-1:0] distance;
-      distance = next_seq - recent_seq[r];
-      if (recent_valid[r] && distance >= limit) begin
-        window_ok = 1'b0;
-      end
-    end
-    begin
-      logic [SEQ_BITS-1:0] distance;
-      distance = next_seq - lane_seq;
-      if (|lane_pending && distance >= limit) begin
-        window_ok = 1'b0;
-      end
-    end
-  end
-
+  // Flag an op in the queue, or the commit boundary, that dispatch is getting too far ahead of.
   // The slices compare commit_seq modulo 256, so it must never lag dispatch by 128 or more.
-  always_comb begin
-    logic [SEQ_BITS-1:0] lag;
-    lag = next_seq - commit_seq;
-    commit_ok = disp_accept ? lag < SEQ_BITS'(127) : lag < SEQ_BITS'(128);
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      queue_far <= 1'b0;
+      commit_far <= 1'b0;
+    end else begin
+      queue_far <= opq_oldest_valid && SEQ_BITS'(next_seq - opq_oldest_seq) >= QUEUE_FAR;
+      commit_far <= SEQ_BITS'(next_seq - commit_seq) >= COMMIT_FAR;
+    end
   end
 
-  // commit boundary for the slices
+  // Flag the ops in flight that are too far behind, each by its own register, and OR the flags
+  // a cycle later. The count is kept by the crossbar from a registered accept, which gives the
+  // op queue's count of the cycle before over a single wire. The slices' oldest ids are relayed
+  // once, because their capture registers lie along the whole long leg, and the relay is as
+  // old as the count.
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      flight_accept <= 1'b0;
+      flight_seq <= '0;
+      lane_far <= 1'b0;
+      recent_far <= '0;
+      slice_far <= '0;
+      relay_oldest_valid <= '0;
+      flight_far <= 1'b0;
+    end else begin
+      flight_accept <= disp_accept;
+      flight_seq <= flight_seq + SEQ_BITS'(flight_accept);
+      lane_far <= |lane_pending && SEQ_BITS'(flight_seq - lane_seq) >= FLIGHT_FAR;
+      for (int r = 0; r < RECENT_STAGES; r++) begin
+        recent_far[r] <= recent_valid[r] && SEQ_BITS'(flight_seq - recent_seq[r]) >= FLIGHT_FAR;
+      end
+      relay_oldest_valid <= oldest_valid_q;
+      for (int s = 0; s < SLICES; s++) begin
+        slice_far[s] <= relay_oldest_valid[s] && SEQ_BITS'(flight_seq - relay_oldest_seq[s]) >= FLIGHT_FAR;
+      end
+      flight_far <= lane_far | |recent_far | |slice_far;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    relay_oldest_seq <= oldest_seq_q;
+  end
+
+  // commit boundary
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       commit_seq <= '0;
     end else if (commit_valid) begin
       commit_seq <= commit_id + SEQ_BITS'(1);
+    end
+  end
+
+  // The slices take the boundary a cycle later from a register of their own, which can sit at
+  // the foot of the short leg, since the port and slice 7 are too far apart for one cycle.
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      slice_commit_seq <= '0;
+    end else begin
+      slice_commit_seq <= commit_seq;
     end
   end
 
@@ -297,6 +346,8 @@ module vlsq
     .disp_op(op),
     .room_next(opq_room),
     .next_seq(next_seq),
+    .oldest_valid(opq_oldest_valid),
+    .oldest_seq(opq_oldest_seq),
     .disp_write(disp_write),
     .disp_indexed(disp_indexed),
     .protocol_error(protocol_error),
@@ -306,8 +357,8 @@ module vlsq
     .wb1_valid(wb1_valid),
     .wb1_tag(wb1_tag),
     .wb1_data(wb1_data),
-    .kill_valid(kill_valid),
-    .kill_seq(kill_seq),
+    .kill_valid(opq_kill_valid),
+    .kill_mask(opq_kill_mask),
     .range_start(range_start),
     .range_write(resolve_valid),
     .range_entry(resolve_entry),
@@ -362,7 +413,6 @@ module vlsq
     .predict_enable(predict_enable),
     .resolve_valid(resolve_valid),
     .resolve_entry(resolve_entry),
-    .resolve_seq(resolve_seq),
     .resolve_store(resolve_store),
     .resolve_low(resolve_low),
     .resolve_high(resolve_high),
@@ -374,16 +424,44 @@ module vlsq
     .age(age),
     .commit_flush(commit_flush & core_rst_n),
     .commit_flush_id(commit_flush_id),
-    .squash_pick(squash_pick),
+    .squash_possible(squash_possible),
     .flush_pending(flush_pending),
-    .kill_valid(kill_valid),
-    .kill_seq(kill_seq),
+    .kill_valid_next(kill_valid_next),
+    .kill_seq_next(kill_seq_next),
+    .kill_mask_next(kill_mask_next),
     .squash_valid(squash_valid),
     .squash_id(squash_id),
     .squash_lwt_index(squash_lwt_index),
     .safe_valid(squash_safe_valid),
     .safe_id(squash_safe_id)
   );
+
+  // Copy the kill for each unit and once for the slices, to keep the load on each register
+  // small. The slices' copy is a single register fanned out to all eight.
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      opq_kill_valid <= 1'b0;
+      range_kill_valid <= 1'b0;
+      agu_kill_valid <= 1'b0;
+      index_kill_valid <= 1'b0;
+      slice_kill_valid <= 1'b0;
+    end else begin
+      opq_kill_valid <= kill_valid_next;
+      range_kill_valid <= kill_valid_next;
+      agu_kill_valid <= kill_valid_next;
+      index_kill_valid <= kill_valid_next;
+      slice_kill_valid <= kill_valid_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    opq_kill_mask <= kill_mask_next;
+    range_kill_mask <= kill_mask_next;
+    agu_kill_seq <= kill_seq_next;
+    agu_kill_mask <= kill_mask_next;
+    index_kill_seq <= kill_seq_next;
+    slice_kill_seq <= kill_seq_next;
+  end
 
   vlsq_range u_range (
     .clk(clk),
@@ -405,12 +483,11 @@ module vlsq
     .index_seq(slot_seq),
     .index_min(slot_min),
     .index_max(slot_max),
-    .kill_valid(kill_valid),
-    .kill_seq(kill_seq),
+    .kill_valid(range_kill_valid),
+    .kill_mask(range_kill_mask),
     .range_start(range_start),
     .resolve_valid(resolve_valid),
     .resolve_entry(resolve_entry),
-    .resolve_seq(resolve_seq),
     .resolve_store(resolve_store),
     .resolve_low(resolve_low),
     .resolve_high(resolve_high)
@@ -428,8 +505,8 @@ module vlsq
     .idx_valid(idx_valid),
     .idx_ready(idx_ready),
     .idx_data(idx_data),
-    .kill_valid(kill_valid),
-    .kill_seq(kill_seq),
+    .kill_valid(index_kill_valid),
+    .kill_seq(index_kill_seq),
     .slot_valid(slot_valid),
     .slot_ready(slot_ready),
     .slot_seq(slot_seq),
@@ -466,8 +543,9 @@ module vlsq
     .entry_vlm1(entry_vlm1),
     .entry_base(entry_base),
     .entry_stride(entry_stride),
-    .kill_valid(kill_valid),
-    .kill_seq(kill_seq),
+    .kill_valid(agu_kill_valid),
+    .kill_seq(agu_kill_seq),
+    .kill_mask(agu_kill_mask),
     .slot_valid(slot_valid),
     .slot_seq(slot_seq),
     .slot_data(slot_data),
@@ -523,9 +601,21 @@ module vlsq
     .oldest_seq_q(oldest_seq_q)
   );
 
-  // count verdicts and waits for the registers
+  // count protocol errors a cycle after dispatch, to keep the port out of the counter
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
+      protocol_event <= 1'b0;
+    end else begin
+      protocol_event <= protocol_error;
+    end
+  end
+
+  // Count verdicts and waits for the registers. The counts are registered twice, since the
+  // crossbar and the register block lie at either end of the short leg.
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      check_count <= '0;
+      wait_count <= '0;
       check_events <= '0;
       wait_events <= '0;
     end else begin
@@ -539,8 +629,10 @@ module vlsq
         checks = checks + 4'(verdict_valid_q[s]);
         waits = waits + 4'(load_wait);
       end
-      check_events <= checks;
-      wait_events <= waits;
+      check_count <= checks;
+      wait_count <= waits;
+      check_events <= check_count;
+      wait_events <= wait_count;
     end
   end
 
@@ -558,7 +650,7 @@ module vlsq
     .squash_event(squash_valid),
     .check_events(check_events),
     .wait_events(wait_events),
-    .protocol_error_event(protocol_error),
+    .protocol_error_event(protocol_event),
     .flush_event(flush_pending),
     .predict_enable(predict_enable)
   );
@@ -577,9 +669,9 @@ module vlsq
     .elem_addr(elem_addr[0]),
     .elem_mask(elem_mask[0]),
     .elem_credit(elem_credit[0]),
-    .kill_valid(kill_valid),
-    .kill_seq(kill_seq),
-    .commit_seq(commit_seq),
+    .kill_valid(slice_kill_valid),
+    .kill_seq(slice_kill_seq),
+    .commit_seq(slice_commit_seq),
     .verdict_valid(verdict_valid[0]),
     .verdict_seq(verdict_seq[0]),
     .verdict_store(verdict_store[0]),
@@ -604,9 +696,9 @@ module vlsq
     .elem_addr(elem_addr[1]),
     .elem_mask(elem_mask[1]),
     .elem_credit(elem_credit[1]),
-    .kill_valid(kill_valid),
-    .kill_seq(kill_seq),
-    .commit_seq(commit_seq),
+    .kill_valid(slice_kill_valid),
+    .kill_seq(slice_kill_seq),
+    .commit_seq(slice_commit_seq),
     .verdict_valid(verdict_valid[1]),
     .verdict_seq(verdict_seq[1]),
     .verdict_store(verdict_store[1]),
@@ -631,9 +723,9 @@ module vlsq
     .elem_addr(elem_addr[2]),
     .elem_mask(elem_mask[2]),
     .elem_credit(elem_credit[2]),
-    .kill_valid(kill_valid),
-    .kill_seq(kill_seq),
-    .commit_seq(commit_seq),
+    .kill_valid(slice_kill_valid),
+    .kill_seq(slice_kill_seq),
+    .commit_seq(slice_commit_seq),
     .verdict_valid(verdict_valid[2]),
     .verdict_seq(verdict_seq[2]),
     .verdict_store(verdict_store[2]),
@@ -658,9 +750,9 @@ module vlsq
     .elem_addr(elem_addr[3]),
     .elem_mask(elem_mask[3]),
     .elem_credit(elem_credit[3]),
-    .kill_valid(kill_valid),
-    .kill_seq(kill_seq),
-    .commit_seq(commit_seq),
+    .kill_valid(slice_kill_valid),
+    .kill_seq(slice_kill_seq),
+    .commit_seq(slice_commit_seq),
     .verdict_valid(verdict_valid[3]),
     .verdict_seq(verdict_seq[3]),
     .verdict_store(verdict_store[3]),
@@ -685,9 +777,9 @@ module vlsq
     .elem_addr(elem_addr[4]),
     .elem_mask(elem_mask[4]),
     .elem_credit(elem_credit[4]),
-    .kill_valid(kill_valid),
-    .kill_seq(kill_seq),
-    .commit_seq(commit_seq),
+    .kill_valid(slice_kill_valid),
+    .kill_seq(slice_kill_seq),
+    .commit_seq(slice_commit_seq),
     .verdict_valid(verdict_valid[4]),
     .verdict_seq(verdict_seq[4]),
     .verdict_store(verdict_store[4]),
@@ -712,9 +804,9 @@ module vlsq
     .elem_addr(elem_addr[5]),
     .elem_mask(elem_mask[5]),
     .elem_credit(elem_credit[5]),
-    .kill_valid(kill_valid),
-    .kill_seq(kill_seq),
-    .commit_seq(commit_seq),
+    .kill_valid(slice_kill_valid),
+    .kill_seq(slice_kill_seq),
+    .commit_seq(slice_commit_seq),
     .verdict_valid(verdict_valid[5]),
     .verdict_seq(verdict_seq[5]),
     .verdict_store(verdict_store[5]),
@@ -739,9 +831,9 @@ module vlsq
     .elem_addr(elem_addr[6]),
     .elem_mask(elem_mask[6]),
     .elem_credit(elem_credit[6]),
-    .kill_valid(kill_valid),
-    .kill_seq(kill_seq),
-    .commit_seq(commit_seq),
+    .kill_valid(slice_kill_valid),
+    .kill_seq(slice_kill_seq),
+    .commit_seq(slice_commit_seq),
     .verdict_valid(verdict_valid[6]),
     .verdict_seq(verdict_seq[6]),
     .verdict_store(verdict_store[6]),
@@ -766,9 +858,9 @@ module vlsq
     .elem_addr(elem_addr[7]),
     .elem_mask(elem_mask[7]),
     .elem_credit(elem_credit[7]),
-    .kill_valid(kill_valid),
-    .kill_seq(kill_seq),
-    .commit_seq(commit_seq),
+    .kill_valid(slice_kill_valid),
+    .kill_seq(slice_kill_seq),
+    .commit_seq(slice_commit_seq),
     .verdict_valid(verdict_valid[7]),
     .verdict_seq(verdict_seq[7]),
     .verdict_store(verdict_store[7]),
@@ -814,9 +906,9 @@ module vlsq
       kill_seen <= 1'b0;
     end else begin
       cycle <= cycle + 32'd1;
-      kill_seen <= kill_valid;
+      kill_seen <= slice_kill_valid;
     end
-    kill_seen_seq <= kill_seq;
+    kill_seen_seq <= slice_kill_seq;
     if (group_valid) begin
       lane_birth <= cycle;
     end
@@ -864,8 +956,10 @@ module vlsq
   end
 
   // Track each element per slice in send order. An element sent the cycle after generation, to a
-  // slice with all its element credits and no element in the previous three cycles, must have
-  // its verdict captured at the top within seven cycles of generation.
+  // slice with all its element credits, no element in the previous three cycles and no live
+  // element still awaiting its verdict, must have its verdict captured at the top within seven
+  // cycles of generation. Credits come back as elements leave the input queue, so they alone
+  // do not show that a slice has drained a backlog.
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       track_head <= '0;
@@ -885,9 +979,9 @@ module vlsq
         count = track_count[s];
         found = 1'b0;
         recent_send[s] <= {recent_send[s][1:0], elem_valid[s]};
-        if (kill_valid) begin
+        if (slice_kill_valid) begin
           for (int e = 0; e < TRACK_DEPTH; e++) begin
-            if (at_or_younger(track_seq[s][e], kill_seq)) begin
+            if (at_or_younger(track_seq[s][e], slice_kill_seq)) begin
               track_killed[s][e] <= 1'b1;
             end
           end
@@ -907,10 +1001,17 @@ module vlsq
           order_bad[s] = order_bad[s] | ~found;
         end
         if (elem_valid[s]) begin
+          logic waiting;
+          waiting = 1'b0;
+          for (int e = 0; e < TRACK_DEPTH; e++) begin
+            if (5'(e) < count && !track_killed[s][4'(head + 4'(e))]) begin
+              waiting = 1'b1;
+            end
+          end
           track_seq[s][track_tail[s]] <= elem_seq[s];
           track_birth[s][track_tail[s]] <= lane_birth;
-          track_timed[s][track_tail[s]] <= cycle == lane_birth + 32'd1 && credit_full[s] && recent_send[s] == '0;
-          track_killed[s][track_tail[s]] <= kill_valid && at_or_younger(elem_seq[s], kill_seq);
+          track_timed[s][track_tail[s]] <= cycle == lane_birth + 32'd1 && credit_full[s] && recent_send[s] == '0 && !waiting;
+          track_killed[s][track_tail[s]] <= slice_kill_valid && at_or_younger(elem_seq[s], slice_kill_seq);
           track_tail[s] <= track_tail[s] + 4'd1;
           count = count + 5'd1;
         end

@@ -19,9 +19,10 @@ module vlsq_agu
   input  logic [OPQ_ENTRIES-1:0][ADDR_BITS-1:0] entry_base,
   input  logic [OPQ_ENTRIES-1:0][ADDR_BITS:0] entry_stride,
 
-  // kill
+  // kill, by op queue entry for the held ops and by id for the lanes
   input  logic kill_valid,
   input  logic [SEQ_BITS-1:0] kill_seq,
+  input  logic [OPQ_ENTRIES-1:0] kill_mask,
 
   // index vectors
   input  logic [1:0] slot_valid,
@@ -77,8 +78,8 @@ module vlsq_agu
   logic [ADDR_BITS-1:0] cur_group_base;
   logic [7:0] cur_end;
   logic [3:0] cur_group;
-  logic cur_slot;
-  logic [3:0] cur_start;
+  logic [7:0] byte_slot;
+  logic [7:0][3:0] byte_start;
   logic [LANES-1:0][SLICES-1:0] lane_target;
   logic [LANES-1:0][SLICES-1:0] elem_target;
 
@@ -93,42 +94,67 @@ module vlsq_agu
   logic load_cur;
   logic next_slot;
   logic [1:0][15:0][63:0] slot_words;
-  logic [15:0][63:0] vector;
   logic [7:0][63:0] chunk;
-  logic [LANES-1:0][ADDR_BITS-1:0] lane_offset;
+  logic [LANES-1:0][ADDR_BITS-1:0] lane_term_a;
+  logic [LANES-1:0][ADDR_BITS-1:0] lane_term_b;
   logic [LANES-1:0] elem_ok;
   logic [LANES-1:0][ADDR_BITS-1:0] elem_addr;
   logic [LANES-1:0][7:0] elem_mask;
   logic [LANES-1:0][INDEX_BITS-1:0] elem_index;
   logic [7:0] width_mask;
 
+  // Add as a prefix network of six levels. Written out because synthesis builds the plain sum
+  // as a long ripple here, which the wires of the placed design then make late.
+  function automatic logic [ADDR_BITS-1:0] prefix_add(input logic [ADDR_BITS-1:0] a, input logic [ADDR_BITS-1:0] b);
+    logic [ADDR_BITS-1:0] carry_generate;
+    logic [ADDR_BITS-1:0] carry_propagate;
+    carry_generate = a & b;
+    carry_propagate = a ^ b;
+    for (int level = 0; (1 << level) < ADDR_BITS; level++) begin
+      for (int i = 0; i < ADDR_BITS; i++) begin
+        if (((i >> level) & 1) == 1) begin
+          logic [5:0] j;
+          j = 6'(((i >> (level + 1)) << (level + 1)) + (1 << level) - 1);
+          carry_generate[i] = carry_generate[i] | (carry_propagate[i] & carry_generate[j]);
+          carry_propagate[i] = carry_propagate[i] & carry_propagate[j];
+        end
+      end
+    end
+    return (a ^ b) ^ {carry_generate[ADDR_BITS-2:0], 1'b0};
+  endfunction
+
   assign issue_free = ~next_valid;
 
-  // hold the granted op
+  // Hold the granted op's entry number. Its fields stay put in the op queue until its address
+  // generation is done, so they are read from there.
   always_ff @(posedge clk) begin
     for (int i = 0; i < OPQ_ENTRIES; i++) begin
       if (issue_grant[i]) begin
         next_entry <= 3'(i);
-        next_seq <= entry_seq[i];
-        next_store <= entry_store[i];
-        next_mode <= entry_mode[i];
-        next_eew <= entry_eew[i];
-        next_ieew <= entry_ieew[i];
-        next_vlm1 <= entry_vlm1[i];
-        next_base <= entry_base[i];
-        next_stride <= entry_stride[i][ADDR_BITS-1:0];
       end
     end
   end
 
-  assign next_killed = kill_valid & next_valid & at_or_younger(next_seq, kill_seq);
-  assign cur_killed = kill_valid & cur_valid & at_or_younger(cur_seq, kill_seq);
+  assign next_seq = entry_seq[next_entry];
+  assign next_store = entry_store[next_entry];
+  assign next_mode = entry_mode[next_entry];
+  assign next_eew = entry_eew[next_entry];
+  assign next_ieew = entry_ieew[next_entry];
+  assign next_vlm1 = entry_vlm1[next_entry];
+  assign next_base = entry_base[next_entry];
+  assign next_stride = entry_stride[next_entry][ADDR_BITS-1:0];
+
+  // The held ops keep their op queue entries until address generation is done.
+  assign next_killed = kill_valid & next_valid & kill_mask[next_entry];
+  assign cur_killed = kill_valid & cur_valid & kill_mask[cur_entry];
   assign lanes_killed = kill_valid & at_or_younger(lane_seq, kill_seq);
   assign lanes_clear = ~|(lane_pending & ~lane_sent);
-  assign generate_group = cur_valid & lanes_clear & ~cur_killed;
+  // Nothing is generated or loaded while a kill is applied, which keeps the kill compare off
+  // the enables of the op and lane registers.
+  assign generate_group = cur_valid & lanes_clear & ~kill_valid;
   assign last_group = (cur_mode == MODE_UNIT) ? cur_group == {2'b0, cur_end[7:6]} : cur_group == cur_vlm1[6:3];
   assign finish = generate_group & last_group;
-  assign load_cur = (~cur_valid | finish | cur_killed) & next_valid & ~next_killed;
+  assign load_cur = (~cur_valid | finish) & next_valid & ~kill_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -173,14 +199,18 @@ module vlsq_agu
           cur_group_base <= next_base;
         end
       endcase
-      cur_end <= 8'({8'd0, next_base[2:0]} + (11'(next_vlm1) << next_eew) + (11'd1 << next_eew) - 11'd1);
+      // The last byte lies (vl - 1) << eew bytes plus the element's low bytes after the first.
+      // The low bytes fill the zeros of the shift, so only the start offset carries.
+      cur_end <= 8'(11'(next_base[2:0]) + ((11'(next_vlm1) << next_eew) | ((11'd1 << next_eew) - 11'd1)));
       cur_group <= '0;
-      cur_slot <= next_slot;
-      cur_start <= '0;
+      byte_slot <= {8{next_slot}};
+      byte_start <= '0;
     end else if (generate_group) begin
       cur_group <= cur_group + 4'd1;
       cur_group_base <= cur_group_base + (cur_stride << 3);
-      cur_start <= cur_start + (4'd1 << cur_ieew);
+      for (int b = 0; b < 8; b++) begin
+        byte_start[b] <= byte_start[b] + (4'd1 << cur_ieew);
+      end
     end
   end
 
@@ -194,31 +224,51 @@ module vlsq_agu
     end
   end
 
-  // Lane offsets: lane times stride. A unit-stride op walks its 8-byte chunks as a stride of 8,
-  // and an indexed op has a stride of 0, so one adder per lane serves every mode.
+  // Lane offsets are lane times stride, as two shifted strides so that the lane sum takes one
+  // carry-save step. A unit-stride op walks its 8-byte chunks as a stride of 8, and an indexed
+  // op adds its index instead.
   always_comb begin
-    lane_offset[0] = '0;
-    lane_offset[1] = cur_stride;
-    lane_offset[2] = cur_stride << 1;
-    lane_offset[3] = cur_stride + (cur_stride << 1);
-    lane_offset[4] = cur_stride << 2;
-    lane_offset[5] = cur_stride + (cur_stride << 2);
-    lane_offset[6] = lane_offset[3] << 1;
-    lane_offset[7] = (cur_stride << 3) - cur_stride;
+    lane_term_a[0] = '0;
+    lane_term_b[0] = '0;
+    lane_term_a[1] = cur_stride;
+    lane_term_b[1] = '0;
+    lane_term_a[2] = cur_stride << 1;
+    lane_term_b[2] = '0;
+    lane_term_a[3] = cur_stride;
+    lane_term_b[3] = cur_stride << 1;
+    lane_term_a[4] = cur_stride << 2;
+    lane_term_b[4] = '0;
+    lane_term_a[5] = cur_stride;
+    lane_term_b[5] = cur_stride << 2;
+    lane_term_a[6] = cur_stride << 1;
+    lane_term_b[6] = cur_stride << 2;
+    lane_term_a[7] = cur_stride << 3;
+    lane_term_b[7] = ~cur_stride;
   end
 
-  // Take the group's indices as up to eight words from cur_start. The first word can start
-  // anywhere, later words only at the alignments that a wider index allows.
+  // Take the group's indices as up to eight words from the start word. The first word can start
+  // anywhere, later words only at the alignments that a wider index allows. Each byte of the
+  // words has its own copy of the slot and start registers, to keep the load on each small.
   assign slot_words = slot_data;
-  assign vector = slot_words[cur_slot];
 
   always_comb begin
-    chunk[0] = vector[cur_start];
-    chunk[1] = vector[{cur_start[3:1], 1'b1}];
-    chunk[2] = vector[{cur_start[3:2], 2'd2}];
-    chunk[3] = vector[{cur_start[3:2], 2'd3}];
-    for (int k = 4; k < 8; k++) begin
-      chunk[k] = vector[{cur_start[3], 3'(k)}];
+    for (int b = 0; b < 8; b++) begin
+      logic [3:0] start;
+      logic [1:0][7:0][7:0] byte_of;
+      start = byte_start[b];
+      for (int v = 0; v < 2; v++) begin
+        byte_of[v][0] = slot_words[v][start][8*b +: 8];
+        byte_of[v][1] = slot_words[v][{start[3:1], 1'b1}][8*b +: 8];
+        byte_of[v][2] = slot_words[v][{start[3:2], 2'd2}][8*b +: 8];
+        byte_of[v][3] = slot_words[v][{start[3:2], 2'd3}][8*b +: 8];
+        for (int k = 4; k < 8; k++) begin
+          byte_of[v][k] = slot_words[v][{start[3], 3'(k)}][8*b +: 8];
+        end
+      end
+      // pick the slot last, so that its register drives few gates
+      for (int k = 0; k < 8; k++) begin
+        chunk[k][8*b +: 8] = byte_slot[b] ? byte_of[1][k] : byte_of[0][k];
+      end
     end
   end
 
@@ -232,7 +282,10 @@ module vlsq_agu
       logic [2:0] low_byte;
       logic [2:0] high_byte;
       logic [ADDR_BITS-1:0] index_value;
-      logic [ADDR_BITS-1:0] addend;
+      logic [ADDR_BITS-1:0] partial_sum;
+      logic [ADDR_BITS-1:0] partial_carry;
+      logic [ADDR_BITS-1:0] add_a;
+      logic [ADDR_BITS-1:0] add_b;
       low_byte = '0;
       high_byte = '0;
       element = {cur_group[3:0], 3'(l)};
@@ -258,8 +311,15 @@ module vlsq_agu
           elem_index[l] = element;
         end
       endcase
-      addend = cur_indexed ? index_value : lane_offset[l];
-      elem_addr[l] = cur_group_base + addend;
+      // Add the base and two stride terms in one carry-save step and one carry network. An
+      // indexed op has a single term, so its index skips the carry-save step.
+      partial_sum = cur_group_base ^ lane_term_a[l] ^ lane_term_b[l];
+      partial_carry = {(cur_group_base[ADDR_BITS-2:0] & lane_term_a[l][ADDR_BITS-2:0]) |
+                       (cur_group_base[ADDR_BITS-2:0] & lane_term_b[l][ADDR_BITS-2:0]) |
+                       (lane_term_a[l][ADDR_BITS-2:0] & lane_term_b[l][ADDR_BITS-2:0]), 1'(l == 7)};
+      add_a = cur_indexed ? cur_group_base : partial_sum;
+      add_b = cur_indexed ? index_value : partial_carry;
+      elem_addr[l] = prefix_add(add_a, add_b);
       elem_target[l] = SLICES'(1) << elem_addr[l][5:3];
       if (cur_mode != MODE_UNIT) begin
         elem_mask[l] = width_mask << elem_addr[l][2:0];

@@ -23,7 +23,6 @@ module vlsq_coarse
   // range resolving this cycle
   input  logic resolve_valid,
   input  logic [2:0] resolve_entry,
-  input  logic [SEQ_BITS-1:0] resolve_seq,
   input  logic resolve_store,
   input  logic [ADDR_BITS-1:0] resolve_low,
   input  logic [ADDR_BITS-1:0] resolve_high,
@@ -40,11 +39,12 @@ module vlsq_coarse
   input  logic commit_flush,
   input  logic [SEQ_BITS-1:0] commit_flush_id,
 
-  // kill and squash
-  output logic squash_pick,
+  // kill and squash, with the next kill for the other units' copies
+  output logic squash_possible,
   output logic flush_pending,
-  output logic kill_valid,
-  output logic [SEQ_BITS-1:0] kill_seq,
+  output logic kill_valid_next,
+  output logic [SEQ_BITS-1:0] kill_seq_next,
+  output logic [OPQ_ENTRIES-1:0] kill_mask_next,
   output logic squash_valid,
   output logic [SEQ_BITS-1:0] squash_id,
   output logic [7:0] squash_lwt_index,
@@ -54,6 +54,8 @@ module vlsq_coarse
   output logic [SEQ_BITS-1:0] safe_id
 );
 
+  logic kill_valid;
+  logic [OPQ_ENTRIES-1:0] kill_mask;
   logic [OPQ_ENTRIES-1:0][OPQ_ENTRIES-1:0] overlap;
   logic [OPQ_ENTRIES-1:0] killed_now;
   logic [OPQ_ENTRIES-1:0] resolve_overlap;
@@ -62,8 +64,11 @@ module vlsq_coarse
   logic [OPQ_ENTRIES-1:0] older_unissued;
   logic [OPQ_ENTRIES-1:0] issuable;
   logic [OPQ_ENTRIES-1:0] candidate;
+  logic [OPQ_ENTRIES-1:0] candidate_ready;
   logic [OPQ_ENTRIES-1:0] pick;
-  logic [OPQ_ENTRIES-1:0] pick_older_than_flush;
+  logic [OPQ_ENTRIES-1:0] older_than_flush;
+  logic [OPQ_ENTRIES-1:0] flush_hits;
+  logic [OPQ_ENTRIES-1:0][OPQ_ENTRIES-1:0] at_or_after;
   logic [OPQ_ENTRIES-1:0] unknown_store;
   logic [OPQ_ENTRIES-1:0] oldest_unknown;
   logic resolve_killed;
@@ -88,6 +93,26 @@ module vlsq_coarse
     return result;
   endfunction
 
+  // Compare a <= b as a tree of (greater, equal) pairs, six levels for 48 bits. Written out
+  // because a plain compare was built as a ripple of about twenty gates.
+  function automatic logic at_most(input logic [ADDR_BITS-1:0] a, input logic [ADDR_BITS-1:0] b);
+    logic [63:0] greater;
+    logic [63:0] equal;
+    greater = '0;
+    equal = '1;
+    for (int i = 0; i < ADDR_BITS; i++) begin
+      greater[i] = a[i] & ~b[i];
+      equal[i] = ~(a[i] ^ b[i]);
+    end
+    for (int span = 1; span < 64; span = span * 2) begin
+      for (int i = 0; i < 64; i = i + 2 * span) begin
+        greater[i] = greater[i + span] | (equal[i + span] & greater[i]);
+        equal[i] = equal[i + span] & equal[i];
+      end
+    end
+    return ~greater[0];
+  endfunction
+
   // age matrix: age[i][j] is set when entry i is older than entry j
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -109,8 +134,8 @@ module vlsq_coarse
     for (int j = 0; j < OPQ_ENTRIES; j++) begin
       logic low_below;
       logic high_above;
-      low_below = resolve_low <= entry_high[j];
-      high_above = entry_low[j] <= resolve_high;
+      low_below = at_most(resolve_low, entry_high[j]);
+      high_above = at_most(entry_low[j], resolve_high);
       resolve_overlap[j] = entry_valid[j] & entry_range_valid[j] & ~entry_range_empty[j] & low_below & high_above & resolve_entry != 3'(j);
     end
   end
@@ -140,7 +165,7 @@ module vlsq_coarse
         older_overlap_store[l] = older_overlap_store[l] | (older_store & entry_range_valid[s] & ~entry_issued[s] & overlap[l][s]);
         older_unissued[l] = older_unissued[l] | (age[s][l] & entry_valid[s] & ~entry_issued[s]);
       end
-      killed_now[l] = kill_valid & entry_valid[l] & at_or_younger(entry_seq[l], kill_seq);
+      killed_now[l] = kill_valid & entry_valid[l] & kill_mask[l];
     end
   end
 
@@ -160,13 +185,14 @@ module vlsq_coarse
   assign issue_grant = (issue_free & ~kill_valid) ? oldest_of(issuable, age) : '0;
   assign issue_ahead = |(issue_grant & older_unknown_store);
 
-  // squash pick: younger issued loads, and one issuing now, that the resolving store overlaps
-  assign resolve_killed = kill_valid & at_or_younger(resolve_seq, kill_seq);
+  // Pick the squash among younger issued loads, and one issuing now, that the resolving store
+  // overlaps. Only the range compare and the grant arrive late, so the rest is gathered first.
+  assign resolve_killed = kill_valid & kill_mask[resolve_entry];
 
   always_comb begin
     for (int j = 0; j < OPQ_ENTRIES; j++) begin
-      candidate[j] = resolve_valid & resolve_store & ~resolve_killed & resolve_overlap[j] & ~entry_store[j] & (entry_issued[j] | issue_grant[j]) & age[resolve_entry][j] & ~killed_now[j];
-      pick_older_than_flush[j] = older(entry_seq[j], flush_id);
+      candidate_ready[j] = resolve_valid & resolve_store & ~resolve_killed & ~entry_store[j] & age[resolve_entry][j] & ~killed_now[j];
+      candidate[j] = candidate_ready[j] & resolve_overlap[j] & (entry_issued[j] | issue_grant[j]);
     end
   end
 
@@ -182,6 +208,17 @@ module vlsq_coarse
     end
   end
 
+  // Dispatch stalls for a cycle while a store resolves with an issued or ready load behind it,
+  // since a squash may then be picked.
+  always_comb begin
+    logic younger_load;
+    younger_load = 1'b0;
+    for (int j = 0; j < OPQ_ENTRIES; j++) begin
+      younger_load = younger_load | (age[resolve_entry][j] & entry_valid[j] & ~entry_store[j] & (entry_issued[j] | entry_range_valid[j]));
+    end
+    squash_possible = resolve_valid & resolve_store & younger_load;
+  end
+
   // register the flush at the port
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -195,22 +232,48 @@ module vlsq_coarse
     flush_id <= commit_flush_id;
   end
 
-  // the older of squash and flush sets the kill boundary
-  assign squash_pick = pick_valid;
-  assign flush_wins = flush_pending & ~|(pick & pick_older_than_flush);
+  // The older of squash and flush sets the kill boundary. Any candidate older than the flush
+  // means the pick is, so the choice does not wait for the pick.
+  always_comb begin
+    for (int j = 0; j < OPQ_ENTRIES; j++) begin
+      older_than_flush[j] = older(entry_seq[j], flush_id);
+      flush_hits[j] = flush_pending & entry_valid[j] & at_or_younger(entry_seq[j], flush_id);
+      for (int i = 0; i < OPQ_ENTRIES; i++) begin
+        at_or_after[i][j] = age[i][j] | (i == j);
+      end
+    end
+  end
+
+  assign flush_wins = flush_pending & ~|(candidate & older_than_flush);
+
+  // The kill takes the entries at or after any candidate, since the pick is the oldest of
+  // them. A squash also takes the entry written by a dispatch in this cycle.
+  always_comb begin
+    for (int j = 0; j < OPQ_ENTRIES; j++) begin
+      logic squash_hit;
+      squash_hit = 1'b0;
+      for (int i = 0; i < OPQ_ENTRIES; i++) begin
+        squash_hit = squash_hit | (candidate[i] & at_or_after[i][j]);
+      end
+      kill_mask_next[j] = squash_hit | (pick_valid & ~entry_valid[j]) | flush_hits[j];
+    end
+  end
+
+  assign kill_valid_next = pick_valid | flush_pending;
+  assign kill_seq_next = flush_wins ? flush_id : pick_seq;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       kill_valid <= 1'b0;
       squash_valid <= 1'b0;
     end else begin
-      kill_valid <= pick_valid | flush_pending;
+      kill_valid <= kill_valid_next;
       squash_valid <= pick_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    kill_seq <= flush_wins ? flush_id : pick_seq;
+    kill_mask <= kill_mask_next;
     squash_id <= pick_seq;
     squash_lwt_index <= pick_lwt_index;
   end

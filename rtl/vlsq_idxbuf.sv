@@ -47,17 +47,16 @@ module vlsq_idxbuf
   logic [3:0] expect_tail;
   logic [4:0] expect_count;
 
-  logic head_present;
   logic head_killed;
   logic head_two_beats;
   logic second_beat;
   logic filling_slot;
   logic free_slot;
-  logic any_free;
   logic accept;
   logic write_first;
   logic write_second;
   logic pop;
+  logic ready_next;
   logic [10:0] head_bytes;
 
   logic [1:0][1:0] slot_ieew;
@@ -80,6 +79,7 @@ module vlsq_idxbuf
   logic [2:0] reduce_chunk;
   logic reduce_issue_done;
   logic reduce_start;
+  logic start_dropped;
   logic [1:0] reduce_candidate;
   logic [2:0] reduce_last_chunk;
   logic [127:0] chunk;
@@ -124,6 +124,18 @@ module vlsq_idxbuf
     return halves;
   endfunction
 
+  // Compare the halves of two words side by side, since this compare follows another in the
+  // same cycle.
+  function automatic logic word_greater(input logic [31:0] a, input logic [31:0] b);
+    logic high_greater;
+    logic high_equal;
+    logic low_greater;
+    high_greater = a[31:16] > b[31:16];
+    high_equal = a[31:16] == b[31:16];
+    low_greater = a[15:0] > b[15:0];
+    return high_greater | (high_equal & low_greater);
+  endfunction
+
   function automatic logic [47:0] word_extreme(input logic [3:0][15:0] halves, input logic [1:0] ieew, input logic want_max);
     logic [1:0][31:0] words;
     logic [47:0] result;
@@ -138,7 +150,7 @@ module vlsq_idxbuf
     end
     if (ieew == 2'd3) begin
       result = {words[1][15:0], words[0]};
-    end else if ((words[1] > words[0]) == want_max) begin
+    end else if (word_greater(words[1], words[0]) == want_max) begin
       result = {16'd0, words[1]};
     end else begin
       result = {16'd0, words[0]};
@@ -155,22 +167,48 @@ module vlsq_idxbuf
   endfunction
 
   // head of the expected vectors
-  assign head_present = expect_count != '0;
   assign head_killed = expect_killed[expect_head];
   assign head_bytes = (11'(expect_vlm1[expect_head]) + 11'd1) << expect_ieew[expect_head];
   assign head_two_beats = head_bytes > 11'd64;
   // room for one more next cycle even if an indexed op is accepted now
   assign expect_room = expect_count < 5'(EXPECT_ENTRIES - 1);
 
-  assign any_free = ~&slot_valid;
   assign free_slot = slot_valid[0];
 
   // take a beat only for a vector that is owed, and only with room
-  assign idx_ready = rst_n & head_present & (head_killed | second_beat | any_free);
   assign accept = idx_valid & idx_ready;
   assign write_first = accept & ~head_killed & ~second_beat;
   assign write_second = accept & ~head_killed & second_beat;
   assign pop = accept & (second_beat | ~head_two_beats);
+
+  // Work out idx_ready a cycle ahead from flops, the dispatch and the beat taken now. Heads
+  // killed and slots freed in this cycle are seen a cycle later.
+  always_comb begin
+    logic [4:0] remaining;
+    logic [3:0] head_after;
+    logic second_after;
+    logic [1:0] valid_after;
+    if (accept) begin
+      remaining = expect_count - 5'(pop);
+      head_after = expect_head + 4'(pop);
+      second_after = ~pop;
+      valid_after = slot_valid | ({1'b0, write_first} << free_slot);
+    end else begin
+      remaining = expect_count;
+      head_after = expect_head;
+      second_after = second_beat;
+      valid_after = slot_valid;
+    end
+    ready_next = (remaining != '0 | disp_indexed) & ((remaining != '0 & expect_killed[head_after]) | second_after | ~&valid_after);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      idx_ready <= 1'b0;
+    end else begin
+      idx_ready <= ready_next;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -273,17 +311,27 @@ module vlsq_idxbuf
     end
   end
 
-  // reduce one 128-bit chunk a cycle into the smallest and largest index
+  // Reduce one 128-bit chunk a cycle into the smallest and largest index. A reduction may
+  // start on a slot that is killed in the same cycle, to keep the kill out of the start,
+  // and is then dropped in its first cycle.
   always_comb begin
     for (int s = 0; s < 2; s++) begin
-      reduce_candidate[s] = slot_valid[s] & slot_complete[s] & ~slot_killed[s] & ~slot_release[s];
+      reduce_candidate[s] = slot_valid[s] & slot_complete[s];
     end
   end
 
   assign start_slot = ~(reduce_candidate[0] & ~slot_reduced[0]);
   assign reduce_start = ~reduce_busy & |(reduce_candidate & ~slot_reduced);
   assign reduce_last_chunk = reduce_two_beats ? 3'd7 : 3'd3;
-  assign reduce_abort = slot_killed[reduce_slot];
+  assign reduce_abort = start_dropped | slot_killed[reduce_slot];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      start_dropped <= 1'b0;
+    end else begin
+      start_dropped <= reduce_start & (slot_killed[start_slot] | slot_release[start_slot]);
+    end
+  end
   assign chunk = slot_data[reduce_slot][128*reduce_chunk +: 128];
 
   // mark the bytes of elements inside vl

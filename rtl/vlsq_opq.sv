@@ -14,6 +14,8 @@ module vlsq_opq
   /* verilator lint_on UNUSEDSIGNAL */
   output logic room_next,
   output logic [SEQ_BITS-1:0] next_seq,
+  output logic oldest_valid,
+  output logic [SEQ_BITS-1:0] oldest_seq,
   output logic [OPQ_ENTRIES-1:0] disp_write,
   output logic disp_indexed,
   output logic protocol_error,
@@ -26,9 +28,9 @@ module vlsq_opq
   input  logic [7:0] wb1_tag,
   input  logic [63:0] wb1_data,
 
-  // kill
+  // kill, by entry
   input  logic kill_valid,
-  input  logic [SEQ_BITS-1:0] kill_seq,
+  input  logic [OPQ_ENTRIES-1:0] kill_mask,
 
   // range unit
   input  logic [OPQ_ENTRIES-1:0] range_start,
@@ -131,13 +133,26 @@ module vlsq_opq
   endfunction
 
   assign tail = head + count[2:0];
-  // room next cycle, counting this cycle's retirement and dispatch but not a kill
+
+  // Room next cycle, from flops but for the dispatch. A head that is ready counts as retired
+  // even when a kill holds it back, which is safe because the kill then frees it and more.
   always_comb begin
+    logic head_ready;
     logic [3:0] remaining;
-    remaining = count - 4'(retire);
-    room_next = disp_accept ? remaining < 4'(OPQ_ENTRIES - 1) : remaining < 4'(OPQ_ENTRIES);
+    logic room_after_accept;
+    logic room_after_idle;
+    head_ready = entry_valid[head] & (entry_agen_done[head] | entry_error[head]);
+    remaining = count - 4'(head_ready);
+    room_after_accept = remaining < 4'(OPQ_ENTRIES - 1);
+    room_after_idle = remaining < 4'(OPQ_ENTRIES);
+    room_next = disp_accept ? room_after_accept : room_after_idle;
   end
+
   assign next_seq = disp_seq;
+
+  // The entries in use run from the head, so the head holds the oldest op.
+  assign oldest_valid = count != '0;
+  assign oldest_seq = entry_seq[head];
 
   // check the descriptor
   assign data_error = too_long(disp_op.vlm1[6:4], disp_op.eew);
@@ -183,7 +198,7 @@ module vlsq_opq
       disp_write[i] = disp_accept && tail == 3'(i);
       range_hit[i] = range_write && range_entry == 3'(i);
       agen_hit[i] = agen_done_valid && agen_done_entry == 3'(i);
-      killed[i] = kill_valid & entry_valid[i] & at_or_younger(entry_seq[i], kill_seq);
+      killed[i] = kill_valid & entry_valid[i] & kill_mask[i];
     end
   end
 

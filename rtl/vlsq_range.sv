@@ -27,15 +27,14 @@ module vlsq_range
   input  logic [1:0][ADDR_BITS-1:0] index_min,
   input  logic [1:0][ADDR_BITS-1:0] index_max,
 
-  // kill
+  // kill, by op queue entry
   input  logic kill_valid,
-  input  logic [SEQ_BITS-1:0] kill_seq,
+  input  logic [OPQ_ENTRIES-1:0] kill_mask,
 
   // start and result
   output logic [OPQ_ENTRIES-1:0] range_start,
   output logic resolve_valid,
   output logic [2:0] resolve_entry,
-  output logic [SEQ_BITS-1:0] resolve_seq,
   output logic resolve_store,
   output logic [ADDR_BITS-1:0] resolve_low,
   output logic [ADDR_BITS-1:0] resolve_high
@@ -48,7 +47,6 @@ module vlsq_range
   // first stage: the picked op
   logic first_valid;
   logic [2:0] first_entry;
-  logic [SEQ_BITS-1:0] first_seq;
   logic first_store;
   logic [1:0] first_mode;
   logic [1:0] first_eew;
@@ -61,7 +59,6 @@ module vlsq_range
   // second stage: offsets from the base
   logic second_valid;
   logic [2:0] second_entry;
-  logic [SEQ_BITS-1:0] second_seq;
   logic second_store;
   logic [ADDR_BITS-1:0] second_base;
   logic [1:0][ADDR_BITS-1:0] second_low;
@@ -120,7 +117,6 @@ module vlsq_range
 
   always_ff @(posedge clk) begin
     first_entry <= '0;
-    first_seq <= '0;
     first_store <= 1'b0;
     first_mode <= '0;
     first_eew <= '0;
@@ -130,7 +126,6 @@ module vlsq_range
     for (int i = 0; i < OPQ_ENTRIES; i++) begin
       if (range_start[i]) begin
         first_entry <= 3'(i);
-        first_seq <= entry_seq[i];
         first_store <= entry_store[i];
         first_mode <= entry_mode[i];
         first_eew <= entry_eew[i];
@@ -179,13 +174,12 @@ module vlsq_range
     if (!rst_n) begin
       second_valid <= 1'b0;
     end else begin
-      second_valid <= first_valid & ~(kill_valid & at_or_younger(first_seq, kill_seq));
+      second_valid <= first_valid & ~(kill_valid & kill_mask[first_entry]);
     end
   end
 
   always_ff @(posedge clk) begin
     second_entry <= first_entry;
-    second_seq <= first_seq;
     second_store <= first_store;
     second_base <= first_base;
     second_low <= low_offset;
@@ -198,13 +192,12 @@ module vlsq_range
     if (!rst_n) begin
       resolve_valid <= 1'b0;
     end else begin
-      resolve_valid <= second_valid & ~(kill_valid & at_or_younger(second_seq, kill_seq));
+      resolve_valid <= second_valid & ~(kill_valid & kill_mask[second_entry]);
     end
   end
 
   always_ff @(posedge clk) begin
     resolve_entry <= second_entry;
-    resolve_seq <= second_seq;
     resolve_store <= second_store;
     resolve_low <= second_base + second_low[0] + second_low[1];
     resolve_high <= second_base + second_high[0] + second_high[1] + ADDR_BITS'(second_tail);
