@@ -13,6 +13,9 @@ PNR_RUN = $(PNR) -no_init -no_splash -exit -threads $(PNR_THREADS) -log $(2) $(1
 PNR_HOOKS := $(CURDIR)/tools/hooks
 PNR_EFFORT := normal
 
+# gate-level simulation
+GATESIM_RUN := tools/gatesim.sh
+
 # equivalence
 EQUIV := eqcheck
 EQUIV_THREADS := 4
