@@ -21,12 +21,14 @@ LAYOUT_INPUTS := flow/common/util.tcl flow/common/platform.tcl $(wildcard tools/
 settings = $(foreach name,$(1),$(name)=$($(name)))
 
 export FLOW_HOME PLATFORM_DIR SLOW_CELL_LIBS FAST_CELL_LIBS MACRO_LIBS TECH_LEF CELL_LEFS MACRO_LEFS
-export RC_SCRIPT TRACKS_SCRIPT DONT_USE PNR_DONT_USE
-export $(SLICE_FLOORPLAN_SETTINGS) $(SLICE_PLACE_SETTINGS) TOP_ROUTING_LAYERS
+export PYTHON_EXE RC_SCRIPT RCX_RULES TRACKS_SCRIPT DONT_USE PNR_DONT_USE
+export $(SLICE_FLOORPLAN_SETTINGS) $(SLICE_GLOBAL_SETTINGS) $(SLICE_STITCH_SETTINGS) $(SLICE_PLACE_SETTINGS)
+export $(SLICE_CTS_SETTINGS) $(SLICE_ROUTE_SETTINGS) TOP_ROUTING_LAYERS
 
 .PHONY: test ci-flow check-flow-slice check-flow-faults check-scripts-faults check-floorplan
 .PHONY: check-slvt check-slvt-slice check-slvt-top model
-.PHONY: synth-slice floorplan-slice scan-slice place-slice timing-slice image-slice equiv-slice
+.PHONY: synth-slice floorplan-slice scan-slice global-slice stitch-slice place-slice cts-slice groute-slice route-slice final-slice
+.PHONY: gds-slice views-slice scan-flush-slice check-scan-faults signoff-slice timing-slice image-slice equiv-slice
 .PHONY: synth-top early-slice clean-slice doc/images/vlsq_slice_placed.png
 
 # Synthesis
@@ -67,12 +69,88 @@ scan-slice: floorplan-slice
 	  --outputs $(SLICE_DIR)/scan.odb -- \
 	  env $(SLICE_LAYOUT_ENV) $(call PNR_RUN,flow/slice/scan.tcl,$(SLICE_DIR)/scan.pnr.log)
 
-place-slice: scan-slice
-	@$(STAGE) --name $@ --stamp $(SLICE_DIR)/place.sha --log $(SLICE_DIR)/place.log \
-	  --inputs $(SLICE_DIR)/scan.odb $(SLICE_SDC) flow/slice/place.tcl $(LAYOUT_INPUTS) \
-	  --settings "$(call settings,$(SLICE_PLACE_SETTINGS)) $(PNR) $(PNR_EFFORT)" \
-	  --outputs $(SLICE_DIR)/placed.odb $(SLICE_DIR)/placed.def $(SLICE_DIR)/placed.v -- \
-	  env $(SLICE_LAYOUT_ENV) $(call PNR_RUN,flow/slice/place.tcl,$(SLICE_DIR)/place.pnr.log)
+# Each later stage starts from the database of the one before:
+# $(1) stage, $(2) inputs, $(3) settings, $(4) outputs
+slice_stage = $(STAGE) --name $(1)-slice --stamp $(SLICE_DIR)/$(1).sha --log $(SLICE_DIR)/$(1).log \
+  --inputs $(2) flow/slice/$(1).tcl $(LAYOUT_INPUTS) \
+  --settings "$(call settings,$(3)) $(PNR) $(PNR_EFFORT)" --outputs $(4) -- \
+  env $(SLICE_LAYOUT_ENV) $(call PNR_RUN,flow/slice/$(1).tcl,$(SLICE_DIR)/$(1).pnr.log)
+
+global-slice: scan-slice
+	@$(call slice_stage,global_place,$(SLICE_DIR)/scan.odb $(SLICE_SDC),$(SLICE_GLOBAL_SETTINGS),$(SLICE_DIR)/global.odb)
+
+stitch-slice: global-slice
+	@$(call slice_stage,stitch,$(SLICE_DIR)/global.odb,$(SLICE_STITCH_SETTINGS),$(SLICE_DIR)/stitched.odb $(SLICE_DIR)/scan_chains.txt)
+
+place-slice: stitch-slice
+	@$(call slice_stage,place,$(SLICE_DIR)/stitched.odb $(SLICE_SDC),$(SLICE_PLACE_SETTINGS),$(SLICE_DIR)/placed.odb $(SLICE_DIR)/placed.def $(SLICE_DIR)/placed.v)
+
+cts-slice: place-slice
+	@$(call slice_stage,cts,$(SLICE_DIR)/placed.odb $(SLICE_SDC) flow/common/corners.tcl,$(SLICE_CTS_SETTINGS),$(SLICE_DIR)/cts.odb)
+
+groute-slice: cts-slice
+	@$(call slice_stage,groute,$(SLICE_DIR)/cts.odb $(SLICE_SDC) flow/common/corners.tcl,$(SLICE_CTS_SETTINGS) $(SLICE_ROUTE_SETTINGS),$(SLICE_DIR)/groute.odb)
+
+route-slice: groute-slice
+	@$(call slice_stage,route,$(SLICE_DIR)/groute.odb $(SLICE_SDC) flow/common/corners.tcl,$(SLICE_ROUTE_SETTINGS),$(SLICE_DIR)/routed.odb)
+
+final-slice: route-slice
+	@$(call slice_stage,final,$(SLICE_DIR)/routed.odb $(SLICE_SDC) flow/common/corners.tcl,$(SLICE_ROUTE_SETTINGS),$(SLICE_DIR)/final.odb $(SLICE_DIR)/final.def $(SLICE_DIR)/final.v $(SLICE_DIR)/final.spef)
+
+# GDS from the final DEF and the cells' layouts
+SLICE_GDS_INPUTS := $(SLICE_DIR)/final.def flow/common/gds.py $(KLAYOUT_TECH) $(CELL_GDS)
+
+gds-slice: final-slice
+	@$(STAGE) --name $@ --stamp $(SLICE_DIR)/gds.sha --log $(SLICE_DIR)/gds.log \
+	  --inputs $(SLICE_GDS_INPUTS) --settings "$(SLICE_GDS_ALLOW_EMPTY)" --outputs $(SLICE_DIR)/final.gds -- \
+	  $(PYTHON_EXE) flow/common/gds.py --def $(SLICE_DIR)/final.def --tech $(KLAYOUT_TECH) \
+	  --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --gds $(CELL_GDS) --allow-empty '$(SLICE_GDS_ALLOW_EMPTY)' \
+	  --top $(SLICE) --out $(SLICE_DIR)/final.gds
+
+# Picture of the routed slice, small, for the documents
+doc/images/vlsq_slice_routed.png: final-slice
+	@mkdir -p doc/images
+	@env IMAGE_DEF=$(SLICE_DIR)/final.def IMAGE_FILE=$@ IMAGE_WIDTH=600 QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -exit -threads 2 flow/common/image.tcl > $(SLICE_DIR)/image_routed.log 2>&1 \
+	  || { tail $(SLICE_DIR)/image_routed.log; exit 1; }
+	@echo "wrote $@"
+
+# Hand-off views, each corner in a session of its own
+SLICE_VIEWS_DIR := $(SLICE_DIR)/views
+SLICE_HANDOFF_INPUTS := $(SLICE_DIR)/final.odb $(SLICE_DIR)/final.v $(SLICE_SDC) flow/slice/views.tcl flow/common/util.tcl
+
+views-slice: final-slice
+	@mkdir -p $(SLICE_VIEWS_DIR)
+	@for corner in slow typical fast; do \
+	  case $$corner in slow) libs="$(SLOW_CELL_LIBS)";; typical) libs="$(TYPICAL_CELL_LIBS)";; fast) libs="$(FAST_CELL_LIBS)";; esac; \
+	  outputs="$(SLICE_VIEWS_DIR)/vlsq_slice_$$corner.lib $(SLICE_VIEWS_DIR)/vlsq_slice_$$corner.spef"; \
+	  if [ $$corner = slow ]; then \
+	    outputs="$$outputs $(SLICE_VIEWS_DIR)/vlsq_slice.lef $(SLICE_VIEWS_DIR)/vlsq_slice.v $(SLICE_VIEWS_DIR)/vlsq_slice.sdc"; \
+	  fi; \
+	  $(STAGE) --name $@-$$corner --stamp $(SLICE_VIEWS_DIR)/views_$$corner.sha --log $(SLICE_VIEWS_DIR)/views_$$corner.log \
+	    --inputs $(SLICE_HANDOFF_INPUTS) $(LAYOUT_INPUTS) --settings "$$libs $(PNR)" --outputs $$outputs -- \
+	    env $(SLICE_LAYOUT_ENV) VIEWS_DIR=$(SLICE_VIEWS_DIR) VIEW_CORNER=$$corner VIEW_CELL_LIBS="$$libs" \
+	    $(call PNR_RUN,flow/slice/views.tcl,$(SLICE_VIEWS_DIR)/views_$$corner.pnr.log) || exit 1; \
+	done
+
+# Shift random patterns through every scan chain of the final netlist, and
+# show that a broken chain fails
+SCAN_FLUSH = scripts/scan_flush.py --netlist $(SLICE_DIR)/final.v --chains $(SLICE_DIR)/scan_chains.txt \
+  --models $(CELL_MODELS) $(MACRO_MODELS) --simulator $(GATESIM_RUN)
+
+scan-flush-slice: final-slice
+	@$(SCAN_FLUSH) --work $(SLICE_DIR)/scan_flush
+
+check-scan-faults: final-slice
+	@if $(SCAN_FLUSH) --work $(SLICE_DIR)/faults/scan_flush --break-chain 1; then \
+	  echo "FAIL the flush passed a broken chain"; exit 1; fi
+	@echo "PASS the flush fails on a broken chain"
+
+# Whole sign-off of the slice, one at a time on this machine
+signoff-slice: gds-slice
+	@if pgrep -af "signoff run" | grep -v -e "--only" -e "--early" | grep -q .; then \
+	  echo "signoff-slice: another whole sign-off run is going"; exit 1; fi
+	signoff run signoff/$(SLICE).toml
 
 # Equivalence of the placed netlist with the RTL
 equiv-slice: place-slice

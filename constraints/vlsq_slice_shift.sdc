@@ -13,6 +13,10 @@ set_case_analysis 1 [get_ports scan_en]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
+# Limit the output slew, so that repair sizes the port drivers; the top's
+# long-leg wires start from these pins.
+set_max_transition 80 [all_outputs]
+
 # on-chip variation
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay

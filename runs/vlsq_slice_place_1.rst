@@ -59,7 +59,7 @@ The L1 output binds. Each ``l1_req_data`` bit leaves its flop through
 ``QN`` and an ``INVx1`` that drives the 10 fF port load in 61 ps, against
 200 ps left after the 80% output delay. Placement did not size that
 inverter up, because the constraints set no transition limit on outputs
-(repair reports RSZ-9982 for 79 ports). The plan asks for a strong driver
+(repair reported 79 output ports with neither a buffer nor a limit). The plan asks for a strong driver
 at the south edge, so the output inverters should be sized up, either by a
 ``set_max_transition`` on the outputs or in the flow.
 
