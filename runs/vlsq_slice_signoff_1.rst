@@ -2,7 +2,7 @@ First whole sign-off of the bank slice
 ======================================
 
 ``signoff run signoff/vlsq_slice.toml`` was run on the first routed slice
-(``final.def``, ``final.gds``, ``synth.v``), at commit ``<commit>`` with
+(``final.def``, ``final.gds``, ``synth.v``), at commit ``6b97e46`` (the flow as committed there) with
 the flow changes of the first routed run on top. It took 14 minutes.
 
 Verdict

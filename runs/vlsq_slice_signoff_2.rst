@@ -2,7 +2,7 @@ Second whole sign-off of the bank slice
 =======================================
 
 ``signoff run signoff/vlsq_slice.toml`` was run again at commit
-``<commit>``, on the slice rebuilt with each SRAM clocked by a buffer of
+``6b97e46`` (the flow as committed there), on the slice rebuilt with each SRAM clocked by a buffer of
 its own on the ungated register tree (see the first sign-off run). It took
 13 minutes.
 

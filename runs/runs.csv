@@ -1,0 +1,13 @@
+run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,commit
+vlsq_slice_place_1,vlsq_slice,place,0.078,0.000,-0.007,,,2711,632f473
+vlsq_synth_1,vlsq,synth,,,,,,5267,632f473
+vlsq_place_1,vlsq,place,-0.361,-45.788,-0.020,,,6163,65d5e5c
+vlsq_place_2,vlsq,place,-0.449,-3.720,-0.019,,,6436,7784f28
+vlsq_slice_place_2,vlsq_slice,place (fanout cap; dropped),-0.026,-0.582,0.006,,,2746,6b97e46
+vlsq_slice_place_2,vlsq_slice,place,0.079,0.000,0.006,,,2744,6b97e46
+vlsq_slice_cts_1,vlsq_slice,cts (hold margin 20 ps),0.045,0.000,0.020,,,3015,6b97e46
+vlsq_slice_cts_1,vlsq_slice,cts,0.054,0.000,0.010,,,2897,6b97e46
+vlsq_slice_route_1,vlsq_slice,groute,0.031,0.000,0.011,0,,2916,6b97e46
+vlsq_slice_route_1,vlsq_slice,final,0.0315,0.000,0.0107,0,0,2916,6b97e46
+vlsq_slice_signoff_1,vlsq_slice,signoff,0.0538,0.000,0.0068,0,0,2566,6b97e46
+vlsq_slice_signoff_2,vlsq_slice,signoff,0.0558,0.000,0.0103,0,0,2551,6b97e46
