@@ -10,6 +10,10 @@ create_clock -name reg_clk -period 5000 [get_ports reg_clk]
 set_clock_uncertainty -setup 35 [get_clocks reg_clk]
 set_clock_uncertainty -hold 8 [get_clocks reg_clk]
 
+# Hold scan_en at 0, because the functional mode never shifts. The enable
+# is static here, and the shift mode times it and its buffer tree.
+set_case_analysis 0 [get_ports scan_en]
+
 # port drive and load
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
@@ -122,8 +126,3 @@ set_false_path -hold -from $request_data -to [get_clocks clk]
 # the acknowledge level and sampled only once the synchronized level is high, so hold is not checked.
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_cells {u_regs.read_data*}] -to [get_clocks reg_clk]
 set_false_path -hold -from [get_cells {u_regs.read_data*}] -to [get_clocks reg_clk]
-
-# Bound scan_en into the reg_clk flops. It is driven with the core clock and
-# changes only between shift and capture, so those flops see it as a crossing.
-set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks reg_clk]
-set_false_path -hold -from [get_ports scan_en] -to [get_clocks reg_clk]

@@ -11,7 +11,7 @@ set_clock_uncertainty -setup 35 [get_clocks reg_clk]
 set_clock_uncertainty -hold 8 [get_clocks reg_clk]
 
 # Hold scan_en at 1, because this mode times the shift alone. The functional
-# mode leaves it free, so the capture paths and the enable itself are timed there.
+# mode holds it at 0.
 set_case_analysis 1 [get_ports scan_en]
 
 # port drive and load

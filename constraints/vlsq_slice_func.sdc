@@ -5,6 +5,10 @@ create_clock -name clk -period 1176 [get_ports clk]
 set_clock_uncertainty -setup 35 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
+# Hold scan_en at 0, because the functional mode never shifts. The enable
+# is static here, and the shift mode times it and its buffer tree.
+set_case_analysis 0 [get_ports scan_en]
+
 # port drive and load
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
