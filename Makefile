@@ -253,3 +253,5 @@ clean-slice:
 
 # Top level layout
 -include flow/top/top.mk
+-include flow/eco/eco.mk
+-include scripts/checks.mk

@@ -11,18 +11,28 @@ from pathlib import Path
 FLAVOUR = re.compile(r"\b(\w+)_ASAP7_75t_(?:L|SL)\b")
 
 
-def read_chains(path):
+def read_chains(path, slice_lengths=None):
+    """Lengths and top-level flops of each chain. A chain that runs through a
+    slice counts the flops of all the slice's chains, which it takes in series."""
     lengths = {}
     members = {}
     current = None
     for line in Path(path).read_text().splitlines():
-        match = re.match(r"chain (\d+) flops (\d+)", line)
+        match = re.match(r"chain (\d+) flops (\d+)(?: slice (\S+) .*)?", line)
         if match:
             current = int(match.group(1))
             lengths[current] = int(match.group(2))
             members[current] = []
+            if match.group(3):
+                if not slice_lengths:
+                    sys.exit(f"scan_flush: chain {current} runs through {match.group(3)}, and no slice chains are given")
+                lengths[current] += sum(slice_lengths.values())
+        elif " .. " in line and current is not None:
+            continue
         elif line.strip() and current is not None:
             members[current].append(line.strip())
+        elif line.strip():
+            sys.exit(f"scan_flush: unparsed line in {path}: {line}")
     return lengths, members
 
 
@@ -51,11 +61,13 @@ def break_chain(netlist, flop):
     return netlist[:start] + instance + netlist[end:]
 
 
-def bench(top, ports, chains, stream, length):
+def bench(top, ports, chains, stream, length, clocks):
     lines = ["`timescale 1ns/1ps", "module scan_flush_tb;", "  reg clk = 0;"]
     connections = []
     for direction, width, name in ports:
-        if direction == "input" and name not in ("clk", "scan_en", "scan_in"):
+        if direction == "input" and name in clocks and name != "clk":
+            lines.append(f"  wire {name} = clk;")
+        elif direction == "input" and name not in ("clk", "scan_en", "scan_in"):
             lines.append(f"  wire {width} {name} = 0;")
         elif direction == "output":
             lines.append(f"  wire {width} {name};")
@@ -87,8 +99,10 @@ def bench(top, ports, chains, stream, length):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--netlist", nargs="+", required=True, help="the top's netlist, then any it instantiates")
     parser.add_argument("--chains", required=True, help="chain record of the stitching stage")
+    parser.add_argument("--slice-chains", help="the slice's chain record, for chains that run through a slice")
+    parser.add_argument("--clocks", nargs="+", default=["clk"], help="clock ports, all driven by one bench clock")
     parser.add_argument("--models", nargs="+", required=True, help="cell and macro models")
     parser.add_argument("--simulator", required=True, help="command that takes a file list and a top")
     parser.add_argument("--work", required=True)
@@ -100,14 +114,18 @@ def main():
 
     work = Path(args.work)
     work.mkdir(parents=True, exist_ok=True)
-    lengths, members = read_chains(args.chains)
+    for path in args.netlist + [args.chains] + ([args.slice_chains] if args.slice_chains else []):
+        if not Path(path).is_file():
+            sys.exit(f"scan_flush: missing input {path}")
+    slice_lengths = read_chains(args.slice_chains)[0] if args.slice_chains else None
+    lengths, members = read_chains(args.chains, slice_lengths)
     chains = len(lengths)
     if chains == 0:
         sys.exit("scan_flush: the chain record lists no chain")
     print(f"scan_flush: {chains} chains of {', '.join(str(lengths[c]) for c in sorted(lengths))} flops")
 
     # Copy the netlist onto the kit's models, which exist in one flavour
-    netlist = FLAVOUR.sub(r"\1_ASAP7_75t_R", Path(args.netlist).read_text())
+    netlist = "\n".join(FLAVOUR.sub(r"\1_ASAP7_75t_R", Path(path).read_text()) for path in args.netlist)
     if args.break_chain is not None:
         victim = members[args.break_chain][len(members[args.break_chain]) // 2]
         print(f"scan_flush: breaking chain {args.break_chain} at {victim}")
@@ -121,7 +139,7 @@ def main():
     streams = {c: [generator.randint(0, 1) for _ in range(length)] for c in range(chains)}
     rows = ["".join(str(streams[c][cycle]) for c in reversed(range(chains))) for cycle in range(length)]
     ports = read_ports(netlist, args.top)
-    (work / "scan_flush_tb.v").write_text(bench(args.top, ports, chains, rows, length))
+    (work / "scan_flush_tb.v").write_text(bench(args.top, ports, chains, rows, length, args.clocks))
     files = [str(Path(model).resolve()) for model in args.models]
     files += [str((work / "netlist.v").resolve()), str((work / "scan_flush_tb.v").resolve())]
     (work / "files.f").write_text("\n".join(files) + "\n")
