@@ -88,6 +88,10 @@ module vlsq
   localparam logic [SEQ_BITS-1:0] FLIGHT_FAR = SEQ_BITS'(60);
   localparam logic [SEQ_BITS-1:0] COMMIT_FAR = SEQ_BITS'(126);
 
+  // The ops from the commit boundary to the youngest span at most 128 ids, so killed ids are
+  // kept by their low seven bits.
+  localparam int ID_SLOTS = 128;
+
   logic core_rst_n;
   logic reg_rst_sync_n;
 
@@ -197,7 +201,6 @@ module vlsq
   logic [SLICES-1:0][INDEX_BITS-1:0] elem_index;
   logic [SLICES-1:0][LINE_BITS-1:0] elem_addr;
   logic [SLICES-1:0][7:0] elem_mask;
-  logic [SLICES-1:0] credit_full;
   logic [SLICES-1:0] elem_credit;
   logic [SLICES-1:0] verdict_valid;
   logic [SLICES-1:0][SEQ_BITS-1:0] verdict_seq;
@@ -215,6 +218,12 @@ module vlsq
 
   // commit boundary and dispatch window
   logic [SEQ_BITS-1:0] commit_seq;
+  logic settle_kill_valid;
+  logic [6:0] settle_kill_seq;
+  logic [ID_SLOTS-1:0] id_killed;
+  logic [ID_SLOTS-1:0] kill_span;
+  logic [ID_SLOTS-1:0] accept_slot;
+  logic settle_step;
   logic [SEQ_BITS-1:0] slice_commit_seq;
   logic flight_accept;
   logic [SEQ_BITS-1:0] flight_seq;
@@ -319,12 +328,70 @@ module vlsq
     relay_oldest_seq <= oldest_seq_q;
   end
 
-  // commit boundary
+  // Mark every id that a kill takes, and clear the mark when the id is given out again. A kill
+  // applies in a cycle with no dispatch and takes the ids from kill_seq up to next_seq. The mark
+  // is cleared a cycle after the accept, from the registered copy, to keep the load off the
+  // dispatch port, so a kill in that cycle must win over the clear.
+  function automatic logic [ID_SLOTS-1:0] at_or_above(input logic [6:0] value);
+    logic [7:0] group_above;
+    logic [7:0] group_equal;
+    logic [15:0] low_at_or_above;
+    logic [ID_SLOTS-1:0] result;
+    for (int g = 0; g < 8; g++) begin
+      group_above[g] = 3'(g) > value[6:4];
+      group_equal[g] = 3'(g) == value[6:4];
+    end
+    for (int j = 0; j < 16; j++) begin
+      low_at_or_above[j] = 4'(j) >= value[3:0];
+    end
+    for (int i = 0; i < ID_SLOTS; i++) begin
+      result[i] = group_above[i / 16] | (group_equal[i / 16] & low_at_or_above[i % 16]);
+    end
+    return result;
+  endfunction
+
+  always_comb begin
+    logic [ID_SLOTS-1:0] from_kill;
+    logic [ID_SLOTS-1:0] from_next;
+    from_kill = at_or_above(settle_kill_seq);
+    from_next = at_or_above(next_seq[6:0]);
+    if (settle_kill_seq <= next_seq[6:0]) begin
+      kill_span = from_kill & ~from_next;
+    end else begin
+      kill_span = from_kill | ~from_next;
+    end
+    for (int i = 0; i < ID_SLOTS; i++) begin
+      accept_slot[i] = flight_accept && flight_seq[6:0] == 7'(i);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      settle_kill_valid <= 1'b0;
+      id_killed <= '0;
+    end else begin
+      settle_kill_valid <= kill_valid_next;
+      id_killed <= (id_killed & ~accept_slot) | ({ID_SLOTS{settle_kill_valid}} & kill_span);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    settle_kill_seq <= kill_seq_next[6:0];
+  end
+
+  // Move the commit boundary on a commit, and otherwise over one killed id a cycle. Commits never
+  // name a killed op, so once every op past the last commit is flushed or squashed nothing else
+  // moves it, and the commit lag would stall dispatch for good. Stepping over killed ids is safe
+  // because the slices use the boundary only to drain stores, and killed stores are marked.
+  assign settle_step = commit_seq != next_seq && !(flight_accept && commit_seq == flight_seq) && id_killed[commit_seq[6:0]];
+
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       commit_seq <= '0;
     end else if (commit_valid) begin
       commit_seq <= commit_id + SEQ_BITS'(1);
+    end else if (settle_step) begin
+      commit_seq <= commit_seq + SEQ_BITS'(1);
     end
   end
 
@@ -585,7 +652,6 @@ module vlsq
     .elem_index(elem_index),
     .elem_addr(elem_addr),
     .elem_mask(elem_mask),
-    .credit_full(credit_full),
     .elem_credit(elem_credit),
     .verdict_valid(verdict_valid),
     .verdict_seq(verdict_seq),
@@ -897,8 +963,11 @@ module vlsq
   logic [SLICES-1:0][TRACK_DEPTH-1:0] track_killed;
   logic [SLICES-1:0][3:0] track_head;
   logic [SLICES-1:0][3:0] track_tail;
+  logic [SLICES-1:0][3:0] track_credit;
   logic [SLICES-1:0][4:0] track_count;
-  logic [SLICES-1:0][2:0] recent_send;
+  logic [SLICES-1:0] credit_seen;
+  logic [LANES-1:0][SLICES-1:0] lane_target;
+  logic [SLICES-1:0][2:0] credits_held;
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
@@ -938,6 +1007,18 @@ module vlsq
           window_wide = 1'b1;
         end
       end
+      if (commit_valid) begin
+        a_commit_not_settled: assert (at_or_younger(commit_id, commit_seq))
+          else $error("commit_id %0d is behind the boundary %0d of committed and killed ops", commit_id, commit_seq);
+      end
+      if (disp_accept) begin
+        a_commit_window: assert (!older(next_seq, commit_seq) && next_seq != commit_seq + SEQ_BITS'(ID_SLOTS))
+          else $error("op %0d accepted 128 or more ids past the commit boundary %0d", next_seq, commit_seq);
+      end
+      if (settle_kill_valid) begin
+        a_no_dispatch_at_kill: assert (!disp_accept)
+          else $error("op %0d accepted in the cycle a kill is applied", next_seq);
+      end
       if (squash_valid) begin
         a_squash_not_committed: assert (!older(squash_id, commit_seq))
           else $error("squash_id %0d names a committed op (commit_seq %0d)", squash_id, commit_seq);
@@ -955,22 +1036,54 @@ module vlsq
     end
   end
 
-  // Track each element per slice in send order. An element sent the cycle after generation, to a
-  // slice with all its element credits, no element in the previous three cycles and no live
-  // element still awaiting its verdict, must have its verdict captured at the top within seven
-  // cycles of generation. Credits come back as elements leave the input queue, so they alone
-  // do not show that a slice has drained a backlog.
+  // Check that each slice holding an element credit is sent the lowest lane of a new group for
+  // it in the cycle after generation.
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      credit_seen <= '0;
+      for (int s = 0; s < SLICES; s++) begin
+        credits_held[s] <= 3'(ELEM_CREDITS);
+      end
+    end else begin
+      logic [SLICES-1:0] send_missed;
+      send_missed = '0;
+      credit_seen <= elem_credit;
+      for (int s = 0; s < SLICES; s++) begin
+        logic [LANES-1:0] wanting;
+        logic [LANES-1:0] lowest;
+        credits_held[s] <= credits_held[s] + 3'(credit_seen[s]) - 3'(elem_valid[s]);
+        for (int l = 0; l < LANES; l++) begin
+          wanting[l] = lane_pending[l] & lane_target[l][s];
+        end
+        lowest = wanting & ~(wanting - LANES'(1));
+        if (cycle == lane_birth + 32'd1 && wanting != '0 && (credits_held[s] != '0 || credit_seen[s])) begin
+          send_missed[s] = !elem_valid[s] || (lane_sent & lowest) == '0;
+        end
+      end
+      a_send_after_generation: assert (send_missed == '0)
+        else $error("slices %b hold a credit and missed the first lane of a new group", send_missed);
+    end
+    lane_target <= lane_target_next;
+  end
+
+  // Track each element per slice in send order, and match the element credits, which the slice
+  // returns in the same order, to mark the elements it took on arrival. An element sent the cycle
+  // after generation and taken on arrival met no contention, so its verdict must be captured at
+  // the top within seven cycles of generation (E7), for the op queue at E8. The slice checks
+  // that an element is taken on arrival whenever no hold is in force.
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       track_head <= '0;
       track_tail <= '0;
+      track_credit <= '0;
       track_count <= '0;
-      recent_send <= '0;
     end else begin
       logic [SLICES-1:0] order_bad;
       logic [SLICES-1:0] latency_bad;
+      logic [SLICES-1:0] credit_bad;
       order_bad = '0;
       latency_bad = '0;
+      credit_bad = '0;
       for (int s = 0; s < SLICES; s++) begin
         logic [3:0] head;
         logic [4:0] count;
@@ -978,13 +1091,19 @@ module vlsq
         head = track_head[s];
         count = track_count[s];
         found = 1'b0;
-        recent_send[s] <= {recent_send[s][1:0], elem_valid[s]};
         if (slice_kill_valid) begin
           for (int e = 0; e < TRACK_DEPTH; e++) begin
             if (at_or_younger(track_seq[s][e], slice_kill_seq)) begin
               track_killed[s][e] <= 1'b1;
             end
           end
+        end
+        if (credit_seen[s]) begin
+          credit_bad[s] = track_credit[s] == track_tail[s];
+          if (cycle != track_birth[s][track_credit[s]] + 32'd4) begin
+            track_timed[s][track_credit[s]] <= 1'b0;
+          end
+          track_credit[s] <= track_credit[s] + 4'd1;
         end
         if (verdict_valid_q[s]) begin
           for (int k = 0; k < TRACK_DEPTH; k++) begin
@@ -1001,16 +1120,9 @@ module vlsq
           order_bad[s] = order_bad[s] | ~found;
         end
         if (elem_valid[s]) begin
-          logic waiting;
-          waiting = 1'b0;
-          for (int e = 0; e < TRACK_DEPTH; e++) begin
-            if (5'(e) < count && !track_killed[s][4'(head + 4'(e))]) begin
-              waiting = 1'b1;
-            end
-          end
           track_seq[s][track_tail[s]] <= elem_seq[s];
           track_birth[s][track_tail[s]] <= lane_birth;
-          track_timed[s][track_tail[s]] <= cycle == lane_birth + 32'd1 && credit_full[s] && recent_send[s] == '0 && !waiting;
+          track_timed[s][track_tail[s]] <= cycle == lane_birth + 32'd1;
           track_killed[s][track_tail[s]] <= slice_kill_valid && at_or_younger(elem_seq[s], slice_kill_seq);
           track_tail[s] <= track_tail[s] + 4'd1;
           count = count + 5'd1;
@@ -1020,6 +1132,8 @@ module vlsq
       end
       a_verdict_order: assert (order_bad == '0)
         else $error("verdicts out of send order from slices %b", order_bad);
+      a_credit_order: assert (credit_bad == '0)
+        else $error("element credits with no element outstanding from slices %b", credit_bad);
       a_verdict_latency: assert (latency_bad == '0)
         else $error("verdicts later than 8 cycles after generation from slices %b", latency_bad);
     end

@@ -48,6 +48,7 @@ module vlsq_idxbuf
   logic [4:0] expect_count;
 
   logic head_killed;
+  logic head_kill_now;
   logic head_two_beats;
   logic second_beat;
   logic filling_slot;
@@ -168,6 +169,7 @@ module vlsq_idxbuf
 
   // head of the expected vectors
   assign head_killed = expect_killed[expect_head];
+  assign head_kill_now = kill_valid & at_or_younger(expect_seq[expect_head], kill_seq);
   assign head_bytes = (11'(expect_vlm1[expect_head]) + 11'd1) << expect_ieew[expect_head];
   assign head_two_beats = head_bytes > 11'd64;
   // room for one more next cycle even if an indexed op is accepted now
@@ -175,10 +177,12 @@ module vlsq_idxbuf
 
   assign free_slot = slot_valid[0];
 
-  // take a beat only for a vector that is owed, and only with room
+  // Take a beat only for a vector that is owed, and only with room. A beat taken in the cycle
+  // its op is killed is dropped too, since the kill is not yet in head_killed and no slot is
+  // valid yet for the slot kill to clear.
   assign accept = idx_valid & idx_ready;
-  assign write_first = accept & ~head_killed & ~second_beat;
-  assign write_second = accept & ~head_killed & second_beat;
+  assign write_first = accept & ~head_killed & ~head_kill_now & ~second_beat;
+  assign write_second = accept & ~head_killed & ~head_kill_now & second_beat;
   assign pop = accept & (second_beat | ~head_two_beats);
 
   // Work out idx_ready a cycle ahead from flops, the dispatch and the beat taken now. Heads

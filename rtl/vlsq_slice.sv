@@ -80,6 +80,9 @@ module vlsq_slice
   logic [LINE_BITS-1:0] head_line;
   logic [7:0] head_mask;
   logic [TAG_BITS-1:0] head_tag;
+  logic backlog;
+  logic store_waiting;
+  logic [SEQ_BITS-1:0] store_waiting_seq;
   logic take;
 
   vlsq_slice_input u_input (
@@ -103,6 +106,9 @@ module vlsq_slice
     .head_line(head_line),
     .head_mask(head_mask),
     .head_tag(head_tag),
+    .backlog(backlog),
+    .store_waiting(store_waiting),
+    .store_waiting_seq(store_waiting_seq),
     .take(take)
   );
 
@@ -547,17 +553,19 @@ module vlsq_slice
     end
   end
 
-  // oldest store entry
+  // Report the oldest store held, in the buffer or still at the input. A committed store can
+  // wait at the input behind loads held for a full tracker for as long as the bank keeps its
+  // credits, and the top must still count it in the id window.
   always_ff @(posedge clk) begin
     if (reset) begin
       oldest_valid <= 1'b0;
     end else begin
-      oldest_valid <= buffer_oldest_valid;
+      oldest_valid <= buffer_oldest_valid || store_waiting;
     end
   end
 
   always_ff @(posedge clk) begin
-    oldest_seq <= buffer_oldest_seq;
+    oldest_seq <= buffer_oldest_valid ? buffer_oldest_seq : store_waiting_seq;
   end
 
   // checks
@@ -568,6 +576,42 @@ module vlsq_slice
           else $error("load op %0d arrived behind store op %0d in entry %0d", head_seq, entry_seq[entry], entry);
       end
     end
+  end
+
+  // Follow every element from the slice port to its verdict. One that meets no hold when it
+  // reaches the input register must be taken at once and give its verdict four cycles later,
+  // which bounds the slice's share of the element check. A hold is an older element still
+  // queued, or the store buffer or the tracker having no room for it.
+  logic arrive_valid;
+  logic arrive_store;
+  logic [SEQ_BITS-1:0] arrive_seq;
+  logic arrive_held;
+  logic arrive_killed;
+  logic [3:0] timed_valid;
+  logic [3:0][SEQ_BITS-1:0] timed_seq;
+  logic [3:0] timed_store;
+  logic timed_credit;
+
+  assign arrive_held = backlog || (arrive_store ? buffer_full : (second_read_hazard || !tracker_room));
+  assign arrive_killed = kill_now && at_or_younger(arrive_seq, kill_boundary);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      arrive_valid <= 1'b0;
+      timed_valid <= '0;
+      timed_credit <= 1'b0;
+    end else begin
+      arrive_valid <= elem_valid;
+      timed_valid[0] <= arrive_valid && !arrive_held && !arrive_killed;
+      timed_credit <= arrive_valid && !arrive_held;
+      for (int stage = 1; stage < 4; stage++) begin
+        timed_valid[stage] <= timed_valid[stage-1] && !(kill_now && at_or_younger(timed_seq[stage-1], kill_boundary));
+      end
+    end
+    arrive_store <= elem_store;
+    arrive_seq <= elem_seq;
+    timed_seq <= {timed_seq[2:0], arrive_seq};
+    timed_store <= {timed_store[2:0], arrive_store};
   end
 
   logic [3:0] credits_reserved;
@@ -585,6 +629,18 @@ module vlsq_slice
       if (send_valid) begin
         store_passes_pipeline_load: assert (!(e4_valid && !e4_store && older(e4_seq, send_seq)) && !(e5_valid && !e5_store && older(e5_seq, send_seq)) && !(e6_valid && !e6_store && older(e6_seq, send_seq)) && !(release_valid && older(release_seq, send_seq)))
           else $error("store op %0d sent while an older load is in the pipeline", send_seq);
+      end
+      if (arrive_valid && !arrive_held && !arrive_killed) begin
+        element_taken_on_arrival: assert (take && head_live && head_seq == arrive_seq)
+          else $error("op %0d arrived with no hold in force and was not taken", arrive_seq);
+      end
+      if (timed_valid[3]) begin
+        element_verdict_in_five: assert (verdict_valid && verdict_seq == timed_seq[3] && verdict_store == timed_store[3])
+          else $error("op %0d has no verdict five cycles after it reached the slice", timed_seq[3]);
+      end
+      if (timed_credit) begin
+        element_credit_in_two: assert (elem_credit)
+          else $error("no element credit two cycles after an element taken on arrival");
       end
       if ($past(take && head_live && !head_store, 4) && !$past(reset, 4) && !$past(kill_now, 1) && !$past(kill_now, 2) && !$past(kill_now, 3) && !$past(kill_now, 4)) begin
         load_verdict_in_four: assert (verdict_valid && !verdict_store && verdict_seq == $past(head_seq, 4))

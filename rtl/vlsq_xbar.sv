@@ -23,7 +23,6 @@ module vlsq_xbar
   output logic [SLICES-1:0][INDEX_BITS-1:0] elem_index,
   output logic [SLICES-1:0][LINE_BITS-1:0] elem_addr,
   output logic [SLICES-1:0][7:0] elem_mask,
-  output logic [SLICES-1:0] credit_full,
 
   // returns from the slices, captured here
   input  logic [SLICES-1:0] elem_credit,
@@ -91,7 +90,6 @@ module vlsq_xbar
         elem_addr[s] = elem_addr[s] | ({LINE_BITS{select[s][l]}} & lane_line[l]);
         elem_mask[s] = elem_mask[s] | ({8{select[s][l]}} & lane_mask[l]);
       end
-      credit_full[s] = credits[s] == 3'(ELEM_CREDITS);
     end
   end
 

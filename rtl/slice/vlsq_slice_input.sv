@@ -26,6 +26,9 @@ module vlsq_slice_input
   output logic [LINE_BITS-1:0] head_line,
   output logic [7:0] head_mask,
   output logic [TAG_BITS-1:0] head_tag,
+  output logic backlog,
+  output logic store_waiting,
+  output logic [SEQ_BITS-1:0] store_waiting_seq,
   input logic take
 );
 
@@ -73,6 +76,7 @@ module vlsq_slice_input
   logic pop;
 
   assign queue_empty = !slot_valid[read_pointer];
+  assign backlog = !queue_empty;
   assign in_killed = kill_valid && at_or_younger(in_seq, kill_seq);
 
   // select the queue head, or the input register when the queue is empty
@@ -95,6 +99,21 @@ module vlsq_slice_input
       head_line = slot_line[read_pointer];
       head_mask = slot_mask[read_pointer];
       head_tag = slot_tag[read_pointer];
+    end
+  end
+
+  // Find the oldest store still at the input. Stores arrive in age order, so it is the first
+  // one in queue order, else the one in the input register.
+  always_comb begin
+    store_waiting = in_valid && in_store;
+    store_waiting_seq = in_seq;
+    for (int step = DEPTH - 1; step >= 0; step--) begin
+      logic [POINTER_BITS-1:0] slot;
+      slot = read_pointer + POINTER_BITS'(step);
+      if (slot_valid[slot] && slot_store[slot]) begin
+        store_waiting = 1'b1;
+        store_waiting_seq = slot_seq[slot];
+      end
     end
   end
 
