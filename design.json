@@ -93,6 +93,9 @@
       "model": [
         "tb/models/fakeregfile_32x46.sv"
       ]
+    },
+    {
+      "name": "vlsq_slice"
     }
   ],
   "platform": "asap7",
