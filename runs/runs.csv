@@ -11,3 +11,7 @@ vlsq_slice_route_1,vlsq_slice,groute,0.031,0.000,0.011,0,,2916,6b97e46
 vlsq_slice_route_1,vlsq_slice,final,0.0315,0.000,0.0107,0,0,2916,6b97e46
 vlsq_slice_signoff_1,vlsq_slice,signoff,0.0538,0.000,0.0068,0,0,2566,6b97e46
 vlsq_slice_signoff_2,vlsq_slice,signoff,0.0558,0.000,0.0103,0,0,2551,6b97e46
+vlsq_eco_trial_1,vlsq,eco trial base (L1 and writeback at 50%),0.0996,0.000,0.0103,84,0,54893,232974a
+vlsq_eco_trial_1,vlsq,eco trial (wide M6 rule; dropped),,,,,5286,,232974a
+vlsq_eco_trial_1,vlsq,eco trial (one repeater; dropped),0.0087,0.000,,,0,55035,232974a
+vlsq_eco_trial_1,vlsq,eco trial,0.0297,0.000,0.0103,5,0,55143,232974a
