@@ -142,6 +142,20 @@ def group_one():
     case.add(unit(False, 0, 1, base + 0xB_00F1, pcs.load()))
     cases.append(case)
 
+    # the first index beat of an op taken in the cycle of the kill of that op, at every offset, then a live vector
+    for count in (16, 8):
+        for delay in range(14):
+            case = Case(1, f"kill as the first of {count // 8} index beats arrives, index delay {delay}")
+            start = base + 0xD_0000 + (count // 8 * 16 + delay) * 0x100
+            case.add(indexed(False, 3, 3, [8 * j for j in range(count)], start, pcs.load()), index_delay=delay,
+                     flush_after=8)
+            cases.append(case)
+
+    case = Case(1, "R4 64-bit indices after the killed vectors")
+    case.add(indexed(True, 3, 3, far, base + 0xE_0000), index_delay=50, commit_delay=2)
+    case.add(unit(False, 3, 1, base + 0xF_0000, pcs.load()))
+    cases.append(case)
+
     case = Case(1, "R4 protocol errors")
     case.add(Op(ILLEGAL, False, 0, 4, pc=pcs.load(), base=base))
     case.add(unit(True, 3, 32, base + 0xC_0000))
@@ -190,6 +204,39 @@ def group_two():
         case.add(unit(False, 0, 16, start + 0x10, pcs.load()), base_delay=30)
         case.add(unit(True, 0, 4, start + 0x12))
         cases.append(case)
+
+    # R6: a flushed store at every entry of every store buffer must drain without a request
+    for step in range(64):
+        start = base + 0x5_0000 + step * 0x400
+        case = Case(2, f"R6 flush of a resident store, buffer step {step}")
+        case.add(unit(True, 3, 8, start), commit_delay=40)
+        case.add(unit(False, 3, 8, start, pcs.load()), flush_after=14)
+        case.add(unit(True, 3, 8, start + 0x100))
+        cases.append(case)
+
+    # loads wait in the tracker on three stores, so that the second release wraps past the slots still waiting
+    spread = [8 * (j % 8) + (j // 8) % 8 for j in range(128)]
+    for split in range(1, 28):
+        start = base + 0x6_0000 + split * 0x400
+        case = Case(2, f"tracker wraps to slot {split} while lower slots wait")
+        for k in range(3):
+            case.add(unit(True, 3, 8, start + 0x100 * k), commit_delay=40 + 4 * split + 20 * k)
+        for count in (min(split, 16), split - 16):
+            if count > 0:
+                case.add(indexed(False, 0, 0, spread[:8 * count], start + 0x200, pcs.load()))
+        case.add(indexed(False, 0, 0, spread[:16], start + 0x100, pcs.load()))
+        case.add(indexed(False, 0, 0, spread[:16], start, pcs.load()))
+        cases.append(case)
+
+    # a flush while a slice's input queue is backed up by load elements that each take a second read
+    for bank_number in range(8):
+        for delay in range(8, 16):
+            line = base + 0x7_0000 + (8 * bank_number + delay - 8) * 0x400
+            case = Case(2, f"flush of a load backed up in bank {bank_number}, {delay} cycles after dispatch")
+            for k in (1, 2):
+                case.add(unit(True, 3, 8, line ^ (0x1001 * k << 6)), commit_delay=60)
+            case.add(strided(False, 3, 16, line + 8 * bank_number, 0, 0x0061_0000), flush_after=delay)
+            cases.append(case)
 
     # R7: an older store holds a load, a younger store to the same bytes is committed behind it
     case = Case(2, "R7 younger committed store behind a waiting load")

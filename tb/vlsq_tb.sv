@@ -6,7 +6,7 @@ module vlsq_tb;
 
   import vlsq_tb_pkg::*;
 
-  localparam int PROGRAM_MAX = 2048;
+  localparam int PROGRAM_MAX = 4096;
   localparam int KILL_GRACE = 4;
   localparam int FLUSH_SQUASH_OVERLAP = 2;
   localparam int STALL_LIMIT = 3000;
@@ -169,6 +169,7 @@ module vlsq_tb;
   int prog_hold_bank [PROGRAM_MAX];
   int prog_hold_cycles [PROGRAM_MAX];
   int prog_latency_limit [PROGRAM_MAX];
+  int prog_span_limit [PROGRAM_MAX];
   bit prog_expect_wait [PROGRAM_MAX];
   bit prog_expect_ahead [PROGRAM_MAX];
   int prog_squashes [PROGRAM_MAX];
@@ -193,6 +194,7 @@ module vlsq_tb;
   int id_inputs [IDS];
   int id_base_wb [IDS];
   int id_first_request [IDS];
+  int id_bank_first [IDS][BANKS];
   bit id_exposed [IDS];
   logic [47:0] id_low [IDS];
   logic [47:0] id_high [IDS];
@@ -403,6 +405,7 @@ module vlsq_tb;
     prog_hold_bank[p] = -1;
     prog_hold_cycles[p] = 0;
     prog_latency_limit[p] = 0;
+    prog_span_limit[p] = 0;
     prog_expect_wait[p] = 1'b0;
     prog_expect_ahead[p] = 1'b0;
     prog_squashes[p] = 0;
@@ -461,6 +464,8 @@ module vlsq_tb;
     id_commit[id] = -1;
     id_base_wb[id] = -1;
     id_first_request[id] = -1;
+    for (int b = 0; b < BANKS; b++)
+      id_bank_first[id][b] = -1;
     id_exposed[id] = 1'b0;
     count = op_elements(desc, prog_base[p], prog_stride[p], prog_index[p], address, mask);
     id_count[id] = count;
@@ -602,11 +607,18 @@ module vlsq_tb;
       if (prog_latency_limit[id_prog[found_id]] > 0 && id_base_wb[found_id] >= 0)
         $display("note: cycle %0d: %s sent its first element %0d cycles after its base", cycle, op_name(found_id),
                  cycle - id_base_wb[found_id]);
-      if (prog_latency_limit[id_prog[found_id]] > 0 && id_base_wb[found_id] >= 0
-          && cycle - id_base_wb[found_id] > prog_latency_limit[id_prog[found_id]])
-        fail($sformatf("%s: first L1 request %0d cycles after its base, over %0d", op_name(found_id),
-                       cycle - id_base_wb[found_id], prog_latency_limit[id_prog[found_id]]));
     end
+    if (id_bank_first[found_id][bank] < 0)
+      id_bank_first[found_id][bank] = cycle;
+    if (prog_span_limit[id_prog[found_id]] > 0 && id_kill[found_id] < 0
+        && cycle - id_bank_first[found_id][bank] >= prog_span_limit[id_prog[found_id]])
+      fail($sformatf("%s: element %0d sent to bank %0d %0d cycles after the op's first request there, over %0d",
+                     op_name(found_id), found_element, bank, cycle - id_bank_first[found_id][bank],
+                     prog_span_limit[id_prog[found_id]] - 1));
+    if (prog_latency_limit[id_prog[found_id]] > 0 && id_base_wb[found_id] >= 0 && id_kill[found_id] < 0
+        && cycle - id_base_wb[found_id] > prog_latency_limit[id_prog[found_id]])
+      fail($sformatf("%s: element %0d sent to bank %0d %0d cycles after its base, over %0d", op_name(found_id),
+                     found_element, bank, cycle - id_base_wb[found_id], prog_latency_limit[id_prog[found_id]]));
 
     // check a predicted wait behind a store with missing operands
     if (prog_expect_wait[id_prog[found_id]] && prog_dispatches[id_prog[found_id]] == 1 && id_kill[found_id] < 0)

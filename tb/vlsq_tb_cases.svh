@@ -133,6 +133,89 @@
       fail($sformatf("%0d ops accepted from a store that still has state", most_ahead));
   endtask
 
+  // The true hit in every bank is the third youngest, behind two partial-tag aliases 48 and 49 entries younger.
+  // The store just after it is held 70 cycles longer, so a load element that waits on the wrong entry is late.
+  // Each step takes 51 entries of every buffer, so 64 steps put the true hit at every position.
+  task automatic third_hit_case(input int step);
+    int first;
+    int p;
+    logic [47:0] target;
+    target = region_address(6, 0) + 48'(step) * 48'h1_0000;
+    quiesce();
+    if (step % 16 == 0)
+      $display("third hit: step %0d at cycle %0d", step, cycle);
+    first = add_op(make_op(2'd0, 1'b1, 3, 0, 8, 32'h0072_0000), target, '0, '0, 0, 0, 0);
+    void'(add_op(make_op(2'd0, 1'b1, 3, 0, 8, 32'h0072_0000), target + 48'h4000, '0, '0, 0, 0, 0));
+    for (int k = 1; k <= 23; k++)
+      void'(add_op(make_op(2'd0, 1'b1, 3, 0, 16, 32'h0072_0000), target + 48'h4000 + 48'(k * 128), '0, '0, 0, 0, 0));
+    for (int k = 1; k <= 2; k++)
+      void'(add_op(make_op(2'd0, 1'b1, 3, 0, 8, 32'h0072_0000), target ^ (48'(k * 'h1001) << 6), '0, '0, 0, 0, 0));
+    p = add_op(make_op(2'd0, 1'b0, 3, 0, 8, 32'h0072_0100 + 32'(step)), target, '0, '0, 12, 0, 0);
+    prog_latency_limit[p] = 70;
+    void'(add_op(make_op(2'd0, 1'b1, 3, 0, 8, 32'h0072_0000), target + 48'h8000, '0, '0, 0, 0, 0));
+    for (int q = first; q < prog_count; q++) begin
+      prog_case[q] = 3000 + step;
+      prog_commit_delay[q] = 1;
+    end
+    prog_commit_delay[first] = 100;
+    prog_commit_delay[first + 1] = 170;
+    dispatch_paused = 1'b0;
+    while (next_prog < prog_count)
+      @(negedge clk);
+  endtask
+
+  // A load hits two stores to its bytes, 42 entries apart, and a younger partial-tag alias. Across the wrap the
+  // pickers must still take the younger store as the second youngest hit. Each step takes 45 entries.
+  task automatic second_hit_case(input int step);
+    int first;
+    logic [47:0] target;
+    target = region_address(10, 0) + 48'(step) * 48'h1_0000;
+    quiesce();
+    if (step % 16 == 0)
+      $display("second hit: step %0d at cycle %0d", step, cycle);
+    first = add_op(make_op(2'd0, 1'b1, 3, 0, 8, 32'h0073_0000), target, '0, '0, 0, 0, 0);
+    void'(add_op(make_op(2'd0, 1'b1, 3, 0, 8, 32'h0073_0000), target + 48'h4000, '0, '0, 0, 0, 0));
+    for (int k = 1; k <= 20; k++)
+      void'(add_op(make_op(2'd0, 1'b1, 3, 0, 16, 32'h0073_0000), target + 48'h4000 + 48'(k * 128), '0, '0, 0, 0, 0));
+    void'(add_op(make_op(2'd0, 1'b1, 3, 0, 8, 32'h0073_0000), target, '0, '0, 0, 0, 0));
+    void'(add_op(make_op(2'd0, 1'b1, 3, 0, 8, 32'h0073_0000), target ^ (48'h1001 << 6), '0, '0, 0, 0, 0));
+    void'(add_op(make_op(2'd0, 1'b0, 3, 0, 8, 32'h0073_0100 + 32'(step)), target, '0, '0, 12, 0, 0));
+    void'(add_op(make_op(2'd0, 1'b1, 3, 0, 8, 32'h0073_0000), target + 48'h8000, '0, '0, 0, 0, 0));
+    for (int q = first; q < prog_count; q++) begin
+      prog_case[q] = 4000 + step;
+      prog_commit_delay[q] = 1;
+    end
+    prog_commit_delay[first] = 100;
+    dispatch_paused = 1'b0;
+    while (next_prog < prog_count)
+      @(negedge clk);
+  endtask
+
+  // Every bank holds one store that is a partial-tag alias of the 16 load elements it gets, so each check has
+  // exactly one false hit. A single hit holds no load in the queue, so each bank must send its 16 requests within
+  // 24 cycles, where a hold behind every load would take 32. One entry a step puts the alias at every position.
+  task automatic single_hit_case(input int step);
+    int p;
+    logic [47:0] target;
+    logic [1023:0] spread;
+    target = region_address(14, 0) + 48'(step) * 48'h1000;
+    spread = '0;
+    for (int j = 0; j < 128; j++)
+      spread[j * 8 +: 8] = 8'(8 * (j % 8) + (j / 8) % 8);
+    quiesce();
+    if (step % 16 == 0)
+      $display("single hit: step %0d at cycle %0d", step, cycle);
+    p = add_op(make_op(2'd0, 1'b1, 3, 0, 8, 32'h0074_0000), target ^ (48'h1001 << 6), '0, '0, 0, 0, 0);
+    prog_commit_delay[p] = 40;
+    prog_case[p] = 5000 + step;
+    p = add_op(make_op(2'd2, 1'b0, 0, 0, 128, 32'h0074_0100 + 32'(step)), target, '0, spread, 0, 0, 0);
+    prog_span_limit[p] = 24;
+    prog_case[p] = 5000 + step;
+    dispatch_paused = 1'b0;
+    while (next_prog < prog_count)
+      @(negedge clk);
+  endtask
+
   task automatic test_cases(input int group);
     int record;
     int cases;
@@ -191,6 +274,11 @@
     if (group == 1) begin
       id_window_case();
       cases++;
+      for (int step = 0; step < 64; step++)
+        third_hit_case(step);
+      for (int step = 0; step < 64; step++)
+        single_hit_case(step);
+      cases += 128;
     end
     if (group == 2) begin
       int swept;
@@ -203,6 +291,11 @@
       if (waits == 0)
         fail("WAITS reads 0 after loads that waited behind older stores");
       dispatch_paused = 1'b0;
+    end
+    if (group == 3) begin
+      for (int step = 0; step < 64; step++)
+        second_hit_case(step);
+      cases += 64;
     end
     if (cases == 0)
       fail($sformatf("no directed case in group %0d", group));

@@ -133,11 +133,12 @@
     ctrl_value = value;
   endtask
 
-  // pause dispatch and drain the unit
+  // drain the unit, then pause dispatch
   task automatic quiesce();
-    dispatch_paused = 1'b1;
-    while (!unit_empty() || wbq_due.size() != 0)
+    // Ops that a flush or squash sent back must dispatch again before the pause, or they would run in the next case.
+    while (next_prog < prog_count || !unit_empty() || wbq_due.size() != 0)
       @(negedge clk);
+    dispatch_paused = 1'b1;
     repeat (8) @(negedge clk);
   endtask
 

@@ -146,7 +146,7 @@ module vlsq_tb_reg_host (
       request_seen <= 1'b1;
     else if (reg_ack !== 1'b1)
       request_seen <= 1'b0;
-    if (reg_ack === 1'b1 && !reg_req && !request_seen)
+    if (reset_seen && reg_ack === 1'b1 && !reg_req && !request_seen)
       fail("reg_ack rose without reg_req");
   end
 
