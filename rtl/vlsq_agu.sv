@@ -288,6 +288,7 @@ module vlsq_agu
       logic [ADDR_BITS-1:0] add_b;
       low_byte = '0;
       high_byte = '0;
+      elem_mask[l] = '0;
       element = {cur_group[3:0], 3'(l)};
       chunk_number = {cur_group[1:0], 3'(l)};
       case (cur_ieew)
