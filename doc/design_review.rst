@@ -118,9 +118,11 @@ in ``tests/cases``.
      - The partial tag folds address bits [47:18] into bits [17:6]. A load
        reads at most two full addresses and then waits on the youngest hit
        still unconfirmed, which is safe because stores leave in age order.
-     - Directed runs r8_alias_256k and r8_stride_2_18, with an assertion
-       that the verdict reaches the op queue within 8 cycles of address
-       generation.
+     - Directed runs r8_alias_256k and r8_stride_2_18. In every run the
+       slice asserts that an element with no hold on arrival is taken at
+       once and has its verdict 5 cycles after it reaches the slice, and
+       the top asserts that such an element, sent the cycle after its
+       generation, has its verdict at the top by E8.
    * - R9
      - R1, R3, R6 and R7 need three ops (a store, a load and a younger
        store) to appear. Models at two ops pass with every one of these
@@ -141,11 +143,18 @@ in ``tests/cases``.
      - The top's tree balances the slices' flops. Every L1 pin is driven
        from a slice flop through a strong buffer at the slice's south edge.
        M6 over the south half of the slices and the south strip is kept
-       free. The ECO routes slices 0 and 1 on 0.16 um M6 and adds one
-       repeater per wire for slices 0 to 4 (295 cells, 1.5% of the top).
-     - The ECO trial on the first routed base. It counts added cells
-       against 3% of each level and times ``l1_req0_*`` at 50% at the slow
-       corner with extracted parasitics.
+       free. The ECO routes every L1 wire at minimum width and adds 3, 3,
+       2, 2, 1, 1, 0 and 0 repeaters per wire for slices 0 to 7 (708
+       cells, 1.4% of the top's 50,547 instances). Wires of 0.16 um take
+       four tracks beside each other, not three, and did not route.
+     - The ECO trial on the first routed base
+       (``runs/vlsq_eco_trial_1.rst``), timed at the slow corner with
+       extracted parasitics. Slice 0 meets 50% by 29.7 ps, although its
+       request leaves the slice 236 ps after the top's mean clock, not the
+       140 ps planned. Wide wires left 5,286 router violations, and one
+       repeater per wire left slice 0 at 8.7 ps with a 490 ps slew. The
+       clock check (``runs/vlsq_clock_1.rst``) holds the flops of both
+       levels within 58.8 ps of one mean.
    * - R11
      - M6 is horizontal and M7 vertical (both at a 0.064 um pitch), so an
        800 um bus on M7 runs against the layer's direction. About 670
@@ -155,10 +164,12 @@ in ``tests/cases``.
      - Long-leg buses run on M6 over the slices and on M2, M4 and M6 in
        the strips, and M7 carries jogs only. The track budget is derived
        net of the via stacks, with the ECO's 472 wires included.
-     - The global-route congestion report over slices 0 and 1, for the
-       base and for the ECO trial.
+     - The first routed top (``runs/vlsq_route_1.rst``) uses 3.9% and
+       14.3% of M6 over the north halves of slices 0 and 1. The ECO trial
+       leaves their south halves almost empty and uses 45% of M6 over the
+       south half of slice 7, where the L1 wires of slices 0 to 6 pass.
 
-The specification derives the figures that R10 and R11 rest on. Its track
-budget shows the north strip at 85% use if every slice gets its own copy of
-the kill, commit, reset and scan enable nets, and at 72% if those nets are
-shared, so they are built as one buffered net each.
+The specification derives the figures that R10 and R11 rest on and
+compares them with the first routed top and the ECO trial. The strips are
+sized for 80% use with a copy of the kill, commit, reset and scan enable
+nets for every slice, although each is built as one buffered net.

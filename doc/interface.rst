@@ -47,7 +47,10 @@ Clocks and resets
 The unit has two modes. In functional mode (``func``) ``scan_en`` is 0.
 In shift mode (``shift``) both clocks run at 10 ns and ``scan_en`` is 1.
 The setup uncertainty is 35 ps and the hold uncertainty 8 ps on both clocks
-in both modes.
+in both modes. The constraints of each mode hold ``scan_en`` at its value
+by case analysis, so no mode times a change of ``scan_en``. It reaches
+every flop within two ``clk`` periods at the slow corner, so you should
+change it only while the clocks run at the shift period.
 
 Each reset is synchronized into its own clock domain by two flops and then
 used synchronously. No flop in the unit has an asynchronous reset, so the
@@ -321,43 +324,52 @@ Every accepted op gets a new id, including an op that is dispatched again
 after a squash.
 
 ``disp_ready`` is worked out one cycle ahead and registered, assuming that
-an op offered in the current cycle is taken. It is 0 in every cycle that
-follows a cycle in which one of the following holds.
+an op offered in the current cycle is taken. It is 0 in the cycle after
+one of the following holds. The id window and commit lag conditions are
+registered first, so they act two to five cycles after they arise, and
+their limits lie below 64 and 128 by the ops that can be accepted in
+between.
 
 .. list-table:: Dispatch stalls
    :header-rows: 1
    :widths: 18 82
 
    * - Stall
-     - Condition in the cycle before
+     - Condition
    * - Op queue
      - All 8 op queue entries would be in use. Entries that a kill frees in
        that cycle still count as in use, so ``disp_ready`` can stay 0 for
        one cycle after a kill.
    * - Id window
-     - The next op would get an id 64 or more ahead of the oldest op that
-       still has state in the unit (in the op queue, in address generation,
-       on its way to a slice, or as a store entry in a slice).
+     - An op in the op queue is 62 or more ids behind the next op, or an
+       op further on is 60 or more ids behind the next op of the cycle
+       before. An op further on is in address generation, has sent
+       elements in the last six cycles, or has a store element in a slice,
+       at its input or in its store buffer. No op with state is ever 64 ids
+       behind the newest.
    * - Commit lag
-     - The next op would get an id 128 or more ahead of the commit
-       boundary, the last ``commit_id`` plus 1 (0 after reset).
+     - The next op would get an id 126 or more ahead of the commit
+       boundary (see below).
    * - Index vectors
      - 15 or more index vectors are owed on the index port. One more
        indexed op can still be taken in that cycle, so up to 16 are owed.
    * - Squash
-     - The unit picks a squash, so ``disp_ready`` is 0 in the cycle of
-       ``squash_valid``.
+     - A store's range resolves while a younger load in the op queue has
+       issued or has a known range. This covers the cycle of every
+       ``squash_valid`` and also resolutions that squash nothing.
    * - Flush
      - ``commit_flush`` is 1, or was 1 in the cycle before. ``disp_ready``
        is 0 in the two cycles after a flush.
 
+The commit boundary is the last ``commit_id`` plus 1 (0 after reset).
+Between commits it steps over one killed op a cycle, so that it also moves
+past ops that were flushed or squashed.
+
 The id window and the commit lag keep op ids from aliasing in the modulo
 256 compares. Load elements in the slices are bounded by the commit lag,
 because the core commits a load only after its data has returned. A core
-that stops committing therefore stalls dispatch after 128 ops. Killed ops
-use up ids as well. If the 128 ids after the last commit all go to ops
-that are then killed, for example by repeated flushes, no op is left to
-commit and dispatch stays stalled until the core domain is reset.
+that stops committing therefore stalls dispatch after 128 ops, and
+dispatch resumes by itself when those ops are flushed instead.
 
 .. list-table:: ``disp_op`` fields
    :header-rows: 1
@@ -482,7 +494,13 @@ are both 1. ``idx_ready`` is 1 only when an indexed op accepted at least
 one cycle earlier still awaits its vector or its second beat, so a vector
 can never arrive ahead of its op. A first beat also needs room in the
 buffer (two vectors). The beats of an op that has been killed are taken
-without waiting for room and dropped.
+without waiting for room and dropped, and so is a beat taken in the cycle
+in which its op is killed.
+
+``idx_ready`` comes from a flop. It rises at the earliest in the cycle
+after an indexed op is accepted. A slot freed by address generation or by
+a kill, and an owed vector whose op has just been killed, are seen one
+cycle later, so ``idx_ready`` can stay 0 for a cycle after room appears.
 
 
 Commit and flush
@@ -537,6 +555,10 @@ The core must keep three rules, which the unit relies on.
 3. **Stores early.** A store may be committed before its addresses have
    been generated. Its elements then leave as soon as they reach the head
    of their slice's store buffer.
+
+A committed store element that already stands at the head of its store
+buffer makes its L1 request at the earliest 5 cycles after the
+``commit_valid`` cycle.
 
 The cases in which commits and flushes meet other events are these.
 
@@ -749,9 +771,9 @@ that were already on their way.
 
 An event reaches its counter a few core cycles after it is seen at the
 ports. A squash is counted 1 cycle after ``squash_valid``, a flush 2 cycles
-after ``commit_flush`` and a protocol error 1 cycle after its dispatch. A
-verdict is counted 3 cycles after it leaves its slice, which for a load
-sent to L1 at once is 3 cycles after its L1 request. A read returns the
+after ``commit_flush`` and a protocol error 2 cycles after its dispatch. A
+verdict is counted 4 cycles after it leaves its slice, which for a load
+sent to L1 at once is 4 cycles after its L1 request. A read returns the
 value of a counter in some core cycle between the request's arrival and the
 acknowledge, so events in that window may or may not be included. A write
 of ``CTRL`` applies to every load that issues after ``reg_ack`` rises.
@@ -837,7 +859,7 @@ mean clock arrival at the slice's registers. Input minimum delays are 0.
      - in
      - 1
      - in 50% (588)
-     - Scan shift enable
+     - Scan shift enable, held at 0 by the functional constraints
    * - ``scan_in``
      - in
      - 4
@@ -922,17 +944,18 @@ mean clock arrival at the slice's registers. Input minimum delays are 0.
      - out
      - 1
      - out 70% (823)
-     - The slice held store entries (valid or killed, not yet drained) in
-       the cycle before
+     - The slice held store elements in the cycle before, in its store
+       buffer (valid or killed, not yet drained) or at its input (input
+       register or queue)
    * - ``oldest_seq``
      - out
      - 8
      - out 70% (823)
-     - Op id of the oldest such entry, also one cycle late
+     - Op id of the oldest such element, also one cycle late
    * - ``l1_credit``
      - in
      - 1
-     - in 50% (588)
+     - in 70% (823)
      - Credit back from the L1 bank
    * - ``l1_req_valid``
      - out
@@ -950,11 +973,15 @@ and sends an element only while it holds one. The slice returns one credit
 for every input slot that it frees, including slots of killed elements, so
 every element sent earns exactly one credit back.
 
-``commit_seq`` is the commit boundary, ``commit_id`` + 1, held as a level.
-The slice keeps no committed bit per entry. It compares the op id of the
-head store entry with ``commit_seq``, which is exact because dispatch keeps
-every store entry within 64 ids of the newest op. ``kill_seq`` never names
-a committed op.
+``commit_seq`` is the top's commit boundary one cycle late, held as a
+level. Every op older than it is committed or killed. It can move without
+a commit, one id a cycle, while the top steps over killed ops. The slice
+registers it and keeps no committed bit per entry. It compares the op id of
+the head store entry with ``commit_seq``, which is exact because dispatch
+keeps every store within 64 ids of the newest op and the boundary within
+128. A head store entry whose op is older than ``commit_seq`` at the pin in
+cycle *c* makes its L1 request at the earliest in cycle *c* + 3.
+``kill_seq`` never names a committed op.
 
 The top sends ``kill_valid`` in the same cycle as the last elements that it
 sends of killed ops, and from the next cycle sends no element of a killed
@@ -972,15 +999,23 @@ issued, and address generation and the crossbar keep issue order for each
 slice. The slice checks this with an assertion.
 
 The slice produces exactly one verdict for every element of an op that is
-not killed, stores included (``verdict_store`` = 1). An element that leaves
-the input queue at once has its verdict at the slice's outputs exactly 5
-cycles after its ``elem_valid``, and every cycle that it waits in the queue
-adds one. The queue holds a store while the store buffer is full, and a
-load while the load tracker could overflow or for one cycle behind a load
-with two or more partial-tag hits.
+not killed, stores included (``verdict_store`` = 1). An element is held at
+the input while an older element is queued, or, for a store, while the
+store buffer is full, or, for a load, while the load tracker could
+overflow or for one cycle behind a load with two or more partial-tag hits.
+An element that meets no hold when it reaches the input register is taken
+at once. Its element credit is at the slice's outputs 2 cycles after its
+``elem_valid`` and its verdict 5 cycles after, and every cycle that it
+waits adds one to both. The slice asserts all three
+(``element_taken_on_arrival``, ``element_credit_in_two`` and
+``element_verdict_in_five``).
 
-An element sent in the cycle after its address generation, to a slice that
-holds all 4 element credits and took no element in the 3 cycles before,
-has its verdict registered at the top within 8 cycles of its address
-generation, counting the generation cycle as the first. An assertion at the
-top checks this.
+The top matches the returned credits to the elements in send order
+(``a_credit_order``). An element sent in the cycle after its address
+generation, whose credit is captured at the top 3 cycles after it was
+sent, has its verdict registered at the top within 8 cycles of its address
+generation, counting the generation cycle as the first
+(``a_verdict_latency``). A slice that holds an element credit is sent the
+first of its elements of a new group in the cycle after generation
+(``a_send_after_generation``). Together these time every element that
+meets no contention.

@@ -9,7 +9,8 @@ allows it, squashes a load that an older store turns out to overlap, and
 sends every element to its L1 bank only once no older store element in
 that bank covers the same bytes. It is built in ASAP7 for 850 MHz as one
 top level, ``vlsq``, and eight copies of one hardened bank slice,
-``vlsq_slice``. The unit has about 212,000 placed cells and 16 SRAMs.
+``vlsq_slice``. The first routed unit has about 161,700 placed cells,
+against the 212,000 planned, and 16 SRAMs.
 
 The ports, the registers and every rule that you need to verify the unit
 are given in the vlsq interface document. This document
@@ -129,9 +130,10 @@ eight copies are the same hardened block, with no parameter override.
      - flops
      - Credit counter (8), request register
 
-``STORE_ENTRIES`` is 64 until the first synthesis fixes it, and any value
-from 40 to 64 is accepted. At 64 a slice holds the chunks of 32 unit-stride
-stores of 128 bytes. The entry index is 6 bits at every size.
+``STORE_ENTRIES`` is 64, the top of the accepted range of 40 to 64, as the
+first synthesis confirmed (see `Slice outline`_). At 64 a slice holds the
+chunks of 32 unit-stride stores of 128 bytes. The entry index is 6 bits at
+every size.
 
 The store-element buffer is a circular FIFO in age order. Stores arrive at
 a slice in age order, because a store issues only after every older op has
@@ -163,8 +165,10 @@ When its hit clears, the tracker reads the address one cycle ahead and
 releases the request.
 
 The head store entry leaves once it is valid and its op id is older than
-``commit_seq``. No entry keeps a committed bit. The compare is exact
-because dispatch keeps every store entry within 64 ids of the newest op.
+``commit_seq``. Every op older than ``commit_seq`` is committed or killed,
+because the top steps the boundary over killed ids as well. No entry keeps
+a committed bit. The compare is exact because dispatch keeps every store
+within 64 ids of the newest op and the boundary within 128.
 The drain reads the head's address from the 64x64 SRAM in a cycle in which
 no load check needs the read port and the tracker releases no load. That
 read reserves a credit and the L1 port for the next cycle, and the store
@@ -178,9 +182,12 @@ The slice returns an element credit for every input slot that it frees,
 killed elements included, and gives no verdict for an element that it has
 killed. It stops taking elements from its input queue while the store
 buffer or the tracker could overflow with what is already in E3 to E6.
-``oldest_valid`` and ``oldest_seq`` are registered behind the buffer's
-head, so they lag the buffer by one cycle. An SRAM read and write never
-address the same word in one cycle, which an assertion checks.
+``oldest_valid`` and ``oldest_seq`` report the oldest store in the buffer
+or still at the input (input register or queue). They are registered, so
+they lag by one cycle. The input must be covered, because a store can wait
+there behind loads held for a full tracker for as long as the bank keeps
+its credits. An SRAM read and write never address the same word in one
+cycle, which an assertion checks.
 
 
 Pipeline
@@ -244,6 +251,10 @@ address generation to the verdict registered at the top.
      - Verdicts counted, and the count registered.
    * - E9
      - top
+     - Count registered again by the register port, at the other end of
+       the short leg.
+   * - E10
+     - top
      - Register counters updated.
 
 E4 to E6 never stall, so every verdict is at the slice's outputs exactly 4
@@ -297,36 +308,55 @@ in the same cycle. The oldest overlap is picked through the age matrix and
 registered. In the next cycle ``squash_valid`` and ``squash_id`` report
 it, and at the end of that cycle the load and every younger op are killed
 in the op queue, the range unit, address generation, the crossbar and the
-index buffer. The slices get the same ``kill_valid`` and ``kill_seq``,
-register them and apply them one cycle later. The core dispatches the ops
-again under new ids.
+index buffer. Each unit takes the kill from its own copy of the register.
+Address generation neither starts nor loads an op in the kill cycle, so it
+pauses for one cycle. The slices get the same ``kill_valid`` and
+``kill_seq``, register them and apply them one cycle later. The core
+dispatches the ops again under new ids.
 
 A flush kills in the same way, but ``commit_flush`` is registered at the
 port first, so its kill comes two cycles after the flush. When a squash and
 a flush meet in one cycle, the older of the two boundaries is used.
-Dispatch is closed while a kill is on its way (``disp_ready`` is 0 in the
-cycle of the squash and in the two cycles after a flush), so every op that
-is accepted before a kill and is at or younger than its boundary is killed,
-and no op accepted later is.
+Dispatch is closed while a kill is on its way, so every op that is
+accepted before a kill and is at or younger than its boundary is killed,
+and no op accepted later is. ``disp_ready`` is 0 in the two cycles after a
+flush and in the cycle after every store range that resolves with a
+younger issued or ranged load in the op queue. The second rule is decided
+from the resolution alone, ahead of the pick, which keeps the range
+compare and the pick off the ``disp_ready`` path, and it covers every
+squash.
 
-Because every dispatched op gets a new op id, each slice keeps the kill and commit boundaries as op ids and applies
-them to its resident entries and to every element or verdict that arrives
-later. Killed store entries drain at the head without a request. The index
-buffer drops the vectors of killed ops and still takes, and drops, the
-vectors that are still to come for them, because the register file sends
-one for every indexed op that was dispatched. It takes their beats without
-waiting for room.
+Because every dispatched op gets a new op id, each slice keeps the kill and
+commit boundaries as op ids and applies them to its resident entries and to
+every element or verdict that arrives later. Killed store entries drain at
+the head without a request. The index buffer drops the vectors of killed
+ops and still takes, and drops, the vectors that are still to come for
+them, because the register file sends one for every indexed op that was
+dispatched. It takes their beats without waiting for room.
 
 Dispatch stalls before op ids could alias in the modulo 256 compares. The
 next op must stay less than 64 ids ahead of every op in the op queue or in
-address generation, of every op that sent elements in the last five cycles,
-and of the oldest store entry in each slice, which the slices report on
-``oldest_seq``. That report lags by one cycle in the slice and one at the
-top, and the five cycles cover an element from the crossbar until it shows
-there. Load elements in the slices are not in the window. They are covered
-instead by a second limit, under which the next op stays less than 128 ids
-ahead of ``commit_seq``, because a load is committed only after its data
+address generation, of every op that sent elements in the last six cycles,
+and of the oldest store in each slice, which the slices report on
+``oldest_seq``. That report lags by one cycle in the slice and two at the
+top, where it is captured and then relayed, and the six cycles cover an
+element from the crossbar until it shows there. Each distance is flagged in
+a register of its own and the flags are ORed a cycle later, so the limits
+are taken early, at 62 ids for the op queue and at 60 for the rest, whose
+distances are taken from the previous cycle's count. Load elements in the
+slices are not in the window. They are covered instead by a second limit,
+under which the next op stays less than 128 ids ahead of the commit
+boundary (flagged at 126), because a load is committed only after its data
 has returned.
+
+The commit boundary moves to ``commit_id`` + 1 on a commit and otherwise
+steps over one killed id a cycle. The top keeps a map of the 128 ids from
+the boundary up, which a kill marks from its boundary to the next id and
+an accept clears. Without the steps, repeated flushes with no commit in
+between would leave no op to commit and stall dispatch for good. The
+slices take the boundary one cycle later from a register of their own at
+the foot of the short leg, because the port and slice 7 are too far apart
+for one cycle.
 
 The safe boundary is the oldest op younger than a store whose range is
 still unknown. No op older than it can be squashed. The core commits a load
@@ -358,7 +388,10 @@ Clocks, resets and modes
 The core clock ``clk`` has a period of 1.176 ns and the register-port
 clock ``reg_clk`` 5.0 ns, asynchronous to it. Only the register port's own
 flops run on ``reg_clk``. The slices see ``clk`` only. In shift mode both
-clocks run at 10 ns with ``scan_en`` at 1.
+clocks run at 10 ns with ``scan_en`` at 1. The constraints of each mode,
+at both levels, hold ``scan_en`` at its value by case analysis. It changes
+only between modes, and its tree of about 500 buffers would otherwise
+need more than the 40% budget to reach slice 7.
 
 Each reset is synchronized by a ``vlsq_sync`` in its own domain and then
 used synchronously, because no ASAP7 scan flop has an asynchronous reset.
@@ -385,17 +418,17 @@ at the northeast.
    * - Item
      - Size (um)
    * - Slice die
-     - 87.264 x 88.56 (estimate, see `Slice outline`_)
+     - 76.032 x 77.76 (see `Slice outline`_)
    * - Slice pitch and channel
-     - 98.928 and 11.664
+     - 87.696 and 11.664
    * - Foot of the short leg (west of slice 0)
      - 90.72
    * - South strip, slice row, north strip
-     - 10.8, 88.56, 10.8
+     - 15.12, 77.76, 12.96
    * - Long leg
-     - 876.528 x 110.16
+     - 786.672 x 105.84
    * - Whole outline
-     - 876.528 x 190.08, notch from (200.016, 110.16) to the northeast
+     - 786.672 x 190.08, notch from (200.016, 105.84) to the northeast
        corner
 
 In the short leg the op queue, coarse checker and load-wait table sit at
@@ -425,11 +458,11 @@ pins keeps room for hold buffers.
      - West edge of the short leg
      - M4, M6
    * - ``idx_*`` (514)
-     - The notch edges, from their corner out, half on each
-     - M4 (west edge), M5 (south edge)
+     - West edge of the notch, from its corner up
+     - M4 and M6, alternating
    * - ``l1_req<i>_*``, ``l1_credit<i>`` (59 per slice)
      - South edge, under slice *i*
-     - M5, M7
+     - M5
    * - ECO revision: all L1 pins (472)
      - East end of the long leg
      - M4, M6
@@ -439,7 +472,11 @@ horizontal layer over the slices, and M7 is vertical (both at a 0.064 um
 pitch). Buses along the long leg therefore run on M6 over the slices and on
 M2, M4 and M6 in the strips. M7 carries only north-south jogs. In the base
 revision M6 over the south half of the slices and over the south strip is
-blocked from slice 0 eastwards, to keep it for the ECO.
+blocked from slice 0 eastwards, to keep it for the ECO. The index pins stand
+on the notch's west edge only, because wires from its south edge turned
+west through the corner where the long-leg buses leave the short leg, the
+only overflow that global routing found. The L1 pins stay on M5, because a
+via from an M7 pin would cross the M6 kept for the ECO.
 
 The power mesh of the top is on M8 (horizontal straps 1.6 um wide, one every
 10.8 um, alternating VDD and VSS) and M9 (vertical straps 1.6 um wide, a
@@ -455,12 +492,15 @@ Clocking
 
 ``clk`` enters on the west edge of the short leg. The top's clock tree
 balances the slices' flops, not their clock pins, against the top's own
-registers. Each slice's insertion delay (100 to 150 ps) is given to the
-top's tree builder at the slice's clock pin, so the top delivers ``clk`` to
-that pin earlier by the same amount. Every path across the slice boundary
-and every port budget then sees one mean clock arrival. Without this, the
-slice's insertion delay would land on the ECO's L1 path, and the clock
-trees are frozen in the ECO.
+registers. Each slice's insertion delay (179 ps at the slow corner) is
+given to the top's tree builder at the slice's clock pin, so the top
+delivers ``clk`` to that pin earlier by the same amount. Every path across
+the slice boundary and every port budget then sees one mean clock arrival.
+Without this, the slice's insertion delay would land on the ECO's L1 path,
+and the clock trees are frozen in the ECO. Flat over both levels of the
+routed unit, every flop lies within 34 ps of the common mean at the slow
+corner, and each slice's mean within 24 ps of the top's
+(``runs/vlsq_clock_1.rst``).
 
 ``reg_clk`` has its own small tree in the short leg. The clock gates hold
 every register whose value changes only on a write: op queue entries,
@@ -480,8 +520,8 @@ of a slice's chain keeps the slice's 50% scan budget, because a scan port
 on the west edge is up to 800 um from slice 7. ``scan_en`` opens every clock
 gate during shift.
 
-A chain in ``clk`` holds about 3,800 slice flops and 860 top flops, which
-shift in about 47 us at 100 MHz. In the RTL the chains are not stitched.
+A chain in ``clk`` holds 3,807 slice flops and 1,009 top flops, which
+shift in about 48 us at 100 MHz. In the RTL the chains are not stitched.
 The layout stitches them by location after the first global placement, and
 a scan shift simulation runs through every chain.
 
@@ -492,15 +532,7 @@ Sizes and margins
 Slice outline
 -------------
 
-.. admonition:: Estimate
-
-   This is the one place where the slice's cell area is estimated. Replace
-   the average cell area below with the first synthesis's figure (its cell
-   area, with flops at the size of their scan twins, over its cell count)
-   and recompute this table. The layout script sizes the slice from the
-   synthesized netlist in the same way.
-
-The slice is planned at 24,000 cells. About 3,800 are flops: 1,984 in the
+The slice was planned at 24,000 cells. About 3,800 are flops: 1,984 in the
 store-element buffer (64 entries of 31 bits), about 960 in the load
 tracker (32 entries of about 30 bits), 268 in the input queue and about 590
 in the pipeline and L1 port. Each flop becomes a scan flop
@@ -537,113 +569,130 @@ tracks up the core, so that the slice's pins land on the top's tracks. The
 two SRAMs (28.0 and 16.8 um tall) take half of the east edge, with 1.08 um
 halos.
 
+The first synthesis gave 11,895 cells per slice at 64 store entries, 3,742
+of them flops (``runs/vlsq_slice_place_1.rst``). The flops are as planned,
+but the other cells come to about 40% of the estimate. Synthesis at 40,
+52 and 64 entries adds about 110 cells per entry, so 24,000 cells would
+take about 176 entries, well beyond the accepted 40 to 64.
+``STORE_ENTRIES`` therefore stays at 64, the value nearest the plan. The
+layout sizes the slice from the synthesized netlist in the same way as the
+table above, and the placed slice compares with the plan as follows
+(``runs/vlsq_slice_place_1.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Item
+     - Planned
+     - Measured
+   * - Cells
+     - 24,000
+     - 11,895 after synthesis, 12,518 placed
+   * - Core
+     - 85.536 x 86.4 um
+     - 74.304 x 75.6 um
+   * - Die
+     - 87.264 x 88.56 um
+     - 76.032 x 77.76 um
+   * - Utilization
+     - 47.2%
+     - 48.3%
+
+The die shrinks much less than the cell count, because the flops, which
+were counted at their real size, take more than half of the cell area.
+
 Top outline and channels
 ------------------------
 
 The slice pitch is the slice width plus at most 12 um, rounded down to the
-0.432 um grid: 87.264 + 12 = 99.264, so the pitch is 98.928 um and each
-channel 11.664 um. A channel needs much less for its cells. The widest,
-east of slice 0, holds repeaters for about half of the crossbar wires that
-cross it (about 380) and 59 ECO repeaters, about 440 cells of 0.12 um², or
-53 um², against 11.664 x 88.56 = 1,033 um². The rest is kept because, once
-the slices are placed, the channels and strips are the only room for the
-ECO's cells and for hold repair, and a narrower channel would save less
-than 5% of the leg.
+0.432 um grid: 76.032 + 12 = 88.032, so the pitch is 87.696 um and each
+channel 11.664 um, as planned. A channel needs much less for its cells.
+The widest, east of slice 0, holds repeaters for about half of the crossbar
+wires that cross it (about 380), about 46 um² against 11.664 x 77.76 =
+907 um². The rest is kept because, once the slices are placed, the
+channels and strips are the only room for the ECO's cells and for hold
+repair, and a narrower channel would save less than 5% of the leg.
 
 The long leg is the foot (90.72 um), seven slice pitches, one slice and
-half a channel: 90.72 + 7 x 98.928 + 87.264 + 5.832 = 876.3, rounded up
-to 876.528 um. Its height is the south strip, the slice and the north
-strip, 10.8 + 88.56 + 10.8, rounded to rows with the 1.08 um core margin:
-110.16 um.
+half a channel: 90.72 + 7 x 87.696 + 76.032 + 5.832 = 786.456, rounded up
+to 786.672 um. Its height is the south strip, the slice and the north
+strip, 15.12 + 77.76 + 12.96 = 105.84 um. The whole outline is 786.672 x
+190.08 um, with the notch from (200.016, 105.84)
+(``runs/vlsq_place_1.rst``). The estimated slice had given 876.528 x
+110.16 um for the long leg.
 
-The shared logic has about 6,900 flops (the index buffer's 2,048, the op
-queue's 2,240, the load-wait table's 512 and the crossbar's 872 among
-them) in its 20,000 cells, which gives 6,900 x 0.3645 + 13,100 x 0.0875 =
-3,660 um². At 45% this needs about 8,100 um². The short leg as outlined
-(200 um wide and 190 um tall, with its 90.72 um foot) offers about
-26,000 um², so the shared logic fills only about 14% of it. If the
-register-file partition needs more room, the short leg can shrink to about
-8,100 um² (for example 54 um by 150 um) before the shared logic reaches
-45%.
+The shared logic was planned at 20,000 cells, with about 6,900 flops (the
+index buffer's 2,048, the op queue's 2,240, the load-wait table's 512 and
+the crossbar's 872 among them). That gives 6,900 x 0.3645 + 13,100 x
+0.0875 = 3,660 um², about 8,100 um² at 45%, in a short leg (200 um wide and
+190 um tall, with its 90.72 um foot) of about 26,000 um².
+
+The top has 36,000 to 38,000 cells of its own after synthesis (36,669 with
+8,121 flops in ``runs/vlsq_place_2.rst``) and 50,539 after routing,
+including 8,566 hold buffers and the repeaters of the long leg
+(``runs/vlsq_route_1.rst``). Their 7,329 um², twice the estimate, would
+still fill under a third of the short leg, and many of them stand in the
+strips and channels instead, so the short leg could still give room to the
+register-file partition. The placed total of the unit is about 161,700
+cells against the 212,000 planned, because each slice holds about 13,900
+cells after its own routing, not 24,000.
 
 Strip tracks
 ------------
 
 The pitches and directions come from the technology LEF. M2 is horizontal
-at 0.036 um (0.045 um at the first and last track), M4 horizontal at
-0.048 um, M6 horizontal at 0.064 um and M7 vertical at 0.064 um. A strip
-of 10.8 um (40 rows) gives the following tracks for long wires.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 12 30 28 30
-
-   * - Layer
-     - Raw tracks
-     - Lost to power
-     - Net
-   * - M2
-     - 40 rows x 7 = 280
-     - 40 on the rails
-     - 240, counted at half (120), because the cells in the strip need M2
-       for pin access
-   * - M4
-     - 10.8 / 0.048 = 225
-     - 41, where the rails' stacks to the top's M5 straps land
-     - 184
-   * - M6
-     - 10.8 / 0.064 = 168
-     - 27, under the one M8 strap over the strip
-     - 141
-   * - Total
-     -
-     -
-     - 445
-
-An M8 strap of 1.6 um, with the stacks under it and the spacing on both
-sides, takes (1.6 + 2 x 0.064) / 0.064 = 27 M6 tracks. Over one half of a
-slice (44.28 um) M6 has 691 tracks, and four M8 straps cross that half,
-so 691 - 4 x 27 = 583 remain.
+at 0.036 um, M4 horizontal at 0.048 um, M6 horizontal at 0.064 um and M7
+vertical at 0.064 um. Per micron of strip height, M2 gives 22.2 free tracks
+(six of the seven tracks of a 0.27 um row, the seventh lying on the rail),
+M4 20.8 and M6 15.6. M2 is counted at half, because the strip's cells need
+it for pin access, so a strip gives 47.5 tracks per micron, or 36.4 for
+wide routes on M4 and M6. Over a slice, an M8 strap of 1.6 um, with the
+stacks under it and the spacing on both sides, takes (1.6 + 2 x 0.064) /
+0.064 = 27 M6 tracks, and one strap crosses every 10.8 um. M6 then keeps
+84% of its tracks, 13.1 per micron, or 509 over half of a slice.
 
 Each slice takes 109 long wires from the foot: 67 element, 17 kill and
 commit, reset, scan enable, the scan chain in and out, 11 verdict, the
-element credit and 9 buffer-head wires. If every slice gets its own copy of
-the shared kill, commit, reset and scan enable nets, 8 x 109 = 872 wires
-enter the long leg at slice 0, and 7 x 109 = 763 cross slice 0. Sharing
-those 19 nets as one buffered net each brings the crossing to 7 x 90 + 19 =
-649, close to the figure of about 670 in the design review (R11).
+element credit and 9 buffer-head wires. So 872 wires enter the long leg at
+slice 0, counting the kill, commit, reset and scan enable nets once a
+slice, although each is built as one buffered net. The ECO's L1 wires are
+most numerous at slice 7's west edge, 7 x 59 = 413, and were counted wide,
+at two tracks each. Each strip is sized for 80% use, net of the M6 over
+the half of the slices on its side, and rounded up to the 2.16 um grid
+(``flow/top/floorplan.tcl``).
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 16 30 20
+   :widths: 22 22 18 20 18
 
-   * - Section
-     - Tracks needed
-     - Tracks available
-     - Use
-   * - North, at slice 0's west edge, separate copies
+   * - Strip
+     - Wires
+     - Tracks at 80%
+     - In the strip
+     - Height
+   * - North
      - 872
-     - 583 + 445 = 1,028
-     - 85%
-   * - North, at slice 0's west edge, shared nets
-     - 739
-     - 1,028
-     - 72%
-   * - South, ECO, at the east end
-     - 708
-     - 583 + 445 = 1,028
-     - 69%
-   * - South, ECO, wide wires on M6 only
-     - 354
-     - 583 + 141 = 724
-     - 49%
+     - 1,090
+     - 581, 12.2 um
+     - 12.96 um
+   * - South
+     - 413, two tracks each
+     - 1,033
+     - 523 wide, 14.4 um
+     - 15.12 um
 
-The ECO's 708 tracks are derived in `ECO L1 path`_. The north strip at
-85% use leaves little room for the jogs to the slice pins, so the shared
-kill, commit, reset and scan enable nets should be built as one buffered
-net each. M7 over a slice has 87.264 / 0.064 = 1,363 tracks for the jogs
-down to about 110 pins per slice, which is ample, but it cannot carry a
-bus along the leg.
+On the first routed top the long-leg buses run mostly in the north strip.
+M6 over the north half of slice 0 is 3.9% used and over slice 1 14.3%.
+Global routing leaves 93 tracks of overflow, all in the north strip east
+of the corner and within the 20% that the layer adjustment holds back, and
+the detailed route is clean (``runs/vlsq_route_1.rst``). The ECO's wires
+route at minimum width (see `ECO L1 path`_), so the south strip has room to
+spare. M6 over the south half of slice 7, where the L1 wires of slices 0 to
+6 pass, is 45% used, and 59% in its busiest column
+(``runs/vlsq_eco_trial_1.rst``). M7 over a slice has 76.032 / 0.064 =
+1,188 tracks for the jogs down to about 110 pins per slice, which is ample,
+but it cannot carry a bus along the leg.
 
 Port budgets
 ------------
@@ -678,7 +727,11 @@ of setup uncertainty.
      - 2,500
      - 2,465
 
-In shift mode the same percentages apply to 10 ns. Every input is driven by
+In shift mode the same percentages apply to 10 ns. ``scan_en`` is held at
+its value in each mode, so its budget is not timed. At 40%, against the
+slice pin's 50%, it would leave only 118 ps for the 700 um to slice 7. The
+routed top delivers it within two cycles, with 57.1 ps to spare at the
+slow corner (``runs/vlsq_route_1.rst``). Every input is driven by
 ``BUFx4_ASAP7_75t_R`` and every output is loaded with 10 fF. A slice's
 flop and a strong buffer take about 95 + 45 = 140 ps at the slow corner.
 
@@ -714,6 +767,7 @@ path, and the slice keeps the rest less the uncertainty.
    * - ``scan_en``, ``scan_in``
      - in 50% (588 ps)
      - A top flop and the wire from the short leg, as for ``rst_n``.
+       ``scan_en`` is held at 0 in the functional mode.
    * - ``verdict_*``, ``oldest_*``, ``elem_credit``
      - out 70% (823 ps)
      - The slice's flop and output buffer need about 140 ps of its 318 ps.
@@ -727,11 +781,11 @@ path, and the slice keeps the rest less the uncertainty.
      - out 50% (588 ps)
      - A top flop at the far end of 800 um of wire.
 
-The ECO moves the L1 credits 790 um from slice 0, so in the ECO revision
-the credit's path to the slice takes 70% (823 ps): the port's 470 ps, its
-buffer and the repeated wire (about 250 ps). The slice registers
-``l1_credit`` in a flop at its south edge and is constrained at 70% in the
-base, so it meets the ECO without change.
+The ECO moves the L1 credits about 650 um from slice 0, so in the ECO
+revision the credit's path to the slice takes 70% (823 ps): the port's
+470 ps, its buffer and the repeated wire (about 250 ps). The slice
+registers ``l1_credit`` in a flop at its south edge and is constrained at
+70% in the base, so it meets the ECO without change, as the trial showed.
 
 IR drop
 -------
@@ -756,101 +810,96 @@ ECO L1 path
 -----------
 
 In the ECO revision the path from slice 0's L1 flop to the east end has
-50% of the period less 35 ps of uncertainty, 588 - 35 = 553 ps, for about
-790 um of M6 (about 780 um on the outline above). An M6 wire of minimum
-width (0.032 um) has 11.9 ohm/um and 0.176 fF/um. The next width that the
-layer allows is 0.16 um, which takes three tracks and has about 2.4 ohm/um
-and, estimated, 0.30 fF/um.
+50% of the period less 35 ps of uncertainty, 588 - 35 = 553 ps, for the
+647 um from slice 0's L1 pins to the east edge. An M6 wire of minimum width
+(0.032 um) has 11.9 ohm/um and 0.176 fF/um. The plan routed slices 0 and 1
+on 0.16 um M6, counted at three tracks, and added one repeater per wire for
+slices 0 to 4 (295 cells). Static timing on a hand-built RC ladder gave
+slice 0 174 ps of slack that way.
 
-The table gives each slice's path at the slow corner (RVT cells, 5% late
-derate), from the slice flop (``DFFHQNx2_ASAP7_75t_R``) through a
-``BUFx12f_ASAP7_75t_R`` at the slice edge, the wire with at most one
-``BUFx12f_ASAP7_75t_R`` repeater at its middle, to the port with 10 fF.
-These figures come from static timing on a hand-built RC ladder. They are
-estimates, and the ECO trial on the first routed base replaces them.
+The ECO trial on the first routed top replaced these estimates
+(``runs/vlsq_eco_trial_1.rst``). Wide wires do not fit. M6's spacing table
+asks 0.072 um beside any wire wider than 0.033 um, and M6 wires are centred
+on tracks, so a 0.16 um wire takes four tracks beside another, not three.
+With them the router left 5,286 violations. At minimum width with one
+repeater per wire for slices 0 to 4, the design routed clean, but slice 0
+met by only 8.7 ps, because the router ran the last 275 um of one wire on
+M4 and M2 and the port saw a 490 ps slew. The ECO therefore routes every L1
+wire at minimum width on M4 to M7, with the ``BUFx12f_ASAP7_75t_L``
+repeaters below, placed in the channels. The table gives the slack of each
+slice's L1 ports at the slow corner (setup) and the fast corner (hold),
+with the requests at 50% and the credits at 40%.
 
 .. list-table::
    :header-rows: 1
-   :widths: 8 14 14 12 14 14 24
+   :widths: 12 22 22 22 22
 
    * - Slice
-     - Wire (um)
-     - Width
-     - Repeater
-     - Arrival (ps)
-     - Slack (ps)
-     - Slew at port (ps)
+     - Repeaters per wire
+     - Request setup (ps)
+     - Request hold (ps)
+     - Credit setup (ps)
    * - 0
-     - 790
-     - 0.16
-     - 1
-     - 380
-     - 174
-     - 244
+     - 3
+     - 29.7
+     - 178.9
+     - 114.6
    * - 1
-     - 692
-     - 0.16
-     - 1
-     - 346
-     - 207
-     - 206
+     - 3
+     - 71.6
+     - 169.7
+     - 140.7
    * - 2
-     - 593
-     - 0.032
-     - 1
-     - 394
-     - 159
-     - 301
+     - 2
+     - 55.2
+     - 171.0
+     - 118.4
    * - 3
-     - 495
-     - 0.032
-     - 1
-     - 339
-     - 214
-     - 226
+     - 2
+     - 119.2
+     - 125.2
+     - 177.3
    * - 4
-     - 396
-     - 0.032
      - 1
-     - 289
-     - 264
-     - 164
+     - 91.7
+     - 133.8
+     - 185.6
    * - 5
-     - 298
-     - 0.032
-     - 0
-     - 240
-     - 313
-     - 303
+     - 1
+     - 138.5
+     - 103.1
+     - 248.7
    * - 6
-     - 200
-     - 0.032
      - 0
-     - 192
-     - 361
-     - 164
+     - 209.5
+     - 48.0
+     - 238.9
    * - 7
-     - 101
-     - 0.032
      - 0
-     - 158
-     - 395
-     - 67
+     - 250.6
+     - 23.2
+     - 312.0
 
-For comparison, slice 0 at minimum width with one repeater arrives at 532
-ps (21 ps of slack), and without a repeater at 692 ps (139 ps short).
-Slices 4 and 5 without a repeater leave the slew at 486 and 303 ps against
-the library's 320 ps limit, so slice 4 gets one and slice 5 is kept under
-watch.
+The ECO adds 12 x 59 = 708 cells, 1.4% of the top's 50,547 instances and
+under the 3% that it may add. The slices add none. With RVT repeaters,
+slice 0 gave 18.9 and 40.0 ps in two routes that differed only in the
+timing that the router saw, so its margin is about 20 to 40 ps and no more
+should be counted on.
 
-The ECO therefore adds one repeater for each of the 59 wires of slices 0
-to 4, 5 x 59 = 295 cells, placed in a channel near the middle of each
-path. This is 1.5% of the top's 20,000 cells, under the 3% (600 cells) that
-the ECO may add. The slices add none, because their strong buffers are
-placed in the base. At the east end the 118 wide wires of slices 0 and 1
-take 354 tracks and the other 354 wires one each, 708 tracks in all, which
-fit the M6 and south strip kept free in the base (see `Strip tracks`_).
-Routing every ECO wire wide would take 1,416 tracks and does not fit.
+The request leaves slice 0 about 236 ps after the top's mean clock
+arrival, against the 140 ps planned for a flop and a strong buffer. The
+slice's arc from its clock pin to the L1 pin is 333 ps, of which 176 ps is
+its mean clock latency, and the top delivers ``clk`` to the slice pin only
+97 ps ahead of its own mean. The wire to the east edge then takes 327 ps in
+three repeaters and four stretches.
+
+The base drives 336 of the 464 request ports through chains of hold
+buffers. The ECO may not remove cells, so it sizes the last buffer of each
+chain up to ``BUFx12f_ASAP7_75t_L``, and its sign-off must list these cells
+as exceptions in its frozen table. The L1 wires of slices 0 and 1 run in
+the south strip, so M6 over those slices' south halves stays almost empty.
+The reservation is kept, because the north buses use at most 36% of M6
+over those slices and would gain nothing from it.
 
 
 ECO revision
@@ -865,7 +914,9 @@ instances, and must stay equivalent to the frozen RTL. The base is built
 for it: the writeback ports are registered before the tag match, every
 ``l1_req<i>_*`` pin is driven straight from a slice flop through a strong
 buffer at the slice's south edge, ``l1_credit`` is registered at the
-slice's south edge, and M6 is kept free as described above.
+slice's south edge, and M6 is kept free as described above. In the trial
+the writeback ports meet 50% with 194.9 ps to spare, and hold at the fast
+corner is unchanged at 10.3 ps.
 
 
 Ordering models
@@ -886,14 +937,13 @@ they leave out will be listed here from the models' own notes.
 Verification
 ============
 
-The testbench is self-checking and is written from the interface
-document, independently of the RTL. A reference model in Python gives the
-elements of every op and the expected outcome of the directed cases, and
-the testbench checks the ordering rules of the interface document at every
-L1 bank, the squashes and the registers. The directed runs cover each
-finding of the design review and each model counterexample, each reset
-alone in mid-traffic and an access in the first cycle after each reset
-ends. The
+The testbench is self-checking and is written from the interface document,
+independently of the RTL. A reference model in Python gives the elements of
+every op and the expected outcome of the directed cases, and the testbench
+checks the ordering rules of the interface document at every L1 bank, the
+squashes and the registers. The directed runs cover each finding of the
+design review and each model counterexample, each reset alone in
+mid-traffic and an access in the first cycle after each reset ends. The
 workload run is a sustained unit-stride stream against a core model that
 commits a load only after its data returns from an L1 model of realistic
 latency. It prints the element checks completed per cycle over a steady
@@ -905,12 +955,37 @@ store, that a committed store never has an older load waiting in its
 slice, and that an SRAM is never read and written at one word in one
 cycle. At the top they check that a store's first element group follows
 the last group of every older op, that no op with state falls 64 ids
-behind dispatch, and that an element sent the cycle after its generation
-to an idle slice has its verdict at the top within 8 cycles. Only such
-elements are timed, because an element that waits for a credit or behind
-another element is contention.
+behind dispatch, and that no op is accepted 128 ids past the commit
+boundary or in a kill cycle.
 
-The testbench runs on the RTL and on the netlists of both levels. A scan
-shift simulation passes a pattern through every chain, and a short
-four-state simulation checks that no control output is unknown after
-reset.
+The element check's 8 cycles are asserted in two parts. The slice asserts
+from its own pins that an element that meets no hold on arrival is taken
+at once, returns its credit 2 cycles and its verdict 5 cycles after
+``elem_valid``. A hold is an older element still queued, a full store
+buffer for a store, or a full tracker or the second-read hold for a load.
+The top matches the credits to the elements in send order, and requires
+every element that was sent in the cycle after its generation and whose
+credit came back 3 cycles after sending to have its verdict at the top by
+E8. An element that waits for a credit or behind a hold is contention, and
+is not timed.
+
+The testbench runs on the RTL and on the netlists of both levels. The
+unit's own checks, in ``scripts/`` and run by ``make own-checks``, cover
+what sign-off sees only one level at a time.
+
+* A four-state reset check holds both resets with every other input
+  unknown, then samples the control outputs for 64 cycles after the
+  release, on the RTL and the netlists of both levels.
+* A scan flush shifts random patterns through every chain of the slice and
+  through the top's nine chains, eight of them through a slice.
+* A clock check takes every flop's arrival in both levels, flat, at the
+  slow, typical and fast corners, and requires every flop within 58.8 ps
+  of the common mean (``runs/vlsq_clock_1.rst``).
+* Flat timing links the routed top over the routed slice with both SPEFs,
+  in both modes at the slow and fast corners. Its first run met hold
+  everywhere and setup on every path except ``scan_en``, which the
+  functional constraints now hold at 0 (``runs/vlsq_flat_timing_1.rst``).
+
+``make check-own-faults`` plants a fault in a copy of each check's input
+(a control flop without reset, a broken chain, a slice clocked from a leaf
+of the top's tree) and expects the check to fail.
