@@ -246,7 +246,27 @@ ci-flow: check-flow-slice check-flow-faults check-floorplan check-slvt check-scr
 model:
 	$(MAKE) -f model/Makefile model
 
-test: ci-flow
+# Continuous integration
+CI_DIR := build/ci
+CI_CHECKS := lock,design,bench,coverage,mutants
+
+.PHONY: ci-signoff-slice ci-signoff-top ci-layout early-top
+
+ci-signoff-slice:
+	signoff run signoff/vlsq_slice.toml --only $(CI_CHECKS) --out $(CI_DIR)/vlsq_slice
+
+ci-signoff-top:
+	signoff run signoff/vlsq.toml --only $(CI_CHECKS) --out $(CI_DIR)/vlsq
+
+# The top's early run has no slice views in a clean checkout, so paths
+# through the slices are left to the whole run.
+early-top: synth-top
+	signoff run signoff/vlsq.toml --early $(TOP_DIR)/synth.v -D slice_views=$(CI_DIR)/no_slice_views --out $(CI_DIR)/early_top
+
+ci-layout: ci-flow early-slice early-top
+
+test:
+	$(MAKE) -j 3 --output-sync=target ci-signoff-top ci-signoff-slice ci-layout
 
 clean-slice:
 	rm -rf $(SLICE_DIR)
