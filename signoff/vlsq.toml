@@ -6,12 +6,13 @@ design = "design.json"
 # layout stages that the layout checks read: final, or placed before routing
 [vars]
 layout = "final"
+build = "build/vlsq"
 slice_views = "build/vlsq_slice/views"
 
 [files]
-synth = "build/vlsq/synth.v"
-def = "build/vlsq/$layout.def"
-gds = "build/vlsq/final.gds"
+synth = "$build/synth.v"
+def = "$build/$layout.def"
+gds = "$build/final.gds"
 
 [[mode]]
 name = "func"
@@ -44,12 +45,6 @@ from = ["rst_n", "reg_rst_n"]
 modes = ["func"]
 reason = "asserted asynchronously by the system; each has a two-flop synchronizer in its own domain"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "reg_rst_n"]
-modes = ["shift"]
-reason = "during shift the scan path feeds the synchronizers' first stages, so the reset structure is checked in func only"
-
 # register-port handshake
 [[crossing]]
 scheme = "synchroniser"
@@ -63,7 +58,13 @@ reason = "the command and the read data are held stable while the synchronized r
 
 # Scan muxes and chain wiring come after synthesis, so scan_out is tied low in the RTL.
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "vlsq_slice/scan_in" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops and chains are inserted in the layout; functional mode holds scan_en low"
+reason = "scan flops and chains are inserted in the layout, and the top's own scan flops now drive each slice's first chain input; functional mode holds scan_en low, so no scan input reaches a register"
+
+# inputs that the function never reads
+[[allow]]
+what = "unread_input"
+names = ["disp_op[14]", "disp_op[31]", "reg_wdata[1]", "reg_wdata[2]", "reg_wdata[3]", "reg_wdata[4]", "reg_wdata[5]", "reg_wdata[6]", "reg_wdata[7]", "reg_wdata[8]", "reg_wdata[9]", "reg_wdata[10]", "reg_wdata[11]", "reg_wdata[12]", "reg_wdata[13]", "reg_wdata[14]", "reg_wdata[15]", "reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]", "wb0_data[48]", "wb0_data[49]", "wb0_data[50]", "wb0_data[51]", "wb0_data[52]", "wb0_data[53]", "wb0_data[54]", "wb0_data[55]", "wb0_data[56]", "wb0_data[57]", "wb0_data[58]", "wb0_data[59]", "wb0_data[60]", "wb0_data[61]", "wb0_data[62]", "wb1_data[48]", "wb1_data[49]", "wb1_data[50]", "wb1_data[51]", "wb1_data[52]", "wb1_data[53]", "wb1_data[54]", "wb1_data[55]", "wb1_data[56]", "wb1_data[57]", "wb1_data[58]", "wb1_data[59]", "wb1_data[60]", "wb1_data[61]", "wb1_data[62]"]
+reason = "reserved op-descriptor bits 14 and 31; register writes use bit 0 alone (CTRL has one bit and a counter clears on any write); writeback bits 48 to 62 cannot change a 48-bit address, and bit 63 gives the stride's sign"

@@ -6,11 +6,12 @@ design = "designs/vlsq_slice.json"
 # layout stage that the layout checks read: final, or placed before routing
 [vars]
 layout = "final"
+build = "build/vlsq_slice"
 
 [files]
-synth = "build/vlsq_slice/synth.v"
-def = "build/vlsq_slice/$layout.def"
-gds = "build/vlsq_slice/final.gds"
+synth = "$build/synth.v"
+def = "$build/$layout.def"
+gds = "$build/final.gds"
 
 [[mode]]
 name = "func"
