@@ -31,11 +31,11 @@ set row_height 0.27
 # Size the strips from their track counts
 # Per micron of height, M2 gives 22.2 free tracks (six of the seven tracks
 # of a 0.27 um row, the seventh lying on the rail), M4 20.8 (0.048 um
-# pitch) and M6 15.6 (0.064 um pitch). The M8 straps (a 1.6 um pair every
-# 21.6 um) stand on via stacks into every slice strap, which take 27 M6
-# tracks each, so M6 over a slice keeps 84% of its tracks: 13.1 per um.
+# pitch) and M6 15.6 (0.064 um pitch). The M8 straps (a 0.6 um pair every
+# 10.8 um) stand on via stacks into every slice strap, which take 10 M6
+# tracks each, so M6 over a slice keeps 88% of its tracks: 13.7 per um.
 # A strip counts M2 at half, because its cells take M2 for pin access.
-set m6_over_slice 13.1
+set m6_over_slice 13.7
 set strip_tracks 47.5
 set wide_strip_tracks 36.4
 set route_use 0.8
@@ -157,35 +157,44 @@ for {set index 0} {$index < 8} {incr index} {
 }
 
 # Keep pins off the notch's outer edges and the east end
-place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} \
+# The L1 pins stay on M5, because the M6 kept for the ECO covers the south
+# strip, and a via from an M7 pin would cross it.
+place_pins -hor_layers {M4 M6} -ver_layers {M5} \
   -exclude top:[format %.3f-%.3f $notch_x $die_width] -exclude right:* \
   -corner_avoidance 2.0 -min_distance 2 -min_distance_in_tracks
 
-# Place the index pins on the notch's inner edges, from the corner out
-# Half go on the notch's west edge (M4, reaching west into the short
-# leg), half on its south edge (M5, reaching down into the north strip),
-# every fourth track. They are not die edges, so each pin is set by hand.
+# Place the index pins on the notch's west edge, from the corner up
+# They alternate between M4 and M6, every fourth M4 track and every third
+# M6 track, and reach west into the short leg towards the index buffer.
+# Pins on the notch's south edge would send their wires west through the
+# corner where the long-leg buses enter the north strip, which global
+# routing showed as the die's only overflow. The notch's edges are not
+# die edges, so each pin is set by hand.
 set index_pins [get_ports {idx_*}]
-set west_count [expr {([llength $index_pins] + 1) / 2}]
 set pin_step 0.192
 set pin_depth 0.5
-set track_offset 0.012
-set track_pitch 0.048
-set first_y [expr {$track_offset + [snap_up [expr {$notch_y + 1.0 - $track_offset}] $track_pitch]}]
-set first_x [expr {$track_offset + [snap_up [expr {$notch_x + 1.0 - $track_offset}] $track_pitch]}]
+set m4_first [expr {0.012 + [snap_up [expr {$notch_y + 1.0 - 0.012}] 0.048]}]
+set m6_first [expr {0.016 + [snap_up [expr {$m4_first + $pin_step / 2 - 0.016}] 0.064]}]
+set pin_x [expr {$notch_x - $pin_depth / 2}]
 set position 0
 foreach port $index_pins {
-  set name [get_full_name $port]
-  if {$position < $west_count} {
-    set y [expr {$first_y + $position * $pin_step}]
-    place_pin -pin_name $name -layer M4 -location [list [expr {$notch_x - $pin_depth / 2}] $y] -pin_size [list $pin_depth 0.024]
+  set slot [expr {$position / 2}]
+  if {$position % 2} {
+    set layer M6
+    set y [expr {$m6_first + $slot * $pin_step}]
   } else {
-    set x [expr {$first_x + ($position - $west_count) * $pin_step}]
-    place_pin -pin_name $name -layer M5 -location [list $x [expr {$notch_y - $pin_depth / 2}]] -pin_size [list 0.024 $pin_depth]
+    set layer M4
+    set y [expr {$m4_first + $slot * $pin_step}]
   }
+  set width [expr {double([[[$block getTech] findLayer $layer] getWidth]) / $dbu}]
+  place_pin -pin_name [get_full_name $port] -layer $layer -location [list $pin_x $y] -pin_size [list $pin_depth $width]
   incr position
 }
-puts "Floorplan: [llength $index_pins] index pins on the notch edges"
+set top_pin [expr {$m6_first + ($position / 2) * $pin_step}]
+if {$top_pin > $die_height - 2.0} {
+  fail [format "index pins reach y %.3f um, past the notch's west edge" $top_pin]
+}
+puts [format "Floorplan: %d index pins on the notch's west edge, up to y %.3f um" [llength $index_pins] $top_pin]
 
 write_db $out/floorplan.odb
 write_def $out/floorplan.def

@@ -4,34 +4,35 @@ source flow/common/util.tcl
 source flow/common/platform.tcl
 run_hook setup
 
-# Load the grid and the slice views
+# Load the stitched placement and the slice views
 set out $::env(STAGE_DIR)
 set reports $out/reports
 file mkdir $reports
 read_lef $::env(SLICE_VIEWS)/vlsq_slice.lef
 read_liberty $::env(SLICE_VIEWS)/vlsq_slice_slow.lib
-read_db $out/pdn.odb
+read_db $out/stitched.odb
+run_hook top
 read_sdc $::env(FLOW_SDC)
 source $::env(RC_SCRIPT)
+source flow/top/wires.tcl
 set block [ord::get_db_block]
-
-# Give M8 and M9 the extraction rules' resistance, which the platform
-# leaves at zero, so that reports on the mesh can run
-set_layer_rc -layer M8 -resistance 8.4e-3
-set_layer_rc -layer M9 -resistance 8.9e-3
-
-# Keep repair to cells that the flow may place
 set_dont_use $::env(PNR_DONT_USE)
 set_routing_layers -signal $::env(TOP_ROUTING_LAYERS) -clock $::env(TOP_ROUTING_LAYERS)
 
-# Place globally against the slices' timing views
-global_placement -timing_driven -density 0.55 -pad_left 1 -pad_right 1
-puts "Place: global placement done"
+# Buffer every port that switches
+buffer_ports -inputs -outputs
 
 # Repair slew, load and fanout
 estimate_parasitics -placement
 repair_design
 puts "Place: design repaired"
+report_worst_slack -max
+
+# Repair setup against the slices' views
+# Clocks are ideal until the tree, which will balance the slices' flops,
+# not their clock pins, against the top's registers.
+repair_timing -setup -setup_margin $::env(TOP_SETUP_MARGIN)
+puts "Place: setup repaired"
 
 # Legalize
 detailed_placement
@@ -39,8 +40,6 @@ check_placement
 puts "Place: detailed placement done"
 
 # Report timing at the slow corner
-# Clocks stay ideal until the tree, which will balance the slices' flops,
-# not their clock pins, against the top's registers.
 estimate_parasitics -placement
 report_worst_slack -max > $reports/place_wns.rpt
 report_tns > $reports/place_tns.rpt
@@ -124,6 +123,30 @@ puts $counts [format "top_cells %d\ntop_cell_area_um2 %.1f\nslice_cells %d\nplac
   $top_cells $top_area $slice_cells $placed_cells]
 close $counts
 puts [format "Place: top %d cells (%.1f um2), slice %d, placed total %d" $top_cells $top_area $slice_cells $placed_cells]
+
+# Report the fanout of the scan enable tree
+proc enable_tree {net} {
+  set loads 0
+  set buffers 0
+  set widest [expr {[llength [$net getITerms]] - 1}]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set out [[$iterm getInst] findITerm Y]
+    if {[[$iterm getMTerm] getName] eq "A" && $out ne "NULL" && [$out getNet] ne "NULL"} {
+      lassign [enable_tree [$out getNet]] more more_buffers more_widest
+      incr loads $more
+      incr buffers [expr {$more_buffers + 1}]
+      set widest [expr {max($widest, $more_widest)}]
+    } else {
+      incr loads
+    }
+  }
+  return [list $loads $buffers $widest]
+}
+lassign [enable_tree [[$block findBTerm scan_en] getNet]] loads buffers widest
+puts "Place: scan enable reaches $loads pins behind $buffers buffers, widest fanout $widest"
+puts [format "Figure wns_ps %.1f tns_ps %.1f hold_ps %.1f" \
+  [worst_slack -max] [total_negative_slack -max] [worst_slack -min]]
 
 write_db $out/placed.odb
 write_def $out/placed.def

@@ -20,6 +20,12 @@ foreach lib [concat [dict get $cell_libs $corner] $::env(MACRO_LIBS)] {
 }
 read_db $::env(SLICE_DB)
 
+# Time the routed slice behind its own tree, and a placed one with ideal clocks
+set routed [string match *final.odb $::env(SLICE_DB)]
+if {$routed} {
+  set ::clock_tree_built 1
+}
+
 # Drop set_driving_cell from the constraints, because the model would
 # count the clock port's driving cell into every arc.
 set sdc_in [open $::env(SLICE_SDC)]
@@ -33,10 +39,26 @@ foreach line $sdc_lines {
 }
 close $sdc_out
 read_sdc $sdc_file
-
-# Estimate the wires from the placement
 source $::env(RC_SCRIPT)
-estimate_parasitics -placement
+
+# Extract the routed wires, or estimate them from the placement
+if {$routed} {
+  set_propagated_clock [all_clocks]
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $views_dir/vlsq_slice_$corner.spef
+  read_spef $views_dir/vlsq_slice_$corner.spef
+  report_clock_latency > $views_dir/latency_$corner.rpt
+
+  # Save the mean arrival at the slice's registers, which the top's tree
+  # must make up for at each slice's clock pin
+  set latency [open $views_dir/vlsq_slice_$corner.latency w]
+  puts $latency [format %.2f [mean_clock_arrival clk]]
+  close $latency
+} else {
+  estimate_parasitics -placement
+}
+report_worst_slack -max
+report_worst_slack -min
 
 # Write the timing model
 write_timing_model -library_name vlsq_slice_$corner -cell_name vlsq_slice $views_dir/vlsq_slice_$corner.lib
