@@ -164,10 +164,11 @@ class Instance:
 class Unit:
     """Squashes of a program under the issue rules, from the time at which each op's range becomes known.
 
-    Each program entry gives the op and the delay from its dispatch to the moment its range is known. Ops are
-    dispatched in order, one a cycle, and a squash or flush dispatches the killed ops again. A load goes ahead of
-    older stores whose ranges are unknown when prediction is on and its counter allows it. A store whose range then
-    overlaps such a load squashes the oldest one. Events closer than margin cycles make a load ambiguous.
+    Each program entry gives the op and the delay from its dispatch to the moment its range is known, optionally
+    followed by a gap and by the delay that applies when the op is dispatched again. Ops are dispatched in order,
+    one a cycle, and a squash or flush dispatches the killed ops again. A load goes ahead of older stores whose
+    ranges are unknown when prediction is on and its counter allows it. A store whose range then overlaps such a
+    load squashes the oldest one. Events closer than margin cycles make a load ambiguous.
     """
 
     def __init__(self, program, predict=True, table=None, margin=8, flushes=None):
@@ -188,9 +189,11 @@ class Unit:
         again = False
         while pending or any(instance.known >= 0 for instance in live):
             for number in pending:
-                op, delay, gap = (tuple(self.program[number]) + (0,))[:3]
+                op, delay, gap, replay = (tuple(self.program[number]) + (0, None))[:4]
                 if not again:
                     time += max(0, gap - 1)
+                elif replay is not None:
+                    delay = replay
                 live.append(Instance(number, op, time, time + delay, again=again))
                 time += 1
             pending = []
@@ -342,6 +345,7 @@ def self_test(count=300, seed=1):
     assert squash_victim([store, far, load], 0, {1}) is None
     late = Unit([(store, 40), (load, 0)]).run()
     assert late == [0, 1], late
+    assert Unit([(store, 0, 0, 40), (load, 30)], flushes={0: 10}).run() == [0, 1], "a replay's own delay applies"
     assert Unit([(store, 40), (load, 0)], predict=False).run() == [0, 0]
     print(f"reference self-test: {count} random ops and the ordering rules passed")
 

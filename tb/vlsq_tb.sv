@@ -158,6 +158,7 @@ module vlsq_tb;
   logic [63:0] prog_stride [PROGRAM_MAX];
   logic [1023:0] prog_index [PROGRAM_MAX];
   int prog_base_delay [PROGRAM_MAX];
+  int prog_replay_delay [PROGRAM_MAX];
   int prog_stride_delay [PROGRAM_MAX];
   int prog_index_delay [PROGRAM_MAX];
   int prog_commit_delay [PROGRAM_MAX];
@@ -394,6 +395,7 @@ module vlsq_tb;
     prog_stride[p] = stride;
     prog_index[p] = vector;
     prog_base_delay[p] = base_delay;
+    prog_replay_delay[p] = -1;
     prog_stride_delay[p] = stride_delay;
     prog_index_delay[p] = index_delay;
     prog_commit_delay[p] = $urandom_range(store_commit_max, store_commit_min);
@@ -518,8 +520,8 @@ module vlsq_tb;
       if (id_store[id])
         unknown_stores.push_back(id);
     end
-    queue_writeback(cycle + prog_base_delay[p], op_base_tag(desc),
-                    {16'($urandom), prog_base[p]}, op_illegal(desc) ? -1 : id);
+    queue_writeback(cycle + (prog_dispatches[p] > 1 && prog_replay_delay[p] >= 0 ? prog_replay_delay[p] : prog_base_delay[p]),
+                    op_base_tag(desc), {16'($urandom), prog_base[p]}, op_illegal(desc) ? -1 : id);
     if (op_mode(desc) == 2'd1)
       queue_writeback(cycle + prog_stride_delay[p], op_stride_tag(desc), prog_stride[p], op_illegal(desc) ? -1 : id);
     if (op_waits_index(desc)) begin
@@ -695,6 +697,22 @@ module vlsq_tb;
     end
     if (id_commit[store_id] < 0 || id_commit[store_id] >= cycle)
       fail($sformatf("bank %0d: store request of %s before it was committed", bank, op_name(store_id)));
+
+    // no live older load may still wait to read these bytes
+    for (int back = 1; back < 128; back++) begin
+      int load_id;
+      load_id = (store_id - back) & 255;
+      if (!id_valid[load_id] || id_store[load_id] || id_kill[load_id] >= 0 || id_sent[load_id] == id_count[load_id]
+          || id_accept[load_id] > id_accept[store_id])
+        continue;
+      for (int k = 0; k < id_count[load_id]; k++)
+        if (!el_sent[load_id][k] && el_bank[load_id][k] == 3'(bank) && el_line[load_id][k] == req_line(data)
+            && (el_mask[load_id][k] & req_mask(data)) != 0) begin
+          fail($sformatf("bank %0d: store request of %s ahead of element %0d of older %s", bank, op_name(store_id), k,
+                         op_name(load_id)));
+          break;
+        end
+    end
     store_queue[bank].delete(entry);
     el_sent[store_id][e] = 1'b1;
     id_sent[store_id]++;
@@ -759,6 +777,9 @@ module vlsq_tb;
     end
     if (!cause)
       fail($sformatf("squash of %s, whose range overlaps no older store", op_name(id)));
+    // A load predicted to go ahead has had 25 cycles or more to send, so a silent one waited on some store.
+    if (prog_expect_ahead[id_prog[id]] && prog_dispatches[id_prog[id]] == 1 && id_kill[id] < 0 && id_first_request[id] < 0)
+      fail($sformatf("squash of %s, which was predicted to go ahead but sent no request before it", op_name(id)));
     if (id_kill[id] >= 0) begin
       if (cycle - id_kill[id] > FLUSH_SQUASH_OVERLAP)
         fail($sformatf("squash of %s, killed at cycle %0d", op_name(id), id_kill[id]));

@@ -20,6 +20,7 @@
   localparam int FIELD_HOLD_CYCLES = 12;
   localparam int FIELD_LATENCY = 13;
   localparam int FIELD_ELEMENTS = 14;
+  localparam int FIELD_REPLAY_DELAY = 15;
   localparam int NONE = 16'hffff;
 
   // compare the bench's element list of every case op with the reference model's
@@ -262,6 +263,7 @@
         prog_hold_bank[p] = case_field(record, FIELD_HOLD_BANK) == NONE ? -1 : case_field(record, FIELD_HOLD_BANK);
         prog_hold_cycles[p] = case_field(record, FIELD_HOLD_CYCLES);
         prog_latency_limit[p] = case_field(record, FIELD_LATENCY);
+        prog_replay_delay[p] = case_field(record, FIELD_REPLAY_DELAY) == NONE ? -1 : case_field(record, FIELD_REPLAY_DELAY);
         prog_expect_wait[p] = ((flags >> 4) & 1) == 1;
         prog_expect_ahead[p] = ((flags >> 5) & 1) == 1;
         record++;
