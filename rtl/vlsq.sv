@@ -952,6 +952,18 @@ module vlsq
   /* verilator lint_on UNUSEDSIGNAL */
   assign unused_scan = scan_in[8];
 
+  // Check only after three cycles of reset. Every flop can start random, the reset pipeline
+  // included, and fake a reset of up to two cycles. Two-state variables start at 0.
+  bit [1:0] reset_history;
+  bit checks_on;
+
+  always_ff @(posedge clk) begin
+    reset_history <= {reset_history[0], !core_rst_n};
+    if (!core_rst_n && reset_history == 2'b11) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // assertion state
   logic [31:0] cycle;
   logic [31:0] lane_birth;
@@ -985,7 +997,7 @@ module vlsq
 
   // squash, store issue, dispatch window and lane checks
   always_ff @(posedge clk) begin
-    if (core_rst_n) begin
+    if (core_rst_n && checks_on) begin
       logic older_pending;
       logic window_wide;
       older_pending = 1'b0;
@@ -1039,7 +1051,7 @@ module vlsq
   // Check that each slice holding an element credit is sent the lowest lane of a new group for
   // it in the cycle after generation.
   always_ff @(posedge clk) begin
-    if (!core_rst_n) begin
+    if (!core_rst_n || !checks_on) begin
       credit_seen <= '0;
       for (int s = 0; s < SLICES; s++) begin
         credits_held[s] <= 3'(ELEM_CREDITS);
@@ -1072,7 +1084,7 @@ module vlsq
   // the top within seven cycles of generation (E7), for the op queue at E8. The slice checks
   // that an element is taken on arrival whenever no hold is in force.
   always_ff @(posedge clk) begin
-    if (!core_rst_n) begin
+    if (!core_rst_n || !checks_on) begin
       track_head <= '0;
       track_tail <= '0;
       track_credit <= '0;

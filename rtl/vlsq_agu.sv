@@ -217,8 +217,20 @@ module vlsq_agu
   // the slot that holds the next op's index vector
   assign next_slot = slot_valid[1] && slot_seq[1] == next_seq;
 
+  // Check only after three cycles of reset. Every flop can start random, the reset pipeline
+  // included, and fake a reset of up to two cycles. Two-state variables start at 0.
+  bit [1:0] reset_history;
+  bit checks_on;
+
   always_ff @(posedge clk) begin
-    if (rst_n && load_cur && next_mode == MODE_INDEXED) begin
+    reset_history <= {reset_history[0], !rst_n};
+    if (!rst_n && reset_history == 2'b11) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && checks_on && load_cur && next_mode == MODE_INDEXED) begin
       a_index_vector_present: assert ((slot_valid[0] && slot_seq[0] == next_seq) || next_slot)
         else $error("indexed op %0d starts without its index vector", next_seq);
     end

@@ -568,10 +568,22 @@ module vlsq_slice
     oldest_seq <= buffer_oldest_valid ? buffer_oldest_seq : store_waiting_seq;
   end
 
+  // Check only after three cycles of reset. Every flop can start random, the reset pipeline
+  // included, and fake a reset of up to two cycles. Two-state variables start at 0.
+  bit [1:0] reset_history;
+  bit checks_on;
+
+  always_ff @(posedge clk) begin
+    reset_history <= {reset_history[0], reset};
+    if (reset && reset_history == 2'b11) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // checks
   for (genvar entry = 0; entry < STORE_ENTRIES; entry++) begin : g_check
     always_ff @(posedge clk) begin
-      if (!reset && take && head_live && !head_store && entry_valid[entry] && !entry_killed[entry]) begin
+      if (!reset && checks_on && take && head_live && !head_store && entry_valid[entry] && !entry_killed[entry]) begin
         load_younger_than_entries: assert (older(entry_seq[entry], head_seq))
           else $error("load op %0d arrived behind store op %0d in entry %0d", head_seq, entry_seq[entry], entry);
       end
@@ -619,7 +631,7 @@ module vlsq_slice
   assign credits_reserved = 4'(release_valid) + 4'(release_cancel) + 4'(send_valid);
 
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (!reset && checks_on) begin
       store_ram_same_word: assert (!(ram_read_enable && write_busy && ram_read_addr == e4_entry))
         else $error("store address store read and written at entry %0d", e4_entry);
       store_ram_read_conflict: assert (!(e5_second_possible && e4_read))
@@ -642,7 +654,7 @@ module vlsq_slice
         element_credit_in_two: assert (elem_credit)
           else $error("no element credit two cycles after an element taken on arrival");
       end
-      if ($past(take && head_live && !head_store, 4) && !$past(reset, 4) && !$past(kill_now, 1) && !$past(kill_now, 2) && !$past(kill_now, 3) && !$past(kill_now, 4)) begin
+      if ($past(take && head_live && !head_store, 4) && $past(checks_on, 4) && !$past(reset, 4) && !$past(kill_now, 1) && !$past(kill_now, 2) && !$past(kill_now, 3) && !$past(kill_now, 4)) begin
         load_verdict_in_four: assert (verdict_valid && !verdict_store && verdict_seq == $past(head_seq, 4))
           else $error("load op %0d has no verdict four cycles after E3", $past(head_seq, 4));
       end

@@ -192,9 +192,21 @@ module vlsq_slice_input
     end
   end
 
+  // Check only after three cycles of reset. Every flop can start random, the reset pipeline
+  // included, and fake a reset of up to two cycles. Two-state variables start at 0.
+  bit [1:0] reset_history;
+  bit checks_on;
+
+  always_ff @(posedge clk) begin
+    reset_history <= {reset_history[0], reset};
+    if (reset && reset_history == 2'b11) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // checks
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (!reset && checks_on) begin
       input_queue_overflow: assert (!(push && slot_valid[write_pointer] && !pop))
         else $error("element arrived without a free queue slot");
       take_without_element: assert (!(take && !head_valid))

@@ -195,9 +195,21 @@ module vlsq_slice_store_buffer
     assign entry_seq[entry] = seq;
   end
 
+  // Check only after three cycles of reset. Every flop can start random, the reset pipeline
+  // included, and fake a reset of up to two cycles. Two-state variables start at 0.
+  bit [1:0] reset_history;
+  bit checks_on;
+
+  always_ff @(posedge clk) begin
+    reset_history <= {reset_history[0], reset};
+    if (reset && reset_history == 2'b11) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // checks
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (!reset && checks_on) begin
       store_buffer_overflow: assert (!(allocate && full))
         else $error("store allocated into a full buffer");
       drain_launch_ready: assert (!(drain_launch && !drain_ready))

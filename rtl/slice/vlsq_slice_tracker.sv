@@ -205,9 +205,21 @@ module vlsq_slice_tracker
   assign release_cancel = pending && !release_valid;
   assign release_line = read_data[LINE_BITS-1:0];
 
+  // Check only after three cycles of reset. Every flop can start random, the reset pipeline
+  // included, and fake a reset of up to two cycles. Two-state variables start at 0.
+  bit [1:0] reset_history;
+  bit checks_on;
+
+  always_ff @(posedge clk) begin
+    reset_history <= {reset_history[0], reset};
+    if (reset && reset_history == 2'b11) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // checks
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (!reset && checks_on) begin
       tracker_overflow: assert (!(write_valid && !write_slot_found))
         else $error("load written into a full tracker");
       tracker_same_word: assert (!(launch && write_valid && launch_slot == write_slot))
@@ -217,13 +229,13 @@ module vlsq_slice_tracker
 
   for (genvar slot = 0; slot < ENTRIES; slot++) begin : g_check
     always_ff @(posedge clk) begin
-      if (!reset && valid[slot] && !ready[slot]) begin
+      if (!reset && checks_on && valid[slot] && !ready[slot]) begin
         tracker_target_live: assert (store_valid[target[slot]] && store_generation[target[slot]] == generation[slot])
           else $error("tracker slot %0d waits on a store that has left", slot);
         tracker_waits_on_older: assert (older(store_seq[target[slot]], seq[slot]))
           else $error("tracker slot %0d (op %0d) waits on store op %0d, which is younger", slot, seq[slot], store_seq[target[slot]]);
       end
-      if (!reset && store_send_valid && valid[slot]) begin
+      if (!reset && checks_on && store_send_valid && valid[slot]) begin
         store_passes_older_load: assert (!older(seq[slot], store_send_seq))
           else $error("store op %0d sent while older load op %0d waits in tracker slot %0d", store_send_seq, seq[slot], slot);
       end
