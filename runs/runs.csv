@@ -15,3 +15,8 @@ vlsq_eco_trial_1,vlsq,eco trial base (L1 and writeback at 50%),0.0996,0.000,0.01
 vlsq_eco_trial_1,vlsq,eco trial (wide M6 rule; dropped),,,,,5286,,232974a
 vlsq_eco_trial_1,vlsq,eco trial (one repeater; dropped),0.0087,0.000,,,0,55035,232974a
 vlsq_eco_trial_1,vlsq,eco trial,0.0297,0.000,0.0103,5,0,55143,232974a
+vlsq_place_3,vlsq,place,0.036,0.000,0.0052,,,,d9c473e
+vlsq_cts_1,vlsq,cts,0.0655,0.000,0.010,,,,d9c473e
+vlsq_route_1,vlsq,groute,0.0488,0.000,0.0101,93,,,d9c473e
+vlsq_route_1,vlsq,final,0.0521,0.000,0.0056,93,0,7329,d9c473e
+vlsq_slice_signoff_3,vlsq_slice,signoff PASS,0.0668,0.000,0.0096,0,0,2524,ab2596f
