@@ -989,3 +989,12 @@ what sign-off sees only one level at a time.
 ``make check-own-faults`` plants a fault in a copy of each check's input
 (a control flop without reset, a broken chain, a slice clocked from a leaf
 of the top's tree) and expects the check to fail.
+
+RTL freeze
+==========
+
+The RTL is frozen at the tag ``rtl-freeze``. From there on, a change to
+``rtl/`` needs a reason from a report, a review or a failing test, and the
+commit that makes it names that reason. The ECO revision leaves the frozen
+RTL as it is, and any change that it needs is a patch in ``eco/`` that the
+make flow applies to a copy.
