@@ -246,6 +246,14 @@ ci-flow: check-flow-slice check-flow-faults check-floorplan check-slvt check-scr
 model:
 	$(MAKE) -f model/Makefile model
 
+# Whole sign-off of every level, the slice first, then the own checks.
+# The slice needs its views (for the top) and the top its slice's passing run.
+.PHONY: signoff
+signoff:
+	$(MAKE) signoff-slice views-slice
+	$(MAKE) signoff-top
+	$(MAKE) own-checks
+
 # Continuous integration
 CI_DIR := build/ci
 CI_CHECKS := lock,design,bench,coverage,mutants

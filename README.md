@@ -81,7 +81,8 @@ The tools this project needs:
 | `make sim` | Every bench run in the simulator |
 | `make place-slice`, `make final-slice`, `make gds-slice`, `make views-slice` | The slice through placement, routing, GDS and its hand-off views |
 | `make place-top` and the other top targets in `flow/top/top.mk` | The top level |
-| `make signoff-slice` | A whole sign-off run of the slice |
+| `make signoff` | Rebuilds every level from the checkout to GDS, runs the whole sign-off of the slice and then of the top, and the project's own checks (`make own-checks`: scan flush, four-state reset, clock skew and insertion across levels, flat timing); it fails when any of them fails |
+| `make signoff-slice`, `make signoff-top` | A whole sign-off run of one level |
 | `make model` | The two ordering models |
 
 Every build output goes under `build/`, which is never committed. Each
