@@ -23,14 +23,16 @@ Run         Offset at SS   Offset at FF   Top latency SS
 ==========  =============  =============  ==============
 First       -35.6 to -19.7 -23.5 to -9.1  667.3 ps
 Pin cells   -12.2 to +13.7 -8.7 to +13.6  690.4 ps
-Final tree  -12.7 to +12.4 -10.3 to +1.2  557.7 ps
+Short tree  -12.7 to +12.4 -10.3 to +1.2  557.7 ps
+Final       +1.2 to +7.3   -10.4 to +4.3  549.5 ps
 ==========  =============  =============  ==============
 
 The stage now adds ``BUFx12`` cells at a slice's clock pin, one at a time,
 while each brings that slice's registers closer to the top's. Slices 2 to
 7 took one each in the second run. After extraction the final database
-keeps the slices within 21.6 ps of the top's mean at both corners
-(``reports/final_slices.rpt``).
+keeps the slices within 13.2 ps of the top's mean at both corners
+(``reports/final_slices.rpt``). The last row is the routed database, on
+the netlist of the corrected RTL.
 
 Latency
 -------
@@ -47,7 +49,7 @@ took 60 to 80 ps each::
 
 The tree now has a ``BUFx24`` root, ``BUFx12``, ``BUFx16f`` and ``BUFx24``
 to choose from, and clock routing on M4 to M7. The top's mean latency fell
-to 558 ps at SS, and to 525 ps on extracted wires.
+to 550 ps at SS, and to 506 ps on extracted wires.
 
 Repair
 ------
@@ -65,29 +67,30 @@ reference pin's latency, so the bound shrinks by the tree's latency::
   1176.0 1176.0     max_delay
            -136.6   slack (VIOLATED)
 
-With the shorter tree the same paths pass at this stage and after
-extraction, and miss by 44 ps on global-route estimates.
+With the shorter tree the same paths passed at this stage and after
+extraction, and missed by 44 ps on global-route estimates. The functional
+constraints now hold ``scan_en`` at 0, and this bound is gone with it.
 
-Hold at FF needs about 4,500 buffers at this stage and 4,000 more at
+Hold at FF needs about 4,500 buffers at this stage and 3,700 more at
 global routing. Most end at ``D`` pins behind the input ports, whose
 minimum delay of 0 counts from the mean arrival while 5% derates on
-525 ps of latency open about 50 ps between the early reference and a late
+506 ps of latency open about 50 ps between the early reference and a late
 capture register.
 
 ==========================  ==========  ==========  ==========  ==========
 Figure                      First       Pin cells   Short tree  Final
 ==========================  ==========  ==========  ==========  ==========
-Worst setup, SS             -202.7 ps   -136.6 ps   -1.2 ps     +23.0 ps
+Worst setup, SS             -202.7 ps   -136.6 ps   -1.2 ps     +33.1 ps
 Total negative slack, SS    -8.78 ns    -6.19 ns    -0.017 ns   0
-Worst hold, FF              +9.8 ps     +10.0 ps    +10.0 ps    +9.7 ps
-Hold buffers                4,385       4,614       3,930       4,549
+Worst hold, FF              +9.8 ps     +10.0 ps    +10.0 ps    +10.0 ps
+Hold buffers                4,385       4,614       3,930       4,472
 ==========================  ==========  ==========  ==========  ==========
 
 Not checked
 -----------
 
 * Clock slew at TT, which sign-off limits to 60 ps on ASAP7, is only
-  seen at SS here (39.4 ps at a register).
+  seen at SS here (45.0 ps at a register).
 * Whether the slices' early or late offset of up to 22 ps takes slack
   from paths inside a slice is not seen, because the top times each slice
   by its view alone.

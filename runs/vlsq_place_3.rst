@@ -4,9 +4,11 @@ Top placement with scan and timing repair
 This run takes the top from the power grid to a legal placement in four
 stages, each restarting from the database of the one before: the scan
 flop swap (``scan-top``), global placement (``global-top``), scan
-stitching by location (``stitch-top``), and repair and legalization
-(``place-top``). The netlist and floorplan are those of the second
-placement. The slice views now come from the routed slice
+stitching by location (``stitch-top``), and port buffers, repair and
+legalization (``place-top``). The first runs used the netlist and
+floorplan of the second placement. The last one, which was routed, uses
+the netlist synthesized from the corrected top RTL (37,640 cells, 8,252
+registers). The slice views now come from the routed slice
 (``build/vlsq_slice/final.odb``), one corner a session, with extracted
 wires and the slice's own tree, and without ``set_driving_cell``. Clocks
 are ideal at this stage and figures are at the slow corner.
@@ -24,8 +26,9 @@ at about 30 ps a stage.
 Scan
 ----
 
-All 8,121 flops are swapped for ``SDFH`` flops of the same drive and Vt.
-After global placement, the 8,072 ``clk`` flops are cut into eight bands
+All flops are swapped for ``SDFH`` flops of the same drive and Vt. After
+global placement, the ``clk`` flops (8,203 in the last run) are cut into
+eight bands
 by height, each beside its chain's ports, and each band is ordered in
 stripes that run east and back west. A chain leaves its band for its slice
 after the east-going stripe nearest the middle, so the flops at both ends
@@ -35,8 +38,8 @@ of the slice's segment are the band's easternmost. Chain 8 holds the 49
 =======  ============================  ===========================
 Chain    Content                       Top flops
 =======  ============================  ===========================
-0 to 7   top flops, slice i's chains   1,009 each (393 to 760
-         0 to 3 in series, top flops   before the slice)
+0 to 7   top flops, slice i's chains   1,025 or 1,026 each (271 to
+         0 to 3 in series, top flops   814 before the slice)
 8        ``reg_clk`` flops             49
 =======  ============================  ===========================
 
@@ -45,11 +48,16 @@ meet exactly one top flop and that no chain ends on a synchronizer's first
 stage. The first stitch moved the wrong flop and ended chain 8 on
 ``u_reg_reset_sync.meta``. The end check was added then and failed on that
 database (``chain 8 ends on u_reg_reset_sync.meta$_DFF_P_``), and the
-ordering was corrected. The chains hold 18.7 mm of wire by Manhattan
-distance.
+ordering was corrected. Timing-driven global placement had also put
+repeaters on the nets from the ``scan_in`` ports to the slices and from
+the slices to the ``scan_out`` ports. Once the chains ran through the top's
+flops those repeaters hung from the ports with undriven inputs, and the
+sign-off structure check found seven of them. The stitch now takes them
+out (2 to 10 per chain end) and checks that every net with a load has a
+driver. The chains hold 18.0 mm of wire by Manhattan distance.
 
-``scan_en`` reaches 8,182 pins through a tree of about 500 buffers, with
-a widest fanout of 46.
+``scan_en`` reaches 8,313 pins through a tree of 437 buffers, with a
+widest fanout of 55.
 
 The scan enable budget
 ----------------------
@@ -81,29 +89,32 @@ Results
 Figure                 Place 2     First       scan_en     No xtalk    Final
                                                2 cycles    buffers
 =====================  ==========  ==========  ==========  ==========  ==========
-Worst setup slack      -449 ps     -99.5 ps    +20.1 ps    +90.6 ps    +72.5 ps
-Without ``scan_en``    -144 ps     -5.2 ps     +20.1 ps    +90.6 ps    +72.5 ps
+Worst setup slack      -449 ps     -99.5 ps    +20.1 ps    +90.6 ps    +53.6 ps
+Without ``scan_en``    -144 ps     -5.2 ps     +20.1 ps    +90.6 ps    +53.6 ps
 Total negative slack   -3.72 ns    -0.227 ns   0           0           0
-E2 to slice 7          -144 ps     +54.6 ps                +181.0 ps   +141.5 ps
-Top cells              47,889      50,251      50,804      41,602      40,818
-Top cell area          6,436 um2   7,348 um2   7,633 um2   6,550 um2   6,374 um2
-Placed total           148,033     161,403     161,956     152,754     151,970
+E2 to slices 6 and 7   -144 ps     +54.6 ps                +181.0 ps   +143.3 ps
+Top cells              47,889      50,251      50,804      41,602      42,978
+Top cell area          6,436 um2   7,348 um2   7,633 um2   6,550 um2   6,634 um2
+Placed total           148,033     161,403     161,956     152,754     154,130
 =====================  ==========  ==========  ==========  ==========  ==========
 
 The last two columns come from changes made at later stages, and the
-last is the placement that was routed. The layout
-tool's repair also buffers the nets into and over the slices against
-crosstalk, which no limit asks for. A tool setting turns that off for the
-top (see tools/), which took 9,200 cells out of the placement. The index
-pins moved to the notch's west edge after global routing
-(``vlsq_route_1``), and the L1 pins to M5 after detailed routing. The
-placement changed with them, and E2 lost 40 ps.
+last, on the new netlist, is the placement that was routed. Its ports have
+buffers of their own, because sign-off found 190 ports that met logic
+directly. The layout tool's repair also buffers the nets into and over the
+slices against crosstalk, which no limit asks for. A tool setting turns
+that off for the top (see tools/), which took 9,200 cells out of the
+placement. The index pins moved to the notch's west edge after global
+routing (``vlsq_route_1``), and the L1 pins to M5 after detailed routing.
+The placement changed with them, and E2 lost 38 ps.
 
-The squash loop is now the worst path at this stage. The slices' cell count is 13,894 in the routed view,
-against 12,518 in the placed view of the earlier runs.
+The slices' cell count is 13,894 in the routed view, against 12,518 in
+the placed view of the earlier runs.
 
-Not checked
------------
+Not checked here
+----------------
 
-* Equivalence of the scan netlist with the RTL.
-* A shift simulation through the top's chains.
+* Equivalence of the scan netlist with the RTL, which sign-off runs
+  (``vlsq_signoff_1``).
+* A shift simulation through the chains of the last database. The top's
+  own flush check passed on an earlier routed database.

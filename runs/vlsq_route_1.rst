@@ -38,9 +38,10 @@ M6 over slices 0 and 1
 ----------------------
 
 The wires that cross each slice's centre line on M6 are counted over the
-slice's north half, against the 509 tracks that remain there once the via
+slice's north half, against the tracks that remain there once the via
 stacks under the M8 straps are taken out (the south half is kept for the
-ECO).
+ECO): 509 with 1.6 um straps every 21.6 um, 534 with the 0.6 um straps
+every 10.8 um of the last run.
 
 ================  ==================  ============  ============
 Run               Overflow (tracks)   M6 slice 0    M6 slice 1
@@ -48,7 +49,8 @@ Run               Overflow (tracks)   M6 slice 0    M6 slice 1
 First             269, 1,674 after    30 (5.9%)     370 (72.7%)
 Cures off         1,530, 1,157 after  33 (6.5%)     399 (78.4%)
 Index pins moved  94, 85 after        24 (4.7%)     87 (17.1%)
-Final             93, 84 after        20 (3.9%)     73 (14.3%)
+Pins moved again  93, 84 after        20 (3.9%)     73 (14.3%)
+Last (new grid)   100, 90 after       20 (3.7%)     61 (11.4%)
 ================  ==================  ============  ============
 
 Detailed routing
@@ -68,26 +70,29 @@ violation, in about two minutes, with 524 mm of signal wire.
 Final timing
 ------------
 
-======================================  ==========  ==========
-Figure (extracted)                      SS          FF
-======================================  ==========  ==========
-Worst setup, constraints as committed   -334.7 ps   +81.4 ps
-Total negative slack, as committed      -21.70 ns   0
-Worst setup, ``scan_en`` over 2 cycles  +57.1 ps    +282.3 ps
-Worst hold                              +27.9 ps    +10.3 ps
-Slice register offset, worst            -21.6 ps    -18.6 ps
-======================================  ==========  ==========
+The last run was made on the netlist of the corrected top RTL, with the
+functional constraints holding ``scan_en`` at 0 and the power grid of
+``vlsq_signoff_1``. It routed with no violation and 533 mm of signal wire.
 
-Every failing endpoint starts at ``scan_en``: the eight slices'
-``scan_en`` pins (down to -334.7 ps) and 337 top flops' ``SE`` pins (down
-to -122.9 ps), which the repair timed over two cycles. Every other path
-meets at both corners.
+=================================  ==========  ==========
+Figure (extracted)                 SS          FF
+=================================  ==========  ==========
+Worst setup                        +89.1 ps    +307.9 ps
+Total negative slack               0           0
+Worst hold                         +29.9 ps    +10.0 ps
+Slice register offset, worst       +13.2 ps    -8.0 ps
+=================================  ==========  ==========
+
+The run before it, on the first netlist and with ``scan_en`` still timed
+in the functional mode, missed by 334.7 ps at SS. Every failing endpoint
+started at ``scan_en``: the eight slices' ``scan_en`` pins and 337 top
+flops' ``SE`` pins.
 
 ==========================  ==========
-Top cells (no taps, fill)   50,539
-Top cell area               7,329 um2
-Hold buffers                8,566
-Placed total                161,691
+Top cells (no taps, fill)   51,730
+Top cell area               7,552 um2
+Hold buffers                8,205
+Placed total                162,882
 ==========================  ==========
 
 The GDS holds the eight slices from ``build/vlsq_slice/final.gds``; the
@@ -97,8 +102,9 @@ the routed top is in ``doc/images/vlsq_routed.png``.
 Not checked
 -----------
 
-* Flat timing through the slices' netlists and SPEF.
-* Equivalence of the routed netlist with the RTL, and a shift simulation
-  through the top's chains.
+* Flat timing through the slices' netlists and SPEF on the last database.
 * The ECO trial of the L1 path, which R11's congestion count also asks
   for.
+* The slice views come from the slice's routed database of the earlier
+  slice RTL. The top must be timed again once the slice is routed on its
+  corrected RTL.
