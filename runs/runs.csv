@@ -21,3 +21,4 @@ vlsq_route_1,vlsq,groute,0.0488,0.000,0.0101,93,,,d9c473e
 vlsq_route_1,vlsq,final,0.0521,0.000,0.0056,93,0,7329,d9c473e
 vlsq_slice_signoff_3,vlsq_slice,signoff PASS,0.0668,0.000,0.0096,0,0,2524,ab2596f
 vlsq_signoff_1,vlsq,signoff FAIL,0.1055,0.000,0.0095,93,517,7329,before d9c473e
+vlsq_signoff_drc_2,vlsq,signoff --only drc (rebuilt top),,,,,0,,d5dd701
