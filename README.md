@@ -55,8 +55,9 @@ What is open:
   M6 pads of the M5 to M8 via stacks, IR drop, port buffers, dangling
   repeaters) and on RTL and bench faults that are fixed since. The layout
   scripts carry the fixes and partial runs on the rebuilt top pass
-  structure, crossings, equivalence, grid and gate-level simulation, but
-  no whole run has been made on it. The open items stand in
+  structure, crossings, equivalence, grid, gate-level simulation and DRC
+  (no marker outside the stock rules), but no whole run has been made on
+  it. The open items stand in
   `signoff/pending`.
 - The ECO revision itself (`vlsq_eco`, `vlsq_slice_eco`).
 - Both size estimates: the slice is half and the top almost twice the
