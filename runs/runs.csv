@@ -22,3 +22,9 @@ vlsq_route_1,vlsq,final,0.0521,0.000,0.0056,93,0,7329,d9c473e
 vlsq_slice_signoff_3,vlsq_slice,signoff PASS,0.0668,0.000,0.0096,0,0,2524,ab2596f
 vlsq_signoff_1,vlsq,signoff FAIL,0.1055,0.000,0.0095,93,517,7329,before d9c473e
 vlsq_signoff_drc_2,vlsq,signoff --only drc (rebuilt top),,,,,0,,d5dd701
+vlsq_place_3,vlsq,place (scan_en timed in func),-0.0995,-0.227,,,,7348,7784f28
+vlsq_cts_1,vlsq,cts (first tree),-0.2027,-8.779,0.0098,,,,7784f28
+vlsq_route_1,vlsq,groute (crosstalk cures on),-0.1671,-7.886,0.0058,1674,,,7784f28
+vlsq_route_1,vlsq,route (L1 pins on M7),,,,,176,,7784f28
+vlsq_route_1,vlsq,final (rebuilt top),0.0891,0.000,0.0100,90,0,7552,d5dd701
+vlsq_signoff_1,vlsq,signoff partial (rebuilt top),0.0866,,0.0097,90,0,7552,d5dd701

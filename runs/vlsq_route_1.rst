@@ -49,7 +49,7 @@ Run               Overflow (tracks)   M6 slice 0    M6 slice 1
 First             269, 1,674 after    30 (5.9%)     370 (72.7%)
 Cures off         1,530, 1,157 after  33 (6.5%)     399 (78.4%)
 Index pins moved  94, 85 after        24 (4.7%)     87 (17.1%)
-Pins moved again  93, 84 after        20 (3.9%)     73 (14.3%)
+L1 pins on M5     93, 84 after        20 (3.9%)     73 (14.3%)
 Last (new grid)   100, 90 after       20 (3.7%)     61 (11.4%)
 ================  ==================  ============  ============
 

@@ -23,8 +23,8 @@ those of one design. The layout checks read a single database.
 Failures of the layout
 ----------------------
 
-Seven of the failures came from the layout, and were mended in the
-scripts:
+Seven of the failures came from the layout. They were mended in the
+scripts, and the slices' scan inputs in the configuration:
 
 =================================  ==============================================  ==============================
 Item                               Report                                          Change
@@ -84,7 +84,42 @@ constraints of that hour, which already held ``scan_en`` at 0.
 Partial runs on the rebuilt top
 -------------------------------
 
-PARTIAL_RESULTS
+The rebuilt top (the last run of ``vlsq_route_1``) was checked in two
+partial runs, ``--only structure,equiv,electrical,slack,clocks,
+constrained,placement,routing,lvs,grid,power,ir`` and ``--only drc``.
+Every item passed but the rows of ``signoff/pending``, which now have
+nothing under them.
+
+=====================  ===============================================
+Check                  Result on the rebuilt top
+=====================  ===============================================
+structure, equiv       PASS (``scan_en`` and the slices' ``scan_in`` at 0)
+placement, grid        PASS
+constrained            PASS
+slack, clocks          pending row only; setup +86.6 ps, hold +9.7 ps
+electrical             pending row only; every switching port buffered
+routing, lvs           pending row only
+drc                    pending row only, on 316 of 1,580 windows
+power, ir              pending row only, but see below
+=====================  ===============================================
+
+A partial run leaves the slices' power out (12.5 mW for the whole top), so
+its drop means little. A scratch copy of the configuration that gives each
+slice the 13.62 mW of its own run, as a whole run does, put the total at
+121.5 mW and the drop well inside the limit on VDD and just inside it on
+VSS::
+
+   drop/VDD  0.79857 % (at most 1.7), 5.59 mV at u_slice0 (129.276, 54)
+   drop/VSS  1.6477 % (at most 1.7), 11.5 mV at u_slice7 (742.956, 54)
+
+===========  ===============  ===============
+Rail         First run        Rebuilt top
+===========  ===============  ===============
+VDD          2.13%, 14.9 mV   0.80%, 5.6 mV
+VSS          2.74%, 19.2 mV   1.65%, 11.5 mV
+===========  ===============  ===============
+
+The VSS margin is 0.05 points, at slice 7.
 
 Not run
 -------
