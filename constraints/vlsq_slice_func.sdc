@@ -53,7 +53,7 @@ set_output_delay {*}$core -min 0 $verdict_out
 # from the east end of the long leg; the slice registers them at its edge.
 set_input_delay {*}$core -max [expr {0.70 * $period}] [get_ports l1_credit]
 set_input_delay {*}$core -min 0 [get_ports l1_credit]
-set l1_out [get_ports {l1_req_valid l1_req_data*}]
+set l1_out [get_ports {l1_req_valid l1_req_data* l1_req_id*}]
 set_output_delay {*}$core -max [expr {0.80 * $period}] $l1_out
 set_output_delay {*}$core -min 0 $l1_out
 

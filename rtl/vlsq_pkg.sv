@@ -18,6 +18,7 @@ package vlsq_pkg;
   localparam int INDEX_BITS = 7;
   localparam int TAG_BITS = 12;
   localparam int L1_DATA_BITS = 57;
+  localparam int L1_ID_BITS = 15;
 
   // op modes
   localparam logic [1:0] MODE_UNIT = 2'd0;

@@ -33,7 +33,8 @@ module vlsq_slice
 
   input logic l1_credit,
   output logic l1_req_valid,
-  output logic [L1_DATA_BITS-1:0] l1_req_data
+  output logic [L1_DATA_BITS-1:0] l1_req_data,
+  output logic [L1_ID_BITS-1:0] l1_req_id
 );
 
   // scan chains are stitched in the layout
@@ -194,6 +195,7 @@ module vlsq_slice
   logic e5_valid;
   logic e5_store;
   logic [SEQ_BITS-1:0] e5_seq;
+  logic [INDEX_BITS-1:0] e5_index;
   logic [LINE_BITS-1:0] e5_line;
   logic [7:0] e5_mask;
   logic [5:0] e5_first;
@@ -203,6 +205,7 @@ module vlsq_slice
   logic e6_valid;
   logic e6_store;
   logic [SEQ_BITS-1:0] e6_seq;
+  logic [INDEX_BITS-1:0] e6_index;
   logic [LINE_BITS-1:0] e6_line;
   logic [7:0] e6_mask;
   logic e6_second;
@@ -217,13 +220,19 @@ module vlsq_slice
   logic [LINE_BITS-1:0] release_line;
   logic [7:0] release_mask;
   logic [SEQ_BITS-1:0] release_seq;
+  logic [INDEX_BITS-1:0] release_index;
   logic release_cancel;
   logic [3:0] credit_count;
 
-  // op id and element index share the word, only the address is compared
+  // store buffer word: spare, element index, op id, line
   /* verilator lint_off UNUSEDSIGNAL */
   logic [63:0] ram_read_data;
   /* verilator lint_on UNUSEDSIGNAL */
+  logic [SEQ_BITS-1:0] ram_read_seq;
+  logic [INDEX_BITS-1:0] ram_read_index;
+
+  assign ram_read_seq = ram_read_data[LINE_BITS+:SEQ_BITS];
+  assign ram_read_index = ram_read_data[LINE_BITS+SEQ_BITS+:INDEX_BITS];
 
   // E3: flow control
   logic head_live;
@@ -308,6 +317,7 @@ module vlsq_slice
   always_ff @(posedge clk) begin
     e5_store <= e4_store;
     e5_seq <= e4_seq;
+    e5_index <= e4_index;
     e5_line <= e4_line;
     e5_mask <= e4_mask;
     e5_first <= first_entry;
@@ -355,6 +365,7 @@ module vlsq_slice
   always_ff @(posedge clk) begin
     e6_store <= e5_store;
     e6_seq <= e5_seq;
+    e6_index <= e5_index;
     e6_line <= e5_line;
     e6_mask <= e5_mask;
     e6_second <= e5_second;
@@ -481,6 +492,7 @@ module vlsq_slice
     .write_line(e6_line),
     .write_mask(e6_mask),
     .write_seq(e6_seq),
+    .write_index(e6_index),
     .free_valid(free_valid),
     .free_entry(free_entry),
     .free_generation(free_generation),
@@ -491,6 +503,7 @@ module vlsq_slice
     .release_line(release_line),
     .release_mask(release_mask),
     .release_seq(release_seq),
+    .release_index(release_index),
     .used(tracker_used),
     .store_valid(entry_valid),
     .store_generation(entry_generation),
@@ -504,6 +517,7 @@ module vlsq_slice
   logic launch_any;
   logic request_load;
   l1_request_t request;
+  logic [L1_ID_BITS-1:0] request_id;
 
   assign port_busy = release_valid || send_valid;
   assign launch_any = tracker_launch || drain_launch;
@@ -517,16 +531,19 @@ module vlsq_slice
       request.line = release_line;
       request.mask = release_mask;
       request.tag = release_seq[5:0];
+      request_id = {release_seq, release_index};
     end else if (send_valid) begin
       request.store = 1'b1;
       request.line = ram_read_data[LINE_BITS-1:0];
       request.mask = send_mask;
       request.tag = send_entry;
+      request_id = {ram_read_seq, ram_read_index};
     end else begin
       request.store = 1'b0;
       request.line = e6_line;
       request.mask = e6_mask;
       request.tag = e6_seq[5:0];
+      request_id = {e6_seq, e6_index};
     end
   end
 
@@ -541,6 +558,7 @@ module vlsq_slice
   always_ff @(posedge clk) begin
     if (request_load) begin
       l1_req_data <= request;
+      l1_req_id <= request_id;
     end
   end
 
@@ -641,6 +659,8 @@ module vlsq_slice
       if (send_valid) begin
         store_passes_pipeline_load: assert (!(e4_valid && !e4_store && older(e4_seq, send_seq)) && !(e5_valid && !e5_store && older(e5_seq, send_seq)) && !(e6_valid && !e6_store && older(e6_seq, send_seq)) && !(release_valid && older(release_seq, send_seq)))
           else $error("store op %0d sent while an older load is in the pipeline", send_seq);
+        store_request_seq: assert (ram_read_seq == send_seq)
+          else $error("store op %0d sent with op id %0d from the address store", send_seq, ram_read_seq);
       end
       if (arrive_valid && !arrive_held && !arrive_killed) begin
         element_taken_on_arrival: assert (take && head_live && head_seq == arrive_seq)

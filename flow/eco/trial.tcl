@@ -54,6 +54,9 @@ for {set index 0} {$index < 8} {incr index} {
   for {set bit 0} {$bit < 57} {incr bit} {
     lappend ports "l1_req${index}_data\[$bit\]"
   }
+  for {set bit 0} {$bit < 15} {incr bit} {
+    lappend ports "l1_req${index}_id\[$bit\]"
+  }
   lappend ports l1_credit$index
   foreach port $ports {
     lappend l1_ports [list $index $port]

@@ -26,7 +26,7 @@ set stages [list \
   "E3 compare" [list -to [get_pins -quiet {e4_hits*/D}]] \
   "E4 pick to SRAM address" [list -to [get_pins -quiet $store_ram/raddr_in*]] \
   "E5 SRAM read to compare" [list -through [get_pins -quiet $store_ram/rdata_out*]] \
-  "L1 output" [list -to [get_ports -quiet {l1_req_valid l1_req_data*}]] \
+  "L1 output" [list -to [get_ports -quiet {l1_req_valid l1_req_data* l1_req_id*}]] \
 ]
 
 set report [open $out/reports/stage_paths.txt w]

@@ -27,7 +27,7 @@ buffer_ports -inputs -outputs
 set core [$block getCoreArea]
 set strong [[ord::get_db] findMaster $::env(SLICE_L1_BUFFER)]
 set l1_buffers {}
-foreach port [get_ports {l1_req_valid l1_req_data*}] {
+foreach port [get_ports {l1_req_valid l1_req_data* l1_req_id*}] {
   set bterm [$block findBTerm [get_full_name $port]]
   set driver ""
   foreach iterm [[$bterm getNet] getITerms] {
@@ -98,7 +98,7 @@ report_tns
 report_design_area > $reports/placed_area.txt
 report_checks -path_delay max -group_path_count 20 -fields {slew capacitance fanout} -digits 1 > $reports/placed_setup.txt
 report_checks -path_delay min -group_path_count 10 -digits 1 > $reports/placed_hold.txt
-report_checks -to [get_ports {l1_req_valid l1_req_data*}] -path_delay max -group_path_count 3 -fields {slew capacitance fanout} -digits 1 > $reports/placed_l1.txt
+report_checks -to [get_ports {l1_req_valid l1_req_data* l1_req_id*}] -path_delay max -group_path_count 3 -fields {slew capacitance fanout} -digits 1 > $reports/placed_l1.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/placed_electrical.txt
 puts [format "Figure wns_ps %.1f tns_ps %.1f hold_ps %.1f" \
   [worst_slack -max] [total_negative_slack -max] [worst_slack -min]]

@@ -17,6 +17,7 @@ module vlsq_slice_tracker
   input logic [LINE_BITS-1:0] write_line,
   input logic [7:0] write_mask,
   input logic [SEQ_BITS-1:0] write_seq,
+  input logic [INDEX_BITS-1:0] write_index,
 
   input logic free_valid,
   input logic [5:0] free_entry,
@@ -29,6 +30,7 @@ module vlsq_slice_tracker
   output logic [LINE_BITS-1:0] release_line,
   output logic [7:0] release_mask,
   output logic [SEQ_BITS-1:0] release_seq,
+  output logic [INDEX_BITS-1:0] release_index,
 
   output logic [5:0] used,
 
@@ -47,6 +49,7 @@ module vlsq_slice_tracker
   logic generation [ENTRIES];
   logic [7:0] mask [ENTRIES];
   logic [SEQ_BITS-1:0] seq [ENTRIES];
+  logic [2:0] index_low [ENTRIES];
   logic [ENTRIES-1:0] killed;
   logic [ENTRIES-1:0] released;
   logic [ENTRIES-1:0] launchable;
@@ -143,18 +146,21 @@ module vlsq_slice_tracker
     logic stored_generation;
     logic [7:0] stored_mask;
     logic [SEQ_BITS-1:0] stored_seq;
+    logic [2:0] stored_index_low;
 
     always_ff @(posedge entry_clk) begin
       stored_target <= write_target;
       stored_generation <= write_generation;
       stored_mask <= write_mask;
       stored_seq <= write_seq;
+      stored_index_low <= write_index[2:0];
     end
 
     assign target[slot] = stored_target;
     assign generation[slot] = stored_generation;
     assign mask[slot] = stored_mask;
     assign seq[slot] = stored_seq;
+    assign index_low[slot] = stored_index_low;
   end
 
   // occupancy
@@ -165,10 +171,9 @@ module vlsq_slice_tracker
     end
   end
 
-  // address store, top four bits spare
-  /* verilator lint_off UNUSEDSIGNAL */
+  // Keep the top four index bits in the spare bits of the address store and the low three
+  // in flops. That costs 96 flops per slice instead of 224.
   logic [45:0] read_data;
-  /* verilator lint_on UNUSEDSIGNAL */
 
   vlsq_rf32x46 u_ram (
     .clk(clk),
@@ -177,7 +182,7 @@ module vlsq_slice_tracker
     .read_data(read_data),
     .write_enable(write_valid),
     .write_addr(write_slot),
-    .write_data(46'(write_line))
+    .write_data({write_index[6:3], write_line})
   );
 
   // released load, sent on the next cycle unless killed in either cycle
@@ -194,16 +199,20 @@ module vlsq_slice_tracker
     end
   end
 
+  logic [2:0] release_index_low;
+
   always_ff @(posedge clk) begin
     if (launch) begin
       release_mask <= mask[launch_slot];
       release_seq <= seq[launch_slot];
+      release_index_low <= index_low[launch_slot];
     end
   end
 
   assign release_valid = pending && !pending_killed && !(kill_valid && at_or_younger(release_seq, kill_seq));
   assign release_cancel = pending && !release_valid;
   assign release_line = read_data[LINE_BITS-1:0];
+  assign release_index = {read_data[45:42], release_index_low};
 
   // Check only after three cycles of reset. Every flop can start random, the reset pipeline
   // included, and fake a reset of up to two cycles. Two-state variables start at 0.
