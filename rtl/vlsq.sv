@@ -41,27 +41,35 @@ module vlsq
   // L1 request ports
   output logic l1_req0_valid,
   output logic [56:0] l1_req0_data,
+  output logic [L1_ID_BITS-1:0] l1_req0_id,
   input  logic l1_credit0,
   output logic l1_req1_valid,
   output logic [56:0] l1_req1_data,
+  output logic [L1_ID_BITS-1:0] l1_req1_id,
   input  logic l1_credit1,
   output logic l1_req2_valid,
   output logic [56:0] l1_req2_data,
+  output logic [L1_ID_BITS-1:0] l1_req2_id,
   input  logic l1_credit2,
   output logic l1_req3_valid,
   output logic [56:0] l1_req3_data,
+  output logic [L1_ID_BITS-1:0] l1_req3_id,
   input  logic l1_credit3,
   output logic l1_req4_valid,
   output logic [56:0] l1_req4_data,
+  output logic [L1_ID_BITS-1:0] l1_req4_id,
   input  logic l1_credit4,
   output logic l1_req5_valid,
   output logic [56:0] l1_req5_data,
+  output logic [L1_ID_BITS-1:0] l1_req5_id,
   input  logic l1_credit5,
   output logic l1_req6_valid,
   output logic [56:0] l1_req6_data,
+  output logic [L1_ID_BITS-1:0] l1_req6_id,
   input  logic l1_credit6,
   output logic l1_req7_valid,
   output logic [56:0] l1_req7_data,
+  output logic [L1_ID_BITS-1:0] l1_req7_id,
   input  logic l1_credit7,
   // register port
   input  logic reg_req,
@@ -170,8 +178,8 @@ module vlsq
   logic [1:0] slot_valid;
   logic [1:0] slot_ready;
   logic [1:0][SEQ_BITS-1:0] slot_seq;
-  logic [1:0][ADDR_BITS-1:0] slot_min;
-  logic [1:0][ADDR_BITS-1:0] slot_max;
+  logic [1:0][ADDR_BITS+1:0] slot_min;
+  logic [1:0][ADDR_BITS+1:0] slot_max;
   logic [1:0][1023:0] slot_data;
   logic release_valid;
   logic [SEQ_BITS-1:0] release_seq;
@@ -187,6 +195,8 @@ module vlsq
   logic [LANES-1:0][INDEX_BITS-1:0] lane_index;
   logic [SEQ_BITS-1:0] lane_seq;
   logic lane_store;
+  logic split_pending;
+  logic split_valid;
   logic agen_done_valid;
   logic [2:0] agen_done_entry;
   logic group_valid;
@@ -299,7 +309,8 @@ module vlsq
   // a cycle later. The count is kept by the crossbar from a registered accept, which gives the
   // op queue's count of the cycle before over a single wire. The slices' oldest ids are relayed
   // once, because their capture registers lie along the whole long leg, and the relay is as
-  // old as the count.
+  // old as the count. Second chunks still waiting in the lanes count too, because their op can
+  // already have left the op queue.
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       flight_accept <= 1'b0;
@@ -312,7 +323,7 @@ module vlsq
     end else begin
       flight_accept <= disp_accept;
       flight_seq <= flight_seq + SEQ_BITS'(flight_accept);
-      lane_far <= |lane_pending && SEQ_BITS'(flight_seq - lane_seq) >= FLIGHT_FAR;
+      lane_far <= (|lane_pending || split_pending) && SEQ_BITS'(flight_seq - lane_seq) >= FLIGHT_FAR;
       for (int r = 0; r < RECENT_STAGES; r++) begin
         recent_far[r] <= recent_valid[r] && SEQ_BITS'(flight_seq - recent_seq[r]) >= FLIGHT_FAR;
       end
@@ -627,6 +638,8 @@ module vlsq
     .lane_index(lane_index),
     .lane_seq(lane_seq),
     .lane_store(lane_store),
+    .split_pending(split_pending),
+    .split_valid(split_valid),
     .agen_done_valid(agen_done_valid),
     .agen_done_entry(agen_done_entry),
     .group_valid(group_valid),
@@ -746,7 +759,8 @@ module vlsq
     .oldest_seq(oldest_seq[0]),
     .l1_credit(l1_credit0),
     .l1_req_valid(l1_req0_valid),
-    .l1_req_data(l1_req0_data)
+    .l1_req_data(l1_req0_data),
+    .l1_req_id(l1_req0_id)
   );
 
   vlsq_slice u_slice1 (
@@ -773,7 +787,8 @@ module vlsq
     .oldest_seq(oldest_seq[1]),
     .l1_credit(l1_credit1),
     .l1_req_valid(l1_req1_valid),
-    .l1_req_data(l1_req1_data)
+    .l1_req_data(l1_req1_data),
+    .l1_req_id(l1_req1_id)
   );
 
   vlsq_slice u_slice2 (
@@ -800,7 +815,8 @@ module vlsq
     .oldest_seq(oldest_seq[2]),
     .l1_credit(l1_credit2),
     .l1_req_valid(l1_req2_valid),
-    .l1_req_data(l1_req2_data)
+    .l1_req_data(l1_req2_data),
+    .l1_req_id(l1_req2_id)
   );
 
   vlsq_slice u_slice3 (
@@ -827,7 +843,8 @@ module vlsq
     .oldest_seq(oldest_seq[3]),
     .l1_credit(l1_credit3),
     .l1_req_valid(l1_req3_valid),
-    .l1_req_data(l1_req3_data)
+    .l1_req_data(l1_req3_data),
+    .l1_req_id(l1_req3_id)
   );
 
   vlsq_slice u_slice4 (
@@ -854,7 +871,8 @@ module vlsq
     .oldest_seq(oldest_seq[4]),
     .l1_credit(l1_credit4),
     .l1_req_valid(l1_req4_valid),
-    .l1_req_data(l1_req4_data)
+    .l1_req_data(l1_req4_data),
+    .l1_req_id(l1_req4_id)
   );
 
   vlsq_slice u_slice5 (
@@ -881,7 +899,8 @@ module vlsq
     .oldest_seq(oldest_seq[5]),
     .l1_credit(l1_credit5),
     .l1_req_valid(l1_req5_valid),
-    .l1_req_data(l1_req5_data)
+    .l1_req_data(l1_req5_data),
+    .l1_req_id(l1_req5_id)
   );
 
   vlsq_slice u_slice6 (
@@ -908,7 +927,8 @@ module vlsq
     .oldest_seq(oldest_seq[6]),
     .l1_credit(l1_credit6),
     .l1_req_valid(l1_req6_valid),
-    .l1_req_data(l1_req6_data)
+    .l1_req_data(l1_req6_data),
+    .l1_req_id(l1_req6_id)
   );
 
   vlsq_slice u_slice7 (
@@ -935,7 +955,8 @@ module vlsq
     .oldest_seq(oldest_seq[7]),
     .l1_credit(l1_credit7),
     .l1_req_valid(l1_req7_valid),
-    .l1_req_data(l1_req7_data)
+    .l1_req_data(l1_req7_data),
+    .l1_req_id(l1_req7_id)
   );
 
   // each chain leaves through the last chain of its slice
@@ -990,7 +1011,7 @@ module vlsq
       kill_seen <= slice_kill_valid;
     end
     kill_seen_seq <= slice_kill_seq;
-    if (group_valid) begin
+    if (group_valid || split_valid) begin
       lane_birth <= cycle;
     end
   end
@@ -1041,15 +1062,15 @@ module vlsq
       end
       a_dispatch_window: assert (!window_wide)
         else $error("an op with state is more than 64 ids behind %0d", next_seq);
-      if (kill_seen && |lane_pending) begin
+      if (kill_seen && (|lane_pending || split_pending)) begin
         a_lanes_not_killed: assert (!at_or_younger(lane_seq, kill_seen_seq))
           else $error("lane holds killed op %0d after the kill of %0d", lane_seq, kill_seen_seq);
       end
     end
   end
 
-  // Check that each slice holding an element credit is sent the lowest lane of a new group for
-  // it in the cycle after generation.
+  // Check that each slice holding an element credit is sent the lowest lane of a new group, or
+  // of its second chunks, for it in the cycle after they are loaded.
   always_ff @(posedge clk) begin
     if (!core_rst_n || !checks_on) begin
       credit_seen <= '0;

@@ -41,6 +41,8 @@ module vlsq_agu
   output logic [LANES-1:0][INDEX_BITS-1:0] lane_index,
   output logic [SEQ_BITS-1:0] lane_seq,
   output logic lane_store,
+  output logic split_pending,
+  output logic split_valid,
 
   // progress
   output logic agen_done_valid,
@@ -82,6 +84,8 @@ module vlsq_agu
   logic [7:0][3:0] byte_start;
   logic [LANES-1:0][SLICES-1:0] lane_target;
   logic [LANES-1:0][SLICES-1:0] elem_target;
+  logic [LANES-1:0] lane_split;
+  logic [LANES-1:0][7:0] lane_rest;
 
   logic next_killed;
   logic cur_killed;
@@ -89,6 +93,7 @@ module vlsq_agu
   logic lanes_clear;
   logic generate_group;
   logic lane_clk;
+  logic pass_clk;
   logic last_group;
   logic finish;
   logic load_cur;
@@ -100,6 +105,8 @@ module vlsq_agu
   logic [LANES-1:0] elem_ok;
   logic [LANES-1:0][ADDR_BITS-1:0] elem_addr;
   logic [LANES-1:0][7:0] elem_mask;
+  logic [LANES-1:0][7:0] elem_rest;
+  logic [LANES-1:0] elem_split;
   logic [LANES-1:0][INDEX_BITS-1:0] elem_index;
   logic [7:0] width_mask;
 
@@ -150,8 +157,11 @@ module vlsq_agu
   assign lanes_killed = kill_valid & at_or_younger(lane_seq, kill_seq);
   assign lanes_clear = ~|(lane_pending & ~lane_sent);
   // Nothing is generated or loaded while a kill is applied, which keeps the kill compare off
-  // the enables of the op and lane registers.
-  assign generate_group = cur_valid & lanes_clear & ~kill_valid;
+  // the enables of the op and lane registers. The second chunks of a group go out before the
+  // next group is generated.
+  assign split_pending = |lane_split;
+  assign split_valid = split_pending & lanes_clear & ~kill_valid;
+  assign generate_group = cur_valid & lanes_clear & ~split_pending & ~kill_valid;
   assign last_group = (cur_mode == MODE_UNIT) ? cur_group == {2'b0, cur_end[7:6]} : cur_group == cur_vlm1[6:3];
   assign finish = generate_group & last_group;
   assign load_cur = (~cur_valid | finish) & next_valid & ~kill_valid;
@@ -298,9 +308,13 @@ module vlsq_agu
       logic [ADDR_BITS-1:0] partial_carry;
       logic [ADDR_BITS-1:0] add_a;
       logic [ADDR_BITS-1:0] add_b;
+      logic [2:0] lane_slice;
+      logic index_add;
+      logic [15:0] spread_mask;
       low_byte = '0;
       high_byte = '0;
       elem_mask[l] = '0;
+      elem_rest[l] = '0;
       element = {cur_group[3:0], 3'(l)};
       chunk_number = {cur_group[1:0], 3'(l)};
       case (cur_ieew)
@@ -330,13 +344,27 @@ module vlsq_agu
       partial_carry = {(cur_group_base[ADDR_BITS-2:0] & lane_term_a[l][ADDR_BITS-2:0]) |
                        (cur_group_base[ADDR_BITS-2:0] & lane_term_b[l][ADDR_BITS-2:0]) |
                        (lane_term_a[l][ADDR_BITS-2:0] & lane_term_b[l][ADDR_BITS-2:0]), 1'(l == 7)};
-      add_a = cur_indexed ? cur_group_base : partial_sum;
-      add_b = cur_indexed ? index_value : partial_carry;
+      // A lane whose second chunk waits adds 8 to its first chunk instead. That gives the next
+      // slice, and the next line after slice 7, without a mux on the adder's output. The choice
+      // sits on the carry-save side, so the late index still passes one mux, and each lane takes
+      // it from its own mark to keep the fan-out small.
+      lane_slice = '0;
+      for (int t = 0; t < SLICES; t++) begin
+        if (lane_target[l][t]) begin
+          lane_slice = 3'(t);
+        end
+      end
+      index_add = cur_indexed & ~lane_split[l];
+      add_a = index_add ? cur_group_base : (lane_split[l] ? {lane_line[l], lane_slice, 3'b000} : partial_sum);
+      add_b = index_add ? index_value : (lane_split[l] ? ADDR_BITS'(8) : partial_carry);
       elem_addr[l] = prefix_add(add_a, add_b);
       elem_target[l] = SLICES'(1) << elem_addr[l][5:3];
       if (cur_mode != MODE_UNIT) begin
-        elem_mask[l] = width_mask << elem_addr[l][2:0];
+        spread_mask = 16'(width_mask) << elem_addr[l][2:0];
+        elem_mask[l] = spread_mask[7:0];
+        elem_rest[l] = spread_mask[15:8];
       end
+      elem_split[l] = elem_ok[l] & |elem_rest[l];
     end
   end
 
@@ -344,6 +372,9 @@ module vlsq_agu
   always_comb begin
     if (generate_group) begin
       lane_pending_next = elem_ok;
+      lane_target_next = elem_target;
+    end else if (split_valid) begin
+      lane_pending_next = lane_split;
       lane_target_next = elem_target;
     end else if (lanes_killed) begin
       lane_pending_next = '0;
@@ -354,15 +385,24 @@ module vlsq_agu
     end
   end
 
+  // A group marks its elements that cross into the next chunk. A kill clears the marks with
+  // the lanes.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       lane_pending <= '0;
+      lane_split <= '0;
     end else begin
       lane_pending <= lane_pending_next;
+      if (generate_group) begin
+        lane_split <= elem_split;
+      end else if (split_valid || lanes_killed) begin
+        lane_split <= '0;
+      end
     end
   end
 
-  // The lane payload changes only when a group is generated, so it sits behind a clock gate.
+  // The lane payload changes only when a group or its second chunks are loaded, so it sits
+  // behind clock gates. Op id, element index and the rest mask stay from the group.
   vlsq_clock_gate u_lane_gate (
     .clk(clk),
     .enable(generate_group),
@@ -370,14 +410,27 @@ module vlsq_agu
     .gated_clk(lane_clk)
   );
 
+  vlsq_clock_gate u_pass_gate (
+    .clk(clk),
+    .enable(generate_group | split_valid),
+    .test_enable(scan_en),
+    .gated_clk(pass_clk)
+  );
+
   always_ff @(posedge lane_clk) begin
     lane_seq <= cur_seq;
     lane_store <= cur_store;
     for (int l = 0; l < LANES; l++) begin
+      lane_index[l] <= elem_index[l];
+      lane_rest[l] <= elem_rest[l];
+    end
+  end
+
+  always_ff @(posedge pass_clk) begin
+    for (int l = 0; l < LANES; l++) begin
       lane_line[l] <= elem_addr[l][ADDR_BITS-1:6];
       lane_target[l] <= elem_target[l];
-      lane_mask[l] <= elem_mask[l];
-      lane_index[l] <= elem_index[l];
+      lane_mask[l] <= lane_split[l] ? lane_rest[l] : elem_mask[l];
     end
   end
 

@@ -27,8 +27,8 @@ module vlsq_idxbuf
   output logic [1:0] slot_valid,
   output logic [1:0] slot_ready,
   output logic [1:0][SEQ_BITS-1:0] slot_seq,
-  output logic [1:0][ADDR_BITS-1:0] slot_min,
-  output logic [1:0][ADDR_BITS-1:0] slot_max,
+  output logic [1:0][ADDR_BITS+1:0] slot_min,
+  output logic [1:0][ADDR_BITS+1:0] slot_max,
   output logic [1:0][1023:0] slot_data,
 
   // address generation is done with a vector
@@ -37,6 +37,11 @@ module vlsq_idxbuf
 );
 
   localparam int EXPECT_ENTRIES = 16;
+
+  // Indices are taken as 50-bit signed values. A 64-bit index outside the address space is
+  // clamped to 2^48 or -2^48 - 1, so a range built from it still leaves the space. Inside the
+  // reducer the sign bit is kept inverted, which lets the extremes be picked by unsigned compares.
+  localparam int EXTREME_BITS = ADDR_BITS + 2;
 
   // vectors still to come, in dispatch order
   logic [EXPECT_ENTRIES-1:0][SEQ_BITS-1:0] expect_seq;
@@ -93,25 +98,31 @@ module vlsq_idxbuf
   logic halves_last;
   logic [1:0][3:0][15:0] halves_min;
   logic [1:0][3:0][15:0] halves_max;
-  logic [1:0][47:0] word_min;
-  logic [1:0][47:0] word_max;
+  logic [1:0][EXTREME_BITS-1:0] word_min;
+  logic [1:0][EXTREME_BITS-1:0] word_max;
   logic pair_valid;
   logic pair_last;
-  logic [1:0][47:0] pair_min;
-  logic [1:0][47:0] pair_max;
-  logic [47:0] run_min;
-  logic [47:0] run_max;
-  logic [47:0] next_min;
-  logic [47:0] next_max;
+  logic [1:0][EXTREME_BITS-1:0] pair_min;
+  logic [1:0][EXTREME_BITS-1:0] pair_max;
+  logic [EXTREME_BITS-1:0] run_min;
+  logic [EXTREME_BITS-1:0] run_max;
+  logic [EXTREME_BITS-1:0] next_min;
+  logic [EXTREME_BITS-1:0] next_max;
   logic reduce_abort;
 
   // Reduce one 64-bit word in two steps: byte pairs into halves, then halves into one value.
-  // Bytes outside vl are set neutral. Wider indices are joined instead of compared.
+  // Bytes outside vl are set neutral. Wider indices are joined instead of compared. A 64-bit
+  // index is signed, so its top byte is made neutral with the sign bit flipped.
   function automatic logic [3:0][15:0] half_extremes(input logic [63:0] word, input logic [7:0] byte_live, input logic [1:0] ieew, input logic want_max);
     logic [7:0][7:0] bytes;
     logic [3:0][15:0] halves;
     for (int b = 0; b < 8; b++) begin
-      bytes[b] = byte_live[b] ? word[8*b +: 8] : {8{~want_max}};
+      logic [7:0] neutral;
+      neutral = {8{~want_max}};
+      if (b == 7 && ieew == 2'd3) begin
+        neutral[7] = want_max;
+      end
+      bytes[b] = byte_live[b] ? word[8*b +: 8] : neutral;
     end
     for (int h = 0; h < 4; h++) begin
       if (ieew != 2'd0) begin
@@ -137,9 +148,11 @@ module vlsq_idxbuf
     return high_greater | (high_equal & low_greater);
   endfunction
 
-  function automatic logic [47:0] word_extreme(input logic [3:0][15:0] halves, input logic [1:0] ieew, input logic want_max);
+  function automatic logic [EXTREME_BITS-1:0] word_extreme(input logic [3:0][15:0] halves, input logic [1:0] ieew, input logic want_max);
     logic [1:0][31:0] words;
-    logic [47:0] result;
+    logic [EXTREME_BITS-1:0] result;
+    logic above_space;
+    logic below_space;
     for (int w = 0; w < 2; w++) begin
       if (ieew[1]) begin
         words[w] = {halves[2*w+1], halves[2*w]};
@@ -149,21 +162,27 @@ module vlsq_idxbuf
         words[w] = {16'd0, halves[2*w]};
       end
     end
-    if (ieew == 2'd3) begin
-      result = {words[1][15:0], words[0]};
+    above_space = ~words[1][31] & |words[1][30:16];
+    below_space = words[1][31] & ~&words[1][30:16];
+    if (ieew == 2'd3 && above_space) begin
+      result = {2'b11, 48'd0};
+    end else if (ieew == 2'd3 && below_space) begin
+      result = {2'b00, {48{1'b1}}};
+    end else if (ieew == 2'd3) begin
+      result = {~words[1][31], words[1][31], words[1][15:0], words[0]};
     end else if (word_greater(words[1], words[0]) == want_max) begin
-      result = {16'd0, words[1]};
+      result = {1'b1, 17'd0, words[1]};
     end else begin
-      result = {16'd0, words[0]};
+      result = {1'b1, 17'd0, words[0]};
     end
     return result;
   endfunction
 
-  function automatic logic [47:0] pick_min(input logic [47:0] a, input logic [47:0] b);
+  function automatic logic [EXTREME_BITS-1:0] pick_min(input logic [EXTREME_BITS-1:0] a, input logic [EXTREME_BITS-1:0] b);
     return (a < b) ? a : b;
   endfunction
 
-  function automatic logic [47:0] pick_max(input logic [47:0] a, input logic [47:0] b);
+  function automatic logic [EXTREME_BITS-1:0] pick_max(input logic [EXTREME_BITS-1:0] a, input logic [EXTREME_BITS-1:0] b);
     return (a > b) ? a : b;
   endfunction
 
@@ -440,8 +459,8 @@ module vlsq_idxbuf
   always_ff @(posedge clk) begin
     for (int s = 0; s < 2; s++) begin
       if (pair_valid && pair_last && reduce_slot == 1'(s)) begin
-        slot_min[s] <= next_min;
-        slot_max[s] <= next_max;
+        slot_min[s] <= {~next_min[EXTREME_BITS-1], next_min[EXTREME_BITS-2:0]};
+        slot_max[s] <= {~next_max[EXTREME_BITS-1], next_max[EXTREME_BITS-2:0]};
       end
     end
   end

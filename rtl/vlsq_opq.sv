@@ -81,7 +81,8 @@ module vlsq_opq
   logic [2:0] tail;
   logic [SEQ_BITS-1:0] disp_seq;
 
-  // Only the low 48 bits and the sign of a writeback are used, because addresses wrap at 2^48.
+  // Only the low 49 bits of a writeback are used, because addresses wrap at 2^48 and a stride
+  // is taken as a 49-bit signed value.
   logic wb0_valid_q;
   logic [7:0] wb0_tag_q;
   /* verilator lint_off UNUSEDSIGNAL */
@@ -262,9 +263,9 @@ module vlsq_opq
       base_q <= base_from_wb0[i] ? wb0_data_q[ADDR_BITS-1:0] : wb1_data_q[ADDR_BITS-1:0];
     end
 
-    // keep the sign and the low 48 bits of the stride
+    // keep the low 49 bits of the stride
     always_ff @(posedge stride_clk[i]) begin
-      stride_q <= stride_from_wb0[i] ? {wb0_data_q[63], wb0_data_q[ADDR_BITS-1:0]} : {wb1_data_q[63], wb1_data_q[ADDR_BITS-1:0]};
+      stride_q <= stride_from_wb0[i] ? wb0_data_q[ADDR_BITS:0] : wb1_data_q[ADDR_BITS:0];
     end
 
     always_ff @(posedge range_clk[i]) begin

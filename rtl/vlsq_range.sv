@@ -24,8 +24,8 @@ module vlsq_range
   // index extremes per buffer slot
   input  logic [1:0] index_ready,
   input  logic [1:0][SEQ_BITS-1:0] index_seq,
-  input  logic [1:0][ADDR_BITS-1:0] index_min,
-  input  logic [1:0][ADDR_BITS-1:0] index_max,
+  input  logic [1:0][ADDR_BITS+1:0] index_min,
+  input  logic [1:0][ADDR_BITS+1:0] index_max,
 
   // kill, by op queue entry
   input  logic kill_valid,
@@ -40,6 +40,11 @@ module vlsq_range
   output logic [ADDR_BITS-1:0] resolve_high
 );
 
+  // The ends are worked out as signed values wide enough for the base plus 127 strides of up to
+  // 2^48, or plus a clamped index, so no op wraps. An end outside the address space makes the
+  // range the whole space.
+  localparam int WIDE_BITS = ADDR_BITS + 9;
+
   logic [OPQ_ENTRIES-1:0] waiting;
   logic [OPQ_ENTRIES-1:0][1:0] index_match;
   logic [1:0] picked_slot;
@@ -53,23 +58,27 @@ module vlsq_range
   logic [6:0] first_vlm1;
   logic [ADDR_BITS-1:0] first_base;
   logic [ADDR_BITS:0] first_stride;
-  logic [ADDR_BITS-1:0] first_min;
-  logic [ADDR_BITS-1:0] first_max;
+  logic [ADDR_BITS+1:0] first_min;
+  logic [ADDR_BITS+1:0] first_max;
 
   // second stage: offsets from the base
   logic second_valid;
   logic [2:0] second_entry;
   logic second_store;
   logic [ADDR_BITS-1:0] second_base;
-  logic [1:0][ADDR_BITS-1:0] second_low;
-  logic [1:0][ADDR_BITS-1:0] second_high;
+  logic [1:0][WIDE_BITS-1:0] second_low;
+  logic [1:0][WIDE_BITS-1:0] second_high;
   logic [9:0] second_tail;
 
-  logic [6:0][ADDR_BITS-1:0] row;
-  logic [1:0][ADDR_BITS-1:0] partial;
-  logic [1:0][ADDR_BITS-1:0] low_offset;
-  logic [1:0][ADDR_BITS-1:0] high_offset;
+  logic [WIDE_BITS-1:0] stride_wide;
+  logic [6:0][WIDE_BITS-1:0] row;
+  logic [1:0][WIDE_BITS-1:0] partial;
+  logic [1:0][WIDE_BITS-1:0] low_offset;
+  logic [1:0][WIDE_BITS-1:0] high_offset;
   logic [9:0] tail_bytes;
+  logic [WIDE_BITS-1:0] low_end;
+  logic [WIDE_BITS-1:0] high_end;
+  logic outside;
 
   // pick the oldest op whose operands are all known
   always_comb begin
@@ -138,10 +147,12 @@ module vlsq_range
     first_max <= picked_slot[1] ? index_max[1] : index_max[0];
   end
 
-  // multiply the stride by vl - 1, kept as two partial sums for the next stage
+  // multiply the signed stride by vl - 1, kept as two partial sums for the next stage
+  assign stride_wide = {{(WIDE_BITS-ADDR_BITS-1){first_stride[ADDR_BITS]}}, first_stride};
+
   always_comb begin
     for (int b = 0; b < 7; b++) begin
-      row[b] = first_vlm1[b] ? first_stride[ADDR_BITS-1:0] << b : '0;
+      row[b] = first_vlm1[b] ? stride_wide << b : '0;
     end
     partial[0] = row[0] + row[1] + row[2] + row[3];
     partial[1] = row[4] + row[5] + row[6];
@@ -161,8 +172,8 @@ module vlsq_range
         end
       end
       MODE_INDEXED: begin
-        low_offset[0] = first_min;
-        high_offset[0] = first_max;
+        low_offset[0] = {{(WIDE_BITS-ADDR_BITS-2){first_min[ADDR_BITS+1]}}, first_min};
+        high_offset[0] = {{(WIDE_BITS-ADDR_BITS-2){first_max[ADDR_BITS+1]}}, first_max};
       end
       default: begin
         tail_bytes = 10'(((11'(first_vlm1) + 11'd1) << first_eew) - 11'd1);
@@ -196,11 +207,15 @@ module vlsq_range
     end
   end
 
+  assign low_end = WIDE_BITS'(second_base) + second_low[0] + second_low[1];
+  assign high_end = WIDE_BITS'(second_base) + second_high[0] + second_high[1] + WIDE_BITS'(second_tail);
+  assign outside = |low_end[WIDE_BITS-1:ADDR_BITS] | |high_end[WIDE_BITS-1:ADDR_BITS];
+
   always_ff @(posedge clk) begin
     resolve_entry <= second_entry;
     resolve_store <= second_store;
-    resolve_low <= second_base + second_low[0] + second_low[1];
-    resolve_high <= second_base + second_high[0] + second_high[1] + ADDR_BITS'(second_tail);
+    resolve_low <= outside ? '0 : low_end[ADDR_BITS-1:0];
+    resolve_high <= outside ? '1 : high_end[ADDR_BITS-1:0];
   end
 
 endmodule
