@@ -62,8 +62,8 @@
       "+test=reg_reset +seed=7",
       "+test=cases +group=1",
       "+test=cases +group=2",
-      "+test=cases +group=3",
-      "+test=cases +group=4",
+      "+test=cases +group=3,4",
+      "+test=cases +group=5",
       "+test=random +seed=1",
       "+test=random +seed=2"
     ]

@@ -56,13 +56,23 @@ def index_beats(op):
 
 
 def chunk_mask(address, width):
-    """Bytes of one element in its 8-byte chunk; a misaligned element is cut at the chunk."""
+    """Bytes of one element in the 8-byte chunk of its first byte."""
     first = address & 7
     return sum(1 << b for b in range(first, min(8, first + width)))
 
 
-def elements(op):
-    """[(chunk address, byte mask)] in element order: one per element check."""
+def signed(value, bits):
+    value &= (1 << bits) - 1
+    return value - (1 << bits) if value >> (bits - 1) else value
+
+
+def checks(op):
+    """[(chunk address, byte mask, element index)] in the order address generation sends them.
+
+    Unit-stride ops give one check per 8-byte chunk, numbered from the chunk that holds the base. A strided or
+    indexed element that crosses an 8-byte boundary gives two checks with its index, the second for the next
+    chunk. The second chunks of a group of eight elements follow that group's first chunks.
+    """
     if protocol_error(op):
         return []
     if op.mode == UNIT:
@@ -73,7 +83,7 @@ def elements(op):
         while True:
             low = first & 7 if chunk == first & ~7 else 0
             high = last & 7 if chunk == last & ~7 else 7
-            result.append((chunk, sum(1 << b for b in range(low, high + 1))))
+            result.append((chunk, sum(1 << b for b in range(low, high + 1)), len(result)))
             if chunk == last & ~7:
                 return result
             chunk = (chunk + 8) & ADDRESS_MASK
@@ -81,17 +91,46 @@ def elements(op):
         addresses = [(op.base + j * op.stride) & ADDRESS_MASK for j in range(op.vl)]
     else:
         addresses = [(op.base + op.index[j]) & ADDRESS_MASK for j in range(op.vl)]
-    return [(address & ~7, chunk_mask(address, op.width)) for address in addresses]
+    result = []
+    for group in range(0, op.vl, 8):
+        members = list(enumerate(addresses))[group:group + 8]
+        result += [(address & ~7, chunk_mask(address, op.width), j) for j, address in members]
+        for j, address in members:
+            spill = (address & 7) + op.width - 8
+            if spill > 0:
+                result.append(((address & ~7) + 8 & ADDRESS_MASK, (1 << spill) - 1, j))
+    return result
+
+
+def elements(op):
+    """[(chunk address, byte mask)], one per element check."""
+    return [(chunk, mask) for chunk, mask, _ in checks(op)]
+
+
+def offsets(op):
+    """Smallest and largest offset from the base, signed: a 64-bit index and the stride's low 49 bits."""
+    if op.mode == UNIT:
+        return 0, (op.vl - 1) * op.width
+    if op.mode == STRIDED:
+        last = (op.vl - 1) * signed(op.stride, 49)
+        return min(0, last), max(0, last)
+    values = [signed(index, 64) if op.ieew == 3 else index & ((1 << (8 << op.ieew)) - 1) for index in op.index]
+    return min(values), max(values)
 
 
 def byte_range(op):
-    """(lowest byte, highest byte) over all elements, or None for an op without elements."""
-    low, high = None, None
-    for chunk, mask in elements(op):
-        bits = [b for b in range(8) if mask >> b & 1]
-        low = chunk + bits[0] if low is None else min(low, chunk + bits[0])
-        high = chunk + bits[-1] if high is None else max(high, chunk + bits[-1])
-    return None if low is None else (low, high)
+    """(lowest byte, highest byte) of an op, or None for an op without elements.
+
+    The sums do not wrap. A range that reaches below 0 or above 2^48 - 1 is the whole address space.
+    """
+    if protocol_error(op):
+        return None
+    smallest, largest = offsets(op)
+    low = (op.base & ADDRESS_MASK) + smallest
+    high = (op.base & ADDRESS_MASK) + largest + op.width - 1
+    if low < 0 or high > ADDRESS_MASK:
+        return 0, ADDRESS_MASK
+    return low, high
 
 
 def ranges_overlap(a, b):
@@ -328,6 +367,23 @@ def self_test(count=300, seed=1):
         assert all(chunks[k + 1][0] == chunks[k][0] + 8 for k in range(len(chunks) - 1))
         low, high = byte_range(op)
         assert (low, high) == (op.base, op.base + op.vl * op.width - 1)
+    for _ in range(count):
+        eew = rng.randrange(1, 4)
+        vl = rng.randrange(1, (128 >> eew) + 1)
+        op = Op(STRIDED, rng.random() < 0.5, eew, vl, base=rng.randrange(1 << 40), stride=rng.randrange(-200, 200))
+        found = checks(op)
+        assert sum(bin(mask).count("1") for _, mask, _ in found) == vl * op.width, "split chunks must cover every byte"
+        assert sorted({index for _, _, index in found}) == list(range(vl))
+        low, high = byte_range(op)
+        assert all(low <= chunk + b <= high for chunk, mask, _ in found for b in range(8) if mask >> b & 1)
+    split = checks(Op(STRIDED, True, 3, 2, base=0x1004, stride=0x20))
+    assert split == [(0x1000, 0xF0, 0), (0x1020, 0xF0, 1), (0x1008, 0x0F, 0), (0x1028, 0x0F, 1)], split
+    assert byte_range(Op(INDEXED, True, 3, 2, base=0x1000, ieew=3, index=(8, (1 << 64) - 8))) == (0xFF8, 0x100F)
+    assert byte_range(Op(INDEXED, True, 3, 2, base=0x1000, ieew=2, index=(8, (1 << 32) - 8))) == (0x1008,
+                                                                                                 0x1000 + (1 << 32) - 1)
+    assert byte_range(Op(STRIDED, True, 3, 4, base=0x40, stride=-0x40)) == (0, ADDRESS_MASK)
+    assert byte_range(Op(UNIT, True, 0, 32, base=ADDRESS_MASK - 15)) == (0, ADDRESS_MASK)
+    assert byte_range(Op(UNIT, True, 0, 16, base=ADDRESS_MASK - 15)) == (ADDRESS_MASK - 15, ADDRESS_MASK)
     assert protocol_error(Op(ILLEGAL, False, 0, 4))
     assert protocol_error(Op(UNIT, False, 3, 32))
     assert protocol_error(Op(INDEXED, False, 0, 64, ieew=2, index=(0,) * 64))
@@ -347,7 +403,7 @@ def self_test(count=300, seed=1):
     assert late == [0, 1], late
     assert Unit([(store, 0, 0, 40), (load, 30)], flushes={0: 10}).run() == [0, 1], "a replay's own delay applies"
     assert Unit([(store, 40), (load, 0)], predict=False).run() == [0, 0]
-    print(f"reference self-test: {count} random ops and the ordering rules passed")
+    print(f"reference self-test: {2 * count} random ops, split elements, ranges and the ordering rules passed")
 
 
 def main():

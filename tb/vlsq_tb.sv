@@ -12,7 +12,8 @@ module vlsq_tb;
   localparam int STALL_LIMIT = 3000;
   localparam int CASE_OPS_MAX = 4096;
   localparam int CASE_ELEMENTS_MAX = 32768;
-  localparam int CASE_RECORD_BITS = 1024 + 5 * 64 + 16 * 16;
+  localparam int CASE_RECORD_BITS = 1024 + 5 * 64 + 17 * 16;
+  localparam int ID_REUSE_BOUND = 128;
 
   // clocks and resets
   logic clk;
@@ -48,6 +49,7 @@ module vlsq_tb;
   logic [511:0] idx_data;
   logic [BANKS-1:0] l1_req_valid;
   logic [56:0] l1_req_data [BANKS];
+  logic [14:0] l1_req_id [BANKS];
   logic [BANKS-1:0] l1_credit;
   logic reg_req;
   logic reg_write;
@@ -86,20 +88,28 @@ module vlsq_tb;
     .idx_data(idx_data),
     .l1_req0_valid(l1_req_valid[0]),
     .l1_req0_data(l1_req_data[0]),
+    .l1_req0_id(l1_req_id[0]),
     .l1_req1_valid(l1_req_valid[1]),
     .l1_req1_data(l1_req_data[1]),
+    .l1_req1_id(l1_req_id[1]),
     .l1_req2_valid(l1_req_valid[2]),
     .l1_req2_data(l1_req_data[2]),
+    .l1_req2_id(l1_req_id[2]),
     .l1_req3_valid(l1_req_valid[3]),
     .l1_req3_data(l1_req_data[3]),
+    .l1_req3_id(l1_req_id[3]),
     .l1_req4_valid(l1_req_valid[4]),
     .l1_req4_data(l1_req_data[4]),
+    .l1_req4_id(l1_req_id[4]),
     .l1_req5_valid(l1_req_valid[5]),
     .l1_req5_data(l1_req_data[5]),
+    .l1_req5_id(l1_req_id[5]),
     .l1_req6_valid(l1_req_valid[6]),
     .l1_req6_data(l1_req_data[6]),
+    .l1_req6_id(l1_req_id[6]),
     .l1_req7_valid(l1_req_valid[7]),
     .l1_req7_data(l1_req_data[7]),
+    .l1_req7_id(l1_req_id[7]),
     .l1_credit0(l1_credit[0]),
     .l1_credit1(l1_credit[1]),
     .l1_credit2(l1_credit[2]),
@@ -150,6 +160,8 @@ module vlsq_tb;
   bit running;
   bit offer_in_reset;
   bit dispatch_paused;
+  bit offer_through_kill;
+  int misaligned_percent;
   int max_cycles;
 
   // program of the core model
@@ -176,6 +188,12 @@ module vlsq_tb;
   int prog_squashes [PROGRAM_MAX];
   int prog_dispatches [PROGRAM_MAX];
   bit prog_committed [PROGRAM_MAX];
+  bit prog_abandoned [PROGRAM_MAX];
+  bit prog_same_tag [PROGRAM_MAX];
+  bit prog_wrong_path [PROGRAM_MAX];
+  bit prog_decoy [PROGRAM_MAX];
+  int prog_first_tag [PROGRAM_MAX];
+  int prog_first_stride_tag [PROGRAM_MAX];
   int prog_count;
   int next_prog;
 
@@ -194,6 +212,8 @@ module vlsq_tb;
   int id_pending_inputs [IDS];
   int id_inputs [IDS];
   int id_base_wb [IDS];
+  int id_stride_wb [IDS];
+  int id_last_request [IDS];
   int id_first_request [IDS];
   int id_bank_first [IDS][BANKS];
   bit id_exposed [IDS];
@@ -203,9 +223,11 @@ module vlsq_tb;
   logic [2:0] el_bank [IDS][MAX_ELEMENTS];
   logic [7:0] el_mask [IDS][MAX_ELEMENTS];
   bit el_sent [IDS][MAX_ELEMENTS];
+  int el_index [IDS][MAX_ELEMENTS];
 
   // core model state
   int rob [$];
+  int awaiting_tags [$];
   int unknown_stores [$];
   int store_queue [BANKS][$];
   logic [7:0] next_id;
@@ -234,6 +256,7 @@ module vlsq_tb;
   // L1 bank models
   int l1q_due [BANKS][$];
   int l1q_ref [BANKS][$];
+  int l1q_cycle [BANKS][$];
   int l1_last_due [BANKS];
   int l1_credits [BANKS];
   int l1_hold_until [BANKS];
@@ -256,6 +279,19 @@ module vlsq_tb;
   int commit_count;
   int last_progress;
   int expected_checks_high;
+  int identity_faults;
+  int split_checks;
+  int owed_most;
+  int discarded_returns;
+  int reuse_samples;
+  int reuse_smallest;
+  int flush_cycle_kills;
+  int replay_same_cycle;
+  int decoys_sent;
+  int last_flush;
+  bit offered_last;
+  int forced_flush_cycle;
+  int forced_flush_id;
   int first_access_latency;
   logic [31:0] ctrl_value;
   int trace_from;
@@ -330,11 +366,13 @@ module vlsq_tb;
       id_commit[id] = -1;
     end
     rob.delete();
+    awaiting_tags.delete();
     unknown_stores.delete();
     for (int b = 0; b < BANKS; b++) begin
       store_queue[b].delete();
       l1q_due[b].delete();
       l1q_ref[b].delete();
+      l1q_cycle[b].delete();
       l1_last_due[b] = 0;
       l1_credits[b] = CREDITS;
       l1_hold_until[b] = 0;
@@ -359,6 +397,8 @@ module vlsq_tb;
     illegal_count = 0;
     ctrl_value = 32'd1;
     expected_checks_high = 0;
+    last_flush = -10;
+    offered_last = 1'b0;
   endfunction
 
   // idle inputs
@@ -413,6 +453,12 @@ module vlsq_tb;
     prog_squashes[p] = 0;
     prog_dispatches[p] = 0;
     prog_committed[p] = 1'b0;
+    prog_abandoned[p] = 1'b0;
+    prog_same_tag[p] = 1'b0;
+    prog_wrong_path[p] = 1'b0;
+    prog_decoy[p] = 1'b0;
+    prog_first_tag[p] = -1;
+    prog_first_stride_tag[p] = -1;
     prog_count = p + 1;
     return p;
   endfunction
@@ -443,16 +489,42 @@ module vlsq_tb;
     int count;
     logic [47:0] address [MAX_ELEMENTS];
     logic [7:0] mask [MAX_ELEMENTS];
+    int index [MAX_ELEMENTS];
     logic [47:0] low;
     logic [47:0] high;
     id = int'(next_id);
     next_id = next_id + 8'd1;
 
-    // check that no op 64 ids back is still sending
+    // measure how soon the id of a killed load comes back after its last request
+    if (id_valid[id] && !id_store[id] && id_kill[id] >= 0 && id_last_request[id] >= 0) begin
+      int distance;
+      distance = cycle - id_last_request[id];
+      reuse_samples++;
+      if (reuse_smallest < 0 || distance < reuse_smallest)
+        reuse_smallest = distance;
+      if (distance < 2 * ID_REUSE_BOUND)
+        $display("note: cycle %0d: op id %0d given out again %0d cycles after the last L1 request of killed %s", cycle, id,
+                 distance, op_name(id));
+      if (distance < ID_REUSE_BOUND)
+        fail($sformatf("op id %0d given to a new op %0d cycles after the last L1 request of the killed load that held it, under %0d",
+                       id, distance, ID_REUSE_BOUND));
+    end
+
+    // No store 64 ids back may still be sending, and no load 128 ids back, which the commit lag bounds.
     for (int other = 0; other < IDS; other++)
-      if (other != id && other[5:0] == id[5:0] && id_valid[other] && id_sent[other] < id_count[other]
-          && (id_kill[other] < 0 || cycle - id_kill[other] <= KILL_GRACE))
-        fail($sformatf("op id %0d accepted while %s has unsent elements with the same tag", id, op_name(other)));
+      if (other != id && (id_store[other] ? other[5:0] == id[5:0] : other[6:0] == id[6:0]) && id_valid[other]
+          && id_sent[other] < id_count[other] && (id_kill[other] < 0 || cycle - id_kill[other] <= KILL_GRACE))
+        fail($sformatf("op id %0d accepted while %s, %0d ids back, has unsent elements", id, op_name(other),
+                       int'(8'(id - other))));
+
+    // the op that held this id must have had its tags
+    for (int i = 0; i < awaiting_tags.size(); i++)
+      if (awaiting_tags[i] == id) begin
+        if (id_kill[id] < 0)
+          fail($sformatf("core model: the tags of %s were not all written back before its id came back", op_name(id)));
+        awaiting_tags.delete(i);
+        break;
+      end
 
     id_valid[id] = 1'b1;
     id_prog[id] = p;
@@ -465,36 +537,26 @@ module vlsq_tb;
     id_kill[id] = -1;
     id_commit[id] = -1;
     id_base_wb[id] = -1;
+    id_stride_wb[id] = -1;
+    id_last_request[id] = -1;
     id_first_request[id] = -1;
     for (int b = 0; b < BANKS; b++)
       id_bank_first[id][b] = -1;
     id_exposed[id] = 1'b0;
-    count = op_elements(desc, prog_base[p], prog_stride[p], prog_index[p], address, mask);
+    count = op_elements(desc, prog_base[p], prog_stride[p], prog_index[p], address, mask, index);
     id_count[id] = count;
-    low = '1;
-    high = '0;
     for (int e = 0; e < count; e++) begin
-      logic [47:0] first_byte;
-      logic [47:0] last_byte;
       el_line[id][e] = address[e][47:6];
       el_bank[id][e] = address[e][5:3];
       el_mask[id][e] = mask[e];
+      el_index[id][e] = index[e];
       el_sent[id][e] = 1'b0;
-      first_byte = {address[e][47:3], 3'b0};
-      last_byte = {address[e][47:3], 3'b0};
-      for (int b = 7; b >= 0; b--)
-        if (mask[e][b])
-          first_byte[2:0] = 3'(b);
-      for (int b = 0; b < 8; b++)
-        if (mask[e][b])
-          last_byte[2:0] = 3'(b);
-      if (first_byte < low)
-        low = first_byte;
-      if (last_byte > high)
-        high = last_byte;
       if (id_store[id])
         store_queue[address[e][5:3]].push_back(id * 256 + e);
     end
+    if (op_mode(desc) != 2'd0 && count > 0)
+      split_checks += count - op_vl(desc);
+    void'(op_range(desc, prog_base[p], prog_stride[p], prog_index[p], low, high));
     id_low[id] = low;
     id_high[id] = high;
     rob.push_back(id);
@@ -511,6 +573,7 @@ module vlsq_tb;
       illegal_count++;
       $display("note: cycle %0d: %s has a protocol error (dispatched on purpose)", cycle, op_name(id));
     end else begin
+      awaiting_tags.push_back(id);
       id_inputs[id] = -1;
       id_pending_inputs[id] = 1;
       if (op_mode(desc) == 2'd1)
@@ -544,7 +607,7 @@ module vlsq_tb;
   endfunction
 
   // kill op id and every younger op in the core model
-  function automatic void kill_from(input int id);
+  function automatic void kill_from(input int id, input bit by_flush);
     int position;
     position = -1;
     for (int i = 0; i < rob.size(); i++)
@@ -555,9 +618,23 @@ module vlsq_tb;
     if (position < 0)
       return;
     next_prog = id_prog[id];
-    offer_prog = -1;
-    for (int i = position; i < rob.size(); i++)
+    withdraw_offer();
+    for (int i = position; i < rob.size(); i++) begin
+      int p;
+      p = id_prog[rob[i]];
       id_kill[rob[i]] = cycle;
+
+      // An op taken in the flush cycle dies with it, and its program op is dispatched again as if for the first time.
+      if (id_accept[rob[i]] == cycle) begin
+        flush_cycle_kills++;
+        prog_dispatches[p]--;
+        $display("note: cycle %0d: %s accepted in the flush cycle and killed by it", cycle, op_name(rob[i]));
+      end
+
+      // a flushed wrong-path op is not dispatched again
+      if (by_flush && prog_wrong_path[p])
+        prog_abandoned[p] = 1'b1;
+    end
     while (rob.size() > position)
       void'(rob.pop_back());
     for (int b = 0; b < BANKS; b++)
@@ -569,13 +646,41 @@ module vlsq_tb;
         unknown_stores.delete(i);
   endfunction
 
+  // the unsent check of op id that a request's identity names, or -1
+  function automatic int named_element(input int id, input int index, input int bank, input logic [56:0] data);
+    for (int e = 0; e < id_count[id]; e++)
+      if (el_index[id][e] == index && !el_sent[id][e] && el_bank[id][e] == 3'(bank)
+          && el_line[id][e] == req_line(data) && el_mask[id][e] == req_mask(data))
+        return e;
+    return -1;
+  endfunction
+
+  function automatic void identity_fault(input int bank, input logic [56:0] data, input logic [14:0] identity,
+                                         input string expected);
+    identity_faults++;
+    fail($sformatf("bank %0d: %s request (line %h mask %b) carries identity %h (op %0d element %0d), expected %s", bank,
+                   req_store(data) ? "store" : "load", req_line(data), req_mask(data), identity, identity_op(identity),
+                   identity_index(identity), expected));
+  endfunction
+
   // every L1 request against the reference rules
-  function automatic void load_request(input int bank, input logic [56:0] data);
+  function automatic void load_request(input int bank, input logic [56:0] data, input logic [14:0] identity);
     int found_id;
     int found_element;
     found_id = -1;
     found_element = -1;
-    // match a live op first, else the op killed last
+
+    // the identity must name an unsent check of a load in this bank
+    if (!$isunknown(identity) && id_valid[identity_op(identity)] && !id_store[identity_op(identity)]
+        && 6'(identity_op(identity)) == req_tag(data)) begin
+      found_element = named_element(identity_op(identity), identity_index(identity), bank, data);
+      if (found_element >= 0)
+        found_id = identity_op(identity);
+    end
+    if (found_id < 0)
+      identity_fault(bank, data, identity, "an unsent element of a load in this bank");
+
+    // else match a live op first, then the op killed last
     for (int pass = 0; pass < 2 && found_id < 0; pass++)
       for (int upper = 0; upper < 4; upper++) begin
         int id;
@@ -604,6 +709,7 @@ module vlsq_tb;
       fail($sformatf("bank %0d: request of %s, killed at cycle %0d", bank, op_name(found_id), id_kill[found_id]));
     el_sent[found_id][found_element] = 1'b1;
     id_sent[found_id]++;
+    id_last_request[found_id] = cycle;
     if (id_first_request[found_id] < 0) begin
       id_first_request[found_id] = cycle;
       if (prog_latency_limit[id_prog[found_id]] > 0 && id_base_wb[found_id] >= 0)
@@ -663,10 +769,13 @@ module vlsq_tb;
     l1q_ref[bank].push_back(found_id * 256 + found_element);
   endfunction
 
-  function automatic void store_request(input int bank, input logic [56:0] data);
+  function automatic void store_request(input int bank, input logic [56:0] data, input logic [14:0] identity);
     int entry;
     int store_id;
     int e;
+    if (!$isunknown(identity) && id_valid[identity_op(identity)] && id_store[identity_op(identity)]
+        && id_kill[identity_op(identity)] >= 0)
+      fail($sformatf("bank %0d: store request of killed %s", bank, op_name(identity_op(identity))));
     if (store_queue[bank].size() == 0) begin
       fail($sformatf("bank %0d: store request (line %h mask %b) with no store element pending", bank, req_line(data),
                      req_mask(data)));
@@ -697,6 +806,8 @@ module vlsq_tb;
     end
     if (id_commit[store_id] < 0 || id_commit[store_id] >= cycle)
       fail($sformatf("bank %0d: store request of %s before it was committed", bank, op_name(store_id)));
+    if ($isunknown(identity) || identity_op(identity) != store_id || identity_index(identity) != el_index[store_id][e])
+      identity_fault(bank, data, identity, $sformatf("op %0d element %0d", store_id, el_index[store_id][e]));
 
     // no live older load may still wait to read these bytes
     for (int back = 1; back < 128; back++) begin
@@ -721,7 +832,7 @@ module vlsq_tb;
     l1q_ref[bank].push_back(-1);
   endfunction
 
-  function automatic void l1_request(input int bank, input logic [56:0] data);
+  function automatic void l1_request(input int bank, input logic [56:0] data, input logic [14:0] identity);
     int latency;
     request_count++;
     last_progress = cycle;
@@ -735,11 +846,12 @@ module vlsq_tb;
       fail($sformatf("bank %0d: request with an empty byte mask", bank));
     if (req_store(data)) begin
       store_requests++;
-      store_request(bank, data);
+      store_request(bank, data, identity);
     end else begin
       load_requests++;
-      load_request(bank, data);
+      load_request(bank, data, identity);
     end
+    l1q_cycle[bank].push_back(cycle);
 
     // answer in order, one credit a cycle
     latency = $urandom_range(latency_max, latency_min);
@@ -788,7 +900,7 @@ module vlsq_tb;
     end
     prog_squashes[id_prog[id]]++;
     $display("note: cycle %0d: squash of %s", cycle, op_name(id));
-    kill_from(id);
+    kill_from(id, 1'b0);
   endfunction
 
   // the core model's commit decision, read from this cycle's boundary
@@ -826,6 +938,10 @@ module vlsq_tb;
       id_commit[id] = cycle;
       prog_committed[id_prog[id]] = 1'b1;
       commit_count++;
+      if (!id_store[id] && !op_illegal(id_desc[id])
+          && (id_base_wb[id] < 0 || (op_mode(id_desc[id]) == 2'd1 && id_stride_wb[id] < 0)))
+        fail($sformatf("core model: commit of %s, whose tags were not all written back in or after its acceptance cycle",
+                       op_name(id)));
       if (!id_store[id]) begin
         if (id_exposed[id])
           fail($sformatf("commit of %s, which read ahead of an older overlapping store element and was never squashed",
@@ -851,6 +967,10 @@ module vlsq_tb;
         break;
       end
     end
+    if (cycle == forced_flush_cycle)
+      for (int i = 0; i < rob.size(); i++)
+        if (rob[i] == forced_flush_id)
+          position = i;
     if (position < 0 && flush_permille > 0 && rob.size() > 0 && $urandom_range(999, 0) < flush_permille)
       position = $urandom_range(rob.size() - 1, 0);
     if (position < 0 || id_accept[rob[position]] >= cycle)
@@ -859,7 +979,7 @@ module vlsq_tb;
     commit_flush_id = 8'(rob[position]);
     flush_count++;
     $display("note: cycle %0d: flush of %s", cycle, op_name(rob[position]));
-    kill_from(rob[position]);
+    kill_from(rob[position], 1'b1);
     return 1'b1;
   endfunction
 
@@ -877,6 +997,8 @@ module vlsq_tb;
     int p;
     logic [7:0] base_tag;
     logic [7:0] stride_tag;
+    while (next_prog < prog_count && prog_abandoned[next_prog])
+      next_prog++;
     if (dispatch_paused || next_prog >= prog_count) begin
       offer_prog = -1;
       return;
@@ -891,18 +1013,41 @@ module vlsq_tb;
         return;
       if (offer_prog >= 0)
         return;
-      base_tag = allocate_tag();
+
+      // A replayed op may name the tags of its first dispatch, which must be free again.
+      if (prog_same_tag[p] && prog_first_tag[p] >= 0) begin
+        if (tag_waiting[prog_first_tag[p]] != 0
+            || (prog_first_stride_tag[p] >= 0 && tag_waiting[prog_first_stride_tag[p]] != 0))
+          return;
+        base_tag = 8'(prog_first_tag[p]);
+      end else
+        base_tag = allocate_tag();
       tag_waiting[base_tag]++;
       stride_tag = 8'($urandom_range(255, 192));
       if (op_mode(prog_desc[p]) == 2'd1) begin
-        stride_tag = allocate_tag();
+        stride_tag = prog_same_tag[p] && prog_first_stride_tag[p] >= 0 ? 8'(prog_first_stride_tag[p]) : allocate_tag();
         tag_waiting[stride_tag]++;
+        prog_first_stride_tag[p] = int'(stride_tag);
       end
+      prog_first_tag[p] = int'(base_tag);
       offer_desc = with_tags(prog_desc[p], base_tag, stride_tag);
       offer_prog = p;
     end
     disp_valid = 1'b1;
     disp_op = offer_desc;
+
+    // a writeback of the held op's tags with other data, which the op must not see
+    if (!ready && prog_decoy[p] && !wb0_valid && cycle % 4 == 0) begin
+      wb0_valid = 1'b1;
+      wb0_tag = op_base_tag(offer_desc);
+      wb0_data = {16'd0, prog_base[p] ^ 48'h10_0000};
+      if (op_mode(offer_desc) == 2'd1) begin
+        wb1_valid = 1'b1;
+        wb1_tag = op_stride_tag(offer_desc);
+        wb1_data = prog_stride[p] + 64'd8;
+      end
+      decoys_sent++;
+    end
     if (ready) begin
       accept_op(p, offer_desc);
       offer_prog = -1;
@@ -925,10 +1070,12 @@ module vlsq_tb;
   function automatic void writeback_step();
     int taken [2];
     int found;
+    int free;
     found = 0;
     taken[0] = -1;
     taken[1] = -1;
-    for (int i = 0; i < wbq_due.size() && found < 2; i++)
+    free = int'(!wb0_valid) + int'(!wb1_valid);
+    for (int i = 0; i < wbq_due.size() && found < free; i++)
       if (wbq_due[i] <= cycle) begin
         taken[found] = i;
         found++;
@@ -939,7 +1086,7 @@ module vlsq_tb;
       for (int k = 0; k < found; k++) begin
         int i;
         i = taken[k];
-        if ((k == 0) != swap) begin
+        if (((k == 0) != swap) && !wb0_valid) begin
           wb0_valid = 1'b1;
           wb0_tag = wbq_tag[i];
           wb0_data = wbq_data[i];
@@ -949,8 +1096,6 @@ module vlsq_tb;
           wb1_data = wbq_data[i];
         end
         tag_waiting[wbq_tag[i]]--;
-        if (wbq_id[i] >= 0 && id_valid[wbq_id[i]] && id_base_wb[wbq_id[i]] < 0 && wbq_tag[i] == op_base_tag(id_desc[wbq_id[i]]))
-          id_base_wb[wbq_id[i]] = cycle;
         input_done(wbq_id[i]);
       end
       for (int k = found - 1; k >= 0; k--) begin
@@ -980,9 +1125,62 @@ module vlsq_tb;
     end
   endfunction
 
+  // The unit takes each op's base and stride from the first writeback of the tag in or after its acceptance
+  // cycle. Hold the core model to that rule, and to the data it names.
+  function automatic void writeback_rule_step();
+    for (int i = awaiting_tags.size() - 1; i >= 0; i--) begin
+      int id;
+      int p;
+      logic [63:0] value;
+      id = awaiting_tags[i];
+      p = id_prog[id];
+      if (id_kill[id] >= 0) begin
+        awaiting_tags.delete(i);
+        continue;
+      end
+      if (id_base_wb[id] < 0 && written_back(op_base_tag(id_desc[id]), value)) begin
+        id_base_wb[id] = cycle;
+        if (value[47:0] != prog_base[p])
+          fail($sformatf("core model: the first writeback of base tag %0d after %s was accepted carries %h, not its base %h",
+                         op_base_tag(id_desc[id]), op_name(id), value[47:0], prog_base[p]));
+        if (cycle == id_accept[id] && prog_dispatches[p] > 1 && prog_same_tag[p]) begin
+          replay_same_cycle++;
+          $display("note: cycle %0d: %s, dispatched again, gets its base tag %0d in its acceptance cycle", cycle,
+                   op_name(id), op_base_tag(id_desc[id]));
+        end
+      end
+      if (op_mode(id_desc[id]) == 2'd1 && id_stride_wb[id] < 0 && written_back(op_stride_tag(id_desc[id]), value)) begin
+        id_stride_wb[id] = cycle;
+        if (value != prog_stride[p])
+          fail($sformatf("core model: the first writeback of stride tag %0d after %s was accepted carries %h, not its stride %h",
+                         op_stride_tag(id_desc[id]), op_name(id), value, prog_stride[p]));
+      end
+      if (id_base_wb[id] >= 0 && (op_mode(id_desc[id]) != 2'd1 || id_stride_wb[id] >= 0))
+        awaiting_tags.delete(i);
+    end
+  endfunction
+
+  // the value that the unit takes for a tag this cycle; wb0 wins
+  function automatic bit written_back(input logic [7:0] tag, output logic [63:0] value);
+    value = '0;
+    if (wb0_valid && wb0_tag == tag) begin
+      value = wb0_data;
+      return 1'b1;
+    end
+    if (wb1_valid && wb1_tag == tag) begin
+      value = wb1_data;
+      return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
   function automatic void index_step(input logic ready);
     if (ready && rfq_id.size() == 0)
       fail("idx_ready is 1 while no index vector is awaited");
+    if (rfq_id.size() > 16)
+      fail($sformatf("%0d index vectors owed, more than the 16 that dispatch allows", rfq_id.size()));
+    if (rfq_id.size() > owed_most)
+      owed_most = rfq_id.size();
     if (rfq_id.size() != 0 && rfq_ready[0] <= cycle) begin
       int p;
       p = rfq_prog[0];
@@ -1011,13 +1209,26 @@ module vlsq_tb;
         l1_stall_until[b] = cycle + $urandom_range(bank_stall_length, 1);
       if (l1q_due[b].size() != 0 && l1q_due[b][0] <= cycle && cycle >= l1_hold_until[b] && cycle >= l1_stall_until[b]) begin
         int reference;
+        int sent;
         l1_credit[b] = 1'b1;
         l1_credits[b]++;
         void'(l1q_due[b].pop_front());
         reference = l1q_ref[b].pop_front();
+        sent = l1q_cycle[b].pop_front();
+
+        // count load data by the request's identity, and drop data of killed ops
         if (reference >= 0) begin
-          id_returned[reference / 256]++;
-          id_last_return[reference / 256] = cycle;
+          int id;
+          id = reference / 256;
+          if (id_accept[id] > sent)
+            fail($sformatf("bank %0d: data of a request made at cycle %0d returns after its op id %0d went to %s",
+                           b, sent, id, op_name(id)));
+          else if (id_kill[id] >= 0)
+            discarded_returns++;
+          else begin
+            id_returned[id]++;
+            id_last_return[id] = cycle;
+          end
         end
         last_progress = cycle;
       end
@@ -1112,21 +1323,47 @@ module vlsq_tb;
     end
     core_cleared = 1'b0;
 
+    // no op is taken in a squash cycle or in the two cycles after a flush
+    if (ready && squash_now)
+      fail("disp_ready is 1 in a cycle of squash_valid");
+    if (ready && cycle - last_flush >= 1 && cycle - last_flush <= 2)
+      fail($sformatf("disp_ready is 1 %0d cycles after a flush", cycle - last_flush));
+
     for (int b = 0; b < BANKS; b++)
       if (requests[b])
-        l1_request(b, l1_req_data[b]);
+        l1_request(b, l1_req_data[b], l1_req_id[b]);
     if (squash_now)
       squash(victim);
     l1_return_step();
     boundary_check(safe_valid, safe_id);
     index_step(iready);
     commit_step(safe_valid, safe_id);
-    flushed = flush_step();
-    if (squash_now || flushed)
-      withdraw_offer();
-    else
-      dispatch_step(ready);
+
+    // A core that keeps its offer up through a kill learns of a squash only in the next cycle, and an op that
+    // it offers in a flush cycle can be taken and is then killed by that flush.
+    if (offer_through_kill) begin
+      if (squash_now) begin
+        if (offered_last) begin
+          disp_valid = 1'b1;
+          disp_op = offer_desc;
+        end
+      end else
+        dispatch_step(ready);
+      flushed = flush_step();
+      if (squash_now || flushed)
+        withdraw_offer();
+    end else begin
+      flushed = flush_step();
+      if (squash_now || flushed)
+        withdraw_offer();
+      else
+        dispatch_step(ready);
+    end
+    if (flushed)
+      last_flush = cycle;
+    offered_last = disp_valid;
     writeback_step();
+    writeback_rule_step();
     previous_safe_valid = safe_valid;
     previous_safe_id = safe_id;
   endtask
@@ -1149,6 +1386,9 @@ module vlsq_tb;
       $display("  %s %s: %0d of %0d elements sent, %0d returned, operands %s", op_name(rob[i]),
                id_store[rob[i]] ? "store" : "load", id_sent[rob[i]], id_count[rob[i]], id_returned[rob[i]],
                id_inputs[rob[i]] >= 0 ? "in" : "missing");
+    for (int i = 0; i < awaiting_tags.size(); i++)
+      $display("  core model: %s has had no writeback of all its tags since its acceptance at cycle %0d",
+               op_name(awaiting_tags[i]), id_accept[awaiting_tags[i]]);
     for (int b = 0; b < BANKS; b++)
       if (store_queue[b].size() != 0)
         $display("  bank %0d: %0d store elements pending, oldest of %s", b, store_queue[b].size(),
@@ -1194,10 +1434,8 @@ module vlsq_tb;
   // program generators
   `include "vlsq_tb_programs.svh"
 
-  // final checks and verdict
-  task automatic finish_run();
-    logic [31:0] value;
-    wait_drained();
+  // every program op committed or given up, with the squashes that the reference model expects
+  function automatic void check_program();
     for (int p = 0; p < prog_count; p++) begin
       if (!prog_committed[p] && !prog_abandoned[p])
         fail($sformatf("program op %0d never committed", p));
@@ -1208,6 +1446,17 @@ module vlsq_tb;
     for (int id = 0; id < IDS; id++)
       if (id_valid[id] && id_kill[id] < 0 && id_sent[id] != id_count[id])
         fail($sformatf("%s sent %0d of %0d elements", op_name(id), id_sent[id], id_count[id]));
+    for (int i = 0; i < awaiting_tags.size(); i++)
+      if (id_kill[awaiting_tags[i]] < 0)
+        fail($sformatf("core model: the tags of %s were not all written back in or after its acceptance cycle",
+                       op_name(awaiting_tags[i])));
+  endfunction
+
+  // final checks and verdict
+  task automatic finish_run();
+    logic [31:0] value;
+    wait_drained();
+    check_program();
     reg_expect(8'h01, 32'(squash_count), "SQUASHES");
     reg_expect(8'h04, 32'(illegal_count), "PROTOCOL_ERRORS");
     reg_expect(8'h05, 32'(flush_count), "FLUSHES");
@@ -1218,6 +1467,13 @@ module vlsq_tb;
       fail($sformatf("CHECKS reads %0d, expected %0d", value, expected_checks_high));
     $display("totals: %0d ops dispatched, %0d committed, %0d L1 requests (%0d loads, %0d stores), %0d squashes, %0d flushes, %0d cycles",
              dispatch_count, commit_count, request_count, load_requests, store_requests, squash_count, flush_count, cycle);
+    $display("totals: %0d identity faults, %0d split elements, %0d returns of killed loads dropped, %0d ops killed in their flush cycle, %0d held writebacks ignored, at most %0d index vectors owed",
+             identity_faults, split_checks, discarded_returns, flush_cycle_kills, decoys_sent, owed_most);
+    if (reuse_samples > 0) begin
+      $display("id reuse: %0d killed loads' ids given out again, the soonest %0d cycles after their last L1 request (bound %0d)",
+               reuse_samples, reuse_smallest, ID_REUSE_BOUND);
+      $display("FIGURE id_reuse_cycles %0d", reuse_smallest);
+    end
     if (errors != 0 || u_host.errors != 0) begin
       $display("BENCH FAIL: %0d errors", errors + u_host.errors);
       $error("vlsq_tb failed");
@@ -1256,6 +1512,19 @@ module vlsq_tb;
     last_progress = 0;
     core_cleared = 1'b0;
     first_access_latency = -1;
+    offer_through_kill = 1'b0;
+    misaligned_percent = 0;
+    identity_faults = 0;
+    split_checks = 0;
+    owed_most = 0;
+    discarded_returns = 0;
+    reuse_samples = 0;
+    reuse_smallest = -1;
+    flush_cycle_kills = 0;
+    replay_same_cycle = 0;
+    decoys_sent = 0;
+    forced_flush_cycle = -1;
+    forced_flush_id = -1;
   endfunction
 
   // reset both domains at the start

@@ -21,7 +21,22 @@
   localparam int FIELD_LATENCY = 13;
   localparam int FIELD_ELEMENTS = 14;
   localparam int FIELD_REPLAY_DELAY = 15;
+  localparam int FIELD_STORE_ENTRIES = 16;
   localparam int NONE = 16'hffff;
+
+  // flag bits
+  localparam int FLAG_PREDICT = 1;
+  localparam int FLAG_ILLEGAL = 3;
+  localparam int FLAG_WAIT = 4;
+  localparam int FLAG_AHEAD = 5;
+  localparam int FLAG_SAME_TAG = 6;
+  localparam int FLAG_WRONG_PATH = 7;
+  localparam int FLAG_DECOY = 8;
+  localparam int FLAG_OFFER_THROUGH_KILL = 9;
+
+  function automatic bit case_flag(input int record, input int bit_number);
+    return ((case_field(record, FIELD_FLAGS) >> bit_number) & 1) == 1;
+  endfunction
 
   // compare the bench's element list of every case op with the reference model's
   function automatic int check_case_elements();
@@ -34,10 +49,25 @@
       logic [63:0] desc;
       logic [47:0] address [MAX_ELEMENTS];
       logic [7:0] mask [MAX_ELEMENTS];
+      int index [MAX_ELEMENTS];
+      logic [47:0] low;
+      logic [47:0] high;
+      bit ranged;
       if (case_field(r, FIELD_GROUP) == 0)
         break;
       desc = case_ops[r][1087:1024];
-      count = op_elements(desc, case_ops[r][1135:1088], case_ops[r][1215:1152], case_ops[r][1023:0], address, mask);
+      count = op_elements(desc, case_ops[r][1135:1088], case_ops[r][1215:1152], case_ops[r][1023:0], address, mask, index);
+
+      // the byte range, whole space included
+      ranged = op_range(desc, case_ops[r][1135:1088], case_ops[r][1215:1152], case_ops[r][1023:0], low, high);
+      if (ranged != (case_ops[r][1279:1216] != '1) || (ranged && (64'(low) != case_ops[r][1279:1216]
+                                                                  || 64'(high) != case_ops[r][1343:1280])))
+        fail($sformatf("case %0d op %0d: range %h to %h, the reference model has %h to %h", case_field(r, FIELD_CASE),
+                       case_field(r, FIELD_OP), low, high, case_ops[r][1279:1216], case_ops[r][1343:1280]));
+      if (case_field(r, FIELD_STORE_ENTRIES) != vlsq_pkg::STORE_ENTRIES)
+        fail($sformatf("case %0d op %0d was generated for %0d store entries, the design has %0d; run model/make_cases.py",
+                       case_field(r, FIELD_CASE), case_field(r, FIELD_OP), case_field(r, FIELD_STORE_ENTRIES),
+                       vlsq_pkg::STORE_ENTRIES));
       if (count != case_field(r, FIELD_ELEMENTS))
         fail($sformatf("case %0d op %0d: %0d elements, the reference model has %0d", case_field(r, FIELD_CASE),
                        case_field(r, FIELD_OP), count, case_field(r, FIELD_ELEMENTS)));
@@ -48,10 +78,10 @@
         logic [127:0] element;
         element = case_elements[next_element];
         if (int'(element[71:56]) != r || int'(element[87:72]) != e || element[47:0] != {address[e][47:3], 3'b0}
-            || element[55:48] != mask[e])
-          fail($sformatf("case %0d op %0d element %0d: address %h mask %b, the reference model has %h %b",
-                         case_field(r, FIELD_CASE), case_field(r, FIELD_OP), e, address[e], mask[e], element[47:0],
-                         element[55:48]));
+            || element[55:48] != mask[e] || int'(element[103:88]) != index[e])
+          fail($sformatf("case %0d op %0d check %0d: address %h mask %b element %0d, the reference model has %h %b %0d",
+                         case_field(r, FIELD_CASE), case_field(r, FIELD_OP), e, address[e], mask[e], index[e],
+                         element[47:0], element[55:48], element[103:88]));
         next_element++;
         checked++;
       end
@@ -217,41 +247,140 @@
       @(negedge clk);
   endtask
 
-  task automatic test_cases(input int group);
-    int record;
-    int cases;
-    for (int r = 0; r < CASE_OPS_MAX; r++)
-      case_ops[r] = '0;
+  // the id of program op p while it is in the unit, or -1
+  function automatic int live_id(input int p);
+    for (int id = 0; id < IDS; id++)
+      if (id_valid[id] && id_prog[id] == p && id_kill[id] < 0 && id_commit[id] < 0)
+        return id;
+    return -1;
+  endfunction
+
+  // A killed load's id must not come back within the bound after its last L1 request. Bank 0's credits are
+  // used up by a committed store and held, so load K's bank-0 element waits in the tracker while its bank-1
+  // element returns. Loads to the other banks follow until the commit lag stops dispatch, K is flushed, and
+  // the credits come back near the flush so that K's last request falls in the flush's window.
+  task automatic id_reuse_case(input int release_offset, input int number);
+    int p;
+    int load_k;
+    int first_id;
+    int flush_at;
+    logic [47:0] start;
+    start = region_address(8, 0) + 48'(number) * 48'h1_0000;
+    quiesce();
+    $display("id reuse: credits of bank 0 back %0d cycles from the flush, at cycle %0d", release_offset, cycle);
+    l1_hold_until[0] = 1 << 30;
+    p = add_op(make_op(2'd1, 1'b1, 3, 0, CREDITS, 32'h0075_0000), start, 64'd64, '0, 0, 0, 0);
+    prog_commit_delay[p] = 1;
+    prog_case[p] = 6000 + number;
+    load_k = add_op(make_op(2'd0, 1'b0, 3, 0, 2, 32'h0075_0004), start + 48'h1000, '0, '0, 0, 0, 0);
+    prog_case[load_k] = 6000 + number;
+    for (int k = 0; k < 150; k++) begin
+      p = add_op(make_op(2'd0, 1'b0, 3, 0, 1, 32'h0075_0008), start + 48'h2000 + 48'(k * 64 + 8 * (1 + k % 7)), '0, '0,
+                 0, 0, 0);
+      prog_case[p] = 6000 + number;
+    end
+    dispatch_paused = 1'b0;
+
+    // wait until dispatch stops at the commit lag
+    while (next_prog <= load_k)
+      @(negedge clk);
+    first_id = live_id(load_k);
+    while (!(cycle - last_dispatch > 20 && next_prog < prog_count))
+      @(negedge clk);
+    $display("id reuse: dispatch stopped %0d ids after load %0d", int'(8'(next_id - 8'(first_id))), first_id);
+
+    flush_at = cycle + 2;
+    forced_flush_cycle = flush_at;
+    forced_flush_id = first_id;
+    l1_hold_until[0] = flush_at + release_offset;
+    while (cycle <= flush_at + 4)
+      @(negedge clk);
+    if (id_last_request[first_id] >= 0)
+      $display("id reuse: killed load %0d made its last request %0d cycles after its flush", first_id,
+               id_last_request[first_id] - flush_at);
+    while (next_prog < prog_count)
+      @(negedge clk);
+  endtask
+
+  // Check the finished group, then reset the core domain, so that the next group starts with the load-wait
+  // table, the counters and the op ids that the reference model assumes.
+  task automatic next_group();
+    logic [31:0] value;
+    quiesce();
+    check_program();
+    reg_expect(8'h01, 32'(squash_count), "SQUASHES");
+    reg_expect(8'h05, 32'(flush_count), "FLUSHES");
+    prog_count = 0;
+    next_prog = 0;
+    @(negedge clk);
+    #(0.13);
+    rst_n = 1'b0;
+    repeat (6) @(negedge clk);
+    #(0.41);
+    rst_n = 1'b1;
+    repeat (6) @(negedge clk);
+    reg_read(8'h00, value);
+    if (value !== 32'd1)
+      fail($sformatf("CTRL reads %0d after the core reset between groups, expected 1", value));
+    dispatch_paused = 1'b0;
+  endtask
+
+  // every group named in the plusarg, comma separated, in one run
+  task automatic test_case_groups(input string groups);
+    int number;
+    int list [$];
+    number = 0;
+    for (int i = 0; i <= groups.len(); i++)
+      if (i == groups.len() || groups[i] == 8'h2c) begin
+        list.push_back(number);
+        number = 0;
+      end else if (groups[i] >= 8'h30 && groups[i] <= 8'h39)
+        number = number * 10 + int'(groups[i]) - 48;
+      else
+        fail($sformatf("bad group list %s", groups));
     for (int e = 0; e < CASE_ELEMENTS_MAX; e++)
       case_elements[e] = '0;
+    for (int r = 0; r < CASE_OPS_MAX; r++)
+      case_ops[r] = '0;
     $readmemh("tests/cases/vlsq_cases_ops.hex", case_ops);
     $readmemh("tests/cases/vlsq_cases_elements.hex", case_elements);
     $display("cases: %0d elements agree with the reference model", check_case_elements());
     latency_min = 3;
     latency_max = 6;
     start();
+    for (int k = 0; k < list.size(); k++) begin
+      if (k > 0)
+        next_group();
+      test_cases(list[k]);
+    end
+  endtask
+
+  task automatic test_cases(input int group);
+    int record;
+    int cases;
+    int first_case;
     record = 0;
     cases = 0;
+    if (!$value$plusargs("from_case=%d", first_case))
+      first_case = 0;
     while (record < CASE_OPS_MAX && case_field(record, FIELD_GROUP) != 0) begin
       int number;
-      int flags;
-      if (case_field(record, FIELD_GROUP) != group) begin
+      if (case_field(record, FIELD_GROUP) != group || case_field(record, FIELD_CASE) < first_case) begin
         record++;
         continue;
       end
 
       // one case at a time, from an empty unit
       number = case_field(record, FIELD_CASE);
-      flags = case_field(record, FIELD_FLAGS);
       if (group == 4 && cases % 64 == 0)
         $display("case %0d: cycle %0d", number, cycle);
       quiesce();
-      set_ctrl(32'((flags >> 1) & 1));
+      set_ctrl(32'(case_flag(record, FLAG_PREDICT)));
+      offer_through_kill = case_flag(record, FLAG_OFFER_THROUGH_KILL);
       if (group != 4)
         $display("case %0d: starts at cycle %0d", number, cycle);
       while (record < CASE_OPS_MAX && case_field(record, FIELD_GROUP) == group && case_field(record, FIELD_CASE) == number) begin
         int p;
-        flags = case_field(record, FIELD_FLAGS);
         p = add_op(case_ops[record][1087:1024], case_ops[record][1135:1088], case_ops[record][1215:1152],
                    case_ops[record][1023:0], case_field(record, FIELD_BASE_DELAY), case_field(record, FIELD_STRIDE_DELAY),
                    case_field(record, FIELD_INDEX_DELAY));
@@ -264,8 +393,11 @@
         prog_hold_cycles[p] = case_field(record, FIELD_HOLD_CYCLES);
         prog_latency_limit[p] = case_field(record, FIELD_LATENCY);
         prog_replay_delay[p] = case_field(record, FIELD_REPLAY_DELAY) == NONE ? -1 : case_field(record, FIELD_REPLAY_DELAY);
-        prog_expect_wait[p] = ((flags >> 4) & 1) == 1;
-        prog_expect_ahead[p] = ((flags >> 5) & 1) == 1;
+        prog_expect_wait[p] = case_flag(record, FLAG_WAIT);
+        prog_expect_ahead[p] = case_flag(record, FLAG_AHEAD);
+        prog_same_tag[p] = case_flag(record, FLAG_SAME_TAG);
+        prog_wrong_path[p] = case_flag(record, FLAG_WRONG_PATH);
+        prog_decoy[p] = case_flag(record, FLAG_DECOY);
         record++;
       end
       dispatch_paused = 1'b0;
@@ -273,6 +405,8 @@
         @(negedge clk);
       cases++;
     end
+    quiesce();
+    offer_through_kill = 1'b0;
     if (group == 1) begin
       id_window_case();
       cases++;
@@ -298,6 +432,26 @@
       for (int step = 0; step < 64; step++)
         second_hit_case(step);
       cases += 64;
+    end
+    if (group == 5) begin
+      for (int offset = -8; offset <= 1; offset++) begin
+        id_reuse_case(offset, cases);
+        cases++;
+      end
+      quiesce();
+    end
+
+    // a whole group 5 must have made each of these events happen
+    if (group == 5 && first_case == 0) begin
+      if (replay_same_cycle == 0)
+        fail("no op dispatched again under its earlier base tag got the writeback in its acceptance cycle");
+      if (decoys_sent == 0)
+        fail("no writeback was sent while an op was held at the port");
+      if (flush_cycle_kills == 0)
+        fail("no op was accepted in a flush cycle");
+      if (reuse_samples == 0)
+        fail("no killed load's id was given out again");
+      dispatch_paused = 1'b0;
     end
     if (cases == 0)
       fail($sformatf("no directed case in group %0d", group));

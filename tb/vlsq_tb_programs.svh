@@ -2,8 +2,6 @@
 
   localparam logic [47:0] MEMORY_BASE = 48'h0000_4000_0000;
 
-  bit prog_abandoned [PROGRAM_MAX];
-
   function automatic logic [47:0] region_address(input int region, input int offset);
     return MEMORY_BASE + 48'(region) * 48'h10_0000 + 48'(offset);
   endfunction
@@ -18,7 +16,17 @@
     endcase
   endfunction
 
-  // index elements, multiples of the element width
+  // share of misaligned strides, indices and bases in random programs, in percent
+  function automatic void misaligned_share(input int percent);
+    if (!$value$plusargs("misaligned_percent=%d", misaligned_percent))
+      misaligned_percent = percent;
+  endfunction
+
+  function automatic bit misaligned_draw();
+    return misaligned_percent > 0 && $urandom_range(99, 0) < misaligned_percent;
+  endfunction
+
+  // index elements, multiples of the element width except for a share of misaligned ones
   function automatic logic [1023:0] random_vector(input int ieew, input int vl, input int eew, input int span);
     logic [1023:0] vector;
     int limit;
@@ -29,6 +37,8 @@
     for (int j = 0; j < vl; j++) begin
       logic [63:0] value;
       value = 64'($urandom_range(limit - 1, 0)) << eew;
+      if (eew > 0 && misaligned_draw())
+        value = value + 64'($urandom_range((1 << eew) - 1, 1));
       case (ieew)
         0: vector[j * 8 +: 8] = value[7:0];
         1: vector[j * 16 +: 16] = value[15:0];
@@ -42,6 +52,8 @@
   function automatic logic [63:0] random_stride(input int eew);
     int width;
     width = 1 << eew;
+    if (eew > 0 && misaligned_draw())
+      return $urandom_range(1, 0) == 1 ? 64'($urandom_range(100, 1)) : -64'($urandom_range(100, 1));
     case ($urandom_range(9, 0))
       0: return 64'd0;
       1: return 64'(width);
@@ -84,6 +96,8 @@
         vl = vl / 2;
     region = $urandom_range(regions - 1, 0);
     base = region_address(region, 512 + ($urandom_range(1535, 0) & ~((1 << eew) - 1)));
+    if (mode != 0 && eew > 0 && misaligned_draw())
+      base = base + 48'($urandom_range((1 << eew) - 1, 1));
     stride = '0;
     vector = '0;
     if (mode == 0)
@@ -171,6 +185,7 @@
   endtask
 
   task automatic test_strided();
+    misaligned_share(20);
     latency_min = 2;
     latency_max = 14;
     bank_stall_permille = 4;
@@ -180,6 +195,7 @@
   endtask
 
   task automatic test_indexed();
+    misaligned_share(20);
     latency_min = 2;
     latency_max = 12;
     bank_stall_permille = 3;
@@ -206,6 +222,7 @@
   task automatic test_squash();
     latency_min = 2;
     latency_max = 8;
+    offer_through_kill = 1'b1;
     start();
     set_ctrl(32'd0);
     for (int g = 0; g < 20; g++)
@@ -399,6 +416,7 @@
   endtask
 
   task automatic test_random();
+    misaligned_share(10);
     latency_min = 1;
     latency_max = 16;
     bank_stall_permille = 5;
@@ -407,6 +425,7 @@
     commit_stall_permille = 100;
     dispatch_stall_permille = 100;
     store_commit_max = 20;
+    offer_through_kill = 1'b1;
     for (int k = 0; k < 360; k++)
       if ($urandom_range(99, 0) == 0)
         void'(illegal_op());
@@ -419,11 +438,11 @@
   `include "vlsq_tb_cases.svh"
 
   task automatic run_test(input string name);
-    int group;
+    string groups;
     for (int p = 0; p < PROGRAM_MAX; p++)
       prog_abandoned[p] = 1'b0;
-    if (!$value$plusargs("group=%d", group))
-      group = 1;
+    if (!$value$plusargs("group=%s", groups))
+      groups = "1";
     case (name)
       "workload": test_workload();
       "strided": test_strided();
@@ -432,7 +451,7 @@
       "core_reset": test_core_reset();
       "reg_reset": test_reg_reset();
       "random": test_random();
-      "cases": test_cases(group);
+      "cases": test_case_groups(groups);
       default: begin
         fail($sformatf("unknown test %s", name));
         start();
