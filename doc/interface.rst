@@ -13,9 +13,9 @@ internal design is in the vlsq specification.
 
 An op is one dispatched vector load or store. Every op gets an op id, and
 every element that it produces is checked once in the slice that owns its
-8-byte chunk (address bits [5:3]). Op ids are 8 bits wide and compared
-modulo 256. Op *a* is older than op *b* when (*b* - *a*) mod 256 lies in 1
-to 127.
+8-byte chunk (address bits [5:3]), or once in each of two slices when it
+crosses an 8-byte boundary. Op ids are 8 bits wide and compared modulo 256.
+Op *a* is older than op *b* when (*b* - *a*) mod 256 lies in 1 to 127.
 
 
 Clocks and resets
@@ -86,9 +86,9 @@ domain is in reset, its ready and acknowledge outputs (``disp_ready``,
 inputs (writebacks, commits, flushes, index beats, L1 credits and register
 requests). The ``l1_req<i>_valid`` outputs come from the slices, so they
 stay 0 one cycle longer than the top's outputs. Data outputs
-(``squash_id``, ``squash_safe_id``, ``l1_req<i>_data``, ``reg_rdata``)
-carry no meaning without their valid or acknowledge and can be unknown
-in simulation until their first transfer.
+(``squash_id``, ``squash_safe_id``, ``l1_req<i>_data``, ``l1_req<i>_id``,
+``reg_rdata``) carry no meaning without their valid or acknowledge and
+can be unknown in simulation until their first transfer.
 
 The unit needs no settling time. The first transfer on a port can take
 place at the first rising edge at which its ready (or, for inputs without
@@ -243,6 +243,12 @@ apply in shift mode, against the 10 ns period.
      - ``clk``
      - 40% (470)
      - Request fields
+   * - ``l1_req<i>_id``
+     - out
+     - 15
+     - ``clk``
+     - 40% (470)
+     - Op id and element of the request
    * - ``l1_credit<i>``
      - in
      - 1
@@ -304,10 +310,10 @@ apply in shift mode, against the 10 ns period.
      - 40%
      - Chain outputs
 
-In the ECO revision the ``l1_req<i>_*`` and ``l1_credit<i>`` pins move from
-the south edge to the east end of the long leg, the writeback input budget
-becomes 50% (588 ps) and the L1 request output budget 50% (588 ps). The
-function does not change.
+In the ECO revision the ``l1_req<i>_*`` pins, ``l1_req<i>_id`` among them,
+and the ``l1_credit<i>`` pins move from the south edge to the east end of
+the long leg. The writeback input budget becomes 50% (588 ps), and so does
+the output budget of every L1 request pin. The function does not change.
 
 Ready outputs depend only on the unit's state. There is no path from a
 valid input to a ready output in the same cycle, so you may raise and drop
@@ -345,8 +351,9 @@ between.
        op further on is 60 or more ids behind the next op of the cycle
        before. An op further on is in address generation, has sent
        elements in the last six cycles, or has a store element in a slice,
-       at its input or in its store buffer. No op with state is ever 64 ids
-       behind the newest.
+       at its input or in its store buffer. An op whose second chunks (see
+       `Element addresses`_) are still to be generated counts as in address
+       generation. No op with state is ever 64 ids behind the newest.
    * - Commit lag
      - The next op would get an id 126 or more ahead of the commit
        boundary (see below).
@@ -424,8 +431,11 @@ and no index vector, issues no element and sends no L1 request, and its
 range is empty, so it overlaps nothing and is never squashed and squashes
 nothing.
 
-Element addresses are 48 bits, the low 48 bits of base plus offset. The
-offsets are the following.
+Element addresses
+-----------------
+
+Element addresses are 48 bits, the low 48 bits of base plus offset, so an
+address past 2^48 - 1 wraps to 0. The offsets are the following.
 
 .. list-table::
    :header-rows: 1
@@ -439,20 +449,71 @@ offsets are the following.
        base + vl x 2^eew - 1
      - j x 2^eew
    * - Strided
-     - One per element
+     - One per element, two for an element that crosses an 8-byte
+       boundary
      - j x stride (stride is signed)
    * - Indexed
-     - One per element
-     - index j, unsigned and zero-extended
+     - One per element, two for an element that crosses an 8-byte
+       boundary
+     - index j, zero-extended
 
-Strided and indexed elements must be naturally aligned to their width. The
-unit does not check this. A misaligned element keeps only the bytes that
-fall in the 8-byte chunk of its first byte. Ranges must not wrap past
-2^48, which is not checked either.
+An element of a strided or indexed op whose bytes cross an 8-byte boundary
+is checked as two chunks:
 
-The range of an op is the interval from its lowest to its highest byte over
-all its elements. Ranges decide squashes and issue, and byte masks within
-one 8-byte chunk decide the order at L1.
+* The first chunk is the 8-byte chunk that holds the element's first byte.
+  Its mask holds the element's bytes in that chunk, and it goes to the
+  slice that owns the chunk, slice *i*.
+* The second chunk is the next 8-byte chunk, at the first chunk's address
+  plus 8. Its mask holds the rest of the element's bytes, and it goes to
+  slice (*i* + 1) mod 8. When the first chunk is in slice 7, the second is
+  in slice 0 at the next 64-byte line.
+
+For example, a 4-byte element at 0x1006 gives a first chunk at 0x1000 in
+slice 0 with mask 0xc0 and a second chunk at 0x1008 in slice 1 with mask
+0x03. Each chunk gets its own verdict and its own L1 request, and both
+carry the element's index (see `L1 request ports`_). ``CHECKS`` counts both
+chunks, and ``WAITS`` counts each chunk that waits. An element that stays
+within one chunk is checked once, whatever its alignment, and unit-stride
+ops are cut into chunks as described above.
+
+Address generation produces the elements of a strided or indexed op in
+groups of eight, at most one group per cycle. A group that holds any
+crossing element takes one more cycle, in which its second chunks are
+generated before the next group. Each slice therefore receives the chunks
+of one op group by group, and within a group first the first chunks and
+then the second chunks, each in element order.
+
+Ranges
+------
+
+The range of an op is the interval of bytes from its low end to its high
+end. Ranges decide issue and squashes, and byte masks within one 8-byte
+chunk decide the order at L1. The low end is the base plus the smallest
+offset of the op's elements, and the high end is the base plus the largest
+offset plus 2^eew - 1. Both are computed as integers, without wrapping, with
+the offsets taken as signed numbers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Mode
+     - Offset of element j in the range
+   * - Unit-stride
+     - j x 2^eew, never negative
+   * - Strided
+     - j x stride, with the stride the low 49 bits of its writeback taken
+       as a signed number
+   * - Indexed
+     - Index j zero-extended to 64 bits and then taken as a signed number.
+       A 64-bit index of 2^64 - 8 is -8. Indices of 8, 16 and 32 bits are
+       never negative.
+
+When the low end is below 0 or the high end above 2^48 - 1, the range is
+the whole address space, 0 to 2^48 - 1, and the op overlaps every other op
+whose range is not empty. Its element addresses still wrap as given above.
+For example, a unit-stride load of 16 bytes at base 2^48 - 8 reads the
+chunks at 2^48 - 8 and at 0, and its range is the whole address space.
 
 
 Scalar writeback
@@ -473,9 +534,21 @@ modulo 2^48.
   tag.
 * A writeback whose tag no waiting op names is ignored.
 
-The core must write back every tag that a dispatched op names exactly once
-after that op's dispatch, and must not reuse the tag while an op waits on
-it. The unit does not check this.
+For every acceptance of an op, the core must send its base tag, and for a
+strided op its stride tag, on a writeback port in the cycle of the
+acceptance or later. This holds also for an op that is dispatched again
+after a squash or a flush, and also when the same value was written back
+before. Note the following cases.
+
+* A writeback sent while the op is still held at the port
+  (``disp_valid`` at 1 and ``disp_ready`` at 0) is not seen by that op. The
+  core must send it again in the cycle of the acceptance or later.
+* An op whose writeback never comes waits in the op queue. The unit cannot
+  tell a missing writeback from a late one.
+* The core must not send a different value under a tag while an op waits
+  on it.
+
+The unit checks none of these rules.
 
 
 Index port
@@ -538,8 +611,18 @@ their ids are younger. The table gives the timing for a flush sent in cycle
      - *s*
      - *s* + 1
 
+No op is accepted in a cycle in which ``squash_valid`` is 1, because
+``disp_ready`` is 0 in that cycle. An op accepted in the cycle in which
+``commit_flush`` is sent is the youngest op, so that flush kills it, and
+the core must dispatch it again. The core may keep ``disp_valid`` at 1
+through a squash or a flush. The killed ops can be dispatched again at the
+earliest in cycle *s* + 1 after a squash and in cycle *c* + 3 after a
+flush, and each gets a new op id. The other stalls of `Dispatch`_ can hold
+``disp_ready`` at 0 longer.
+
 An L1 request of a killed load is handled by the bank as any other request,
-and the core discards its data. A store of a killed op never reaches L1.
+and the core discards its data by its op id (see `L1 request ports`_). A
+store of a killed op never reaches L1.
 
 The core must keep three rules, which the unit relies on.
 
@@ -657,6 +740,40 @@ is sent only while the slice holds a credit.
      - Store: its store-element entry number. Load: the low 6 bits of its
        op id.
 
+``l1_req<i>_id`` names the op and the element of the request. It is valid
+in the cycle in which ``l1_req<i>_valid`` is 1 and is driven straight from
+slice flops, in the same timing class as ``l1_req<i>_data``.
+
+.. list-table:: ``l1_req<i>_id`` fields
+   :header-rows: 1
+   :widths: 12 18 70
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 14:7
+     - ``op``
+     - Op id
+   * - 6:0
+     - ``element``
+     - Strided and indexed ops: the element index j (0 to 127). Unit-stride
+       ops: the chunk number, counted from the 8-byte chunk that holds the
+       base (0 to 16). Both chunks of a crossing element carry the same
+       element index.
+
+The core uses the identity in three ways:
+
+* It places the data of a load by op and element, and counts the returned
+  elements of each load to know when all its data is back.
+* It discards the data of a killed load by its op id.
+* It fetches the data of a store by op and element.
+
+Op ids are unique for each dispatch, because an op dispatched again gets a
+new id. An id is given to a new op only 256 acceptances later, and at the
+earliest 128 cycles after the last L1 request of a killed load that held
+it. Data that a bank returns within 128 cycles of a killed load's request
+therefore never meets a new op under the same id.
+
 Each slice starts with 8 credits when it leaves reset. A request uses one
 credit, and every cycle in which ``l1_credit<i>`` is 1 returns one. A
 request and a returned credit in the same cycle leave the count unchanged.
@@ -664,10 +781,11 @@ The bank must never return more credits than it has taken. Credits that
 arrive while the core domain or the slice is in reset are ignored, because
 the bank is reset with the unit.
 
-Every element check produces exactly one L1 request unless its op is
-killed first. Loads and stores share the port. The order at one bank is the
-following, where overlap means the same 8-byte chunk and at least one common
-byte in the masks.
+Every element check produces exactly one L1 request unless its op is killed
+first, and each chunk of a crossing element is a check of its own. Loads
+and stores share the port. The order at one bank is the following, where
+overlap means the same 8-byte chunk and at least one common byte in the
+masks.
 
 .. list-table::
    :header-rows: 1
@@ -676,9 +794,10 @@ byte in the masks.
    * - Two requests in one bank
      - Order
    * - Store and younger store
-     - Age order. Elements of one store leave in element order (for a
-       unit-stride op, in address order). A store element leaves only once
-       its op is committed.
+     - Age order. The chunks of one store leave in the order in which they
+       reach the slice (see `Element addresses`_), which for a unit-stride
+       op is address order. A store element leaves only once its op is
+       committed.
    * - Load and older overlapping store
      - The store's request first. If the load had gone ahead of the
        store's range, it is squashed instead.
@@ -693,7 +812,9 @@ byte in the masks.
 Requests to different banks are not ordered with respect to each other.
 
 A unit-stride stream sustains eight element checks per cycle, one op of 16
-chunks every two cycles.
+chunks every two cycles. A strided or indexed op with crossing elements
+takes one more cycle of address generation for each group of eight that
+holds one.
 
 
 Register port
@@ -967,6 +1088,11 @@ mean clock arrival at the slice's registers. Input minimum delays are 0.
      - 57
      - out 80% (941)
      - L1 request fields, straight from flops
+   * - ``l1_req_id``
+     - out
+     - 15
+     - out 80% (941)
+     - Op id and element of the L1 request, straight from flops
 
 The top starts with 4 element credits for each slice when it leaves reset,
 and sends an element only while it holds one. The slice returns one credit

@@ -28,7 +28,8 @@ indexed op on the 512-bit index port. Once its addresses are known, each op
 is turned into a byte range and checked against the other ops at range
 level in the top. Its elements are then generated, up to eight per cycle,
 and each element is checked exactly in the bank slice that owns its 8-byte
-chunk (address bits [5:3]).
+chunk (address bits [5:3]). An element that crosses an 8-byte boundary is
+checked in the two slices that own its two chunks.
 
 A unit-stride op is cut into aligned 8-byte chunks, so a stream of 128-byte
 ops checks eight chunks per cycle and issues one op every two cycles. This
@@ -71,7 +72,8 @@ Units
      - 256 two-bit saturating counters in flops.
    * - Address generation
      - ``vlsq_agu``
-     - Up to eight element addresses per cycle.
+     - Up to eight element addresses per cycle, and a second pass for
+       elements that cross an 8-byte boundary.
    * - Crossbar
      - ``vlsq_xbar``
      - Routes elements to slices by address bits [5:3] in issue order for
@@ -99,6 +101,73 @@ neither unit is busy. Dispatch stalls while 15 vectors are owed, which
 keeps the list of owed vectors from overflowing.
 
 
+Range unit
+==========
+
+The range of an op runs from its base plus its smallest offset to its base
+plus its largest offset plus 2^eew - 1. The range unit computes both ends
+as signed numbers wide enough that no sum wraps, and it compares them with
+the address space before they reach the coarse checker. The offsets come
+from the op's mode.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Mode
+     - Smallest and largest offset
+   * - Unit-stride
+     - 0 and (vl - 1) x 2^eew
+   * - Strided
+     - The smaller and the larger of 0 and (vl - 1) x stride. The stride
+       is the low 49 bits of its writeback as a signed number, so the
+       product fits in 56 bits with its sign.
+   * - Indexed
+     - The minimum and maximum index from the index buffer. The index
+       buffer compares 64-bit indices as signed numbers (2^64 - 8 is -8)
+       and indices of 8, 16 and 32 bits as unsigned ones, which are never
+       negative.
+
+When the low end is below 0 or the high end above 2^48 - 1, the unit gives
+the op the whole address space, 0 to 2^48 - 1, as its range. The op then
+overlaps every other op with a known range, and the coarse checker treats
+it as any overlap. Without this, an op whose elements wrap past 2^48 - 1 to
+low addresses, or below 0 to high ones, would be checked against a range
+that misses some of its bytes. Element addresses do not use these sums.
+Address generation keeps the low 48 bits of base plus offset.
+
+
+Address generation
+==================
+
+Address generation takes one op at a time, in issue order, into eight lane
+registers. A unit-stride op is cut into aligned 8-byte chunks, starting
+with the chunk that holds its base, up to eight a cycle. A strided or
+indexed op gives a group of up to eight elements a cycle, one per lane.
+Each lane holds the chunk's 64-byte line, its target slice (address bits
+[5:3]), its byte mask, the op id and the element index. A unit-stride op
+uses the chunk number as the element index.
+
+A strided or indexed element whose bytes cross an 8-byte boundary is cut
+at that boundary. Its lane carries the chunk of its first byte with the
+element's bytes in that chunk, and registers the rest of the mask. After a
+group that holds any such element, one more cycle is a second pass, before
+the next group. The lanes of the crossing elements are loaded again from
+their own registers with the second chunk, with the target slice advanced
+by one and the line advanced by one when the first chunk was in slice 7,
+and with the registered rest of the mask. The other lanes stay empty in
+that pass. Both chunks keep the element's index.
+
+The crossbar sends each slice's lanes in lane order and finishes a pass
+before the next, so each slice receives a group's first chunks, then its
+second chunks, and then the next group. Issue order for each slice is
+kept, and the rules that rest on it hold for second chunks too. An op
+stays in the id window while its second chunks are still to be sent. A
+group with a crossing element takes two cycles instead of one, and
+unit-stride ops never need the second pass, so the throughput target is
+not affected.
+
+
 Bank slice
 ==========
 
@@ -121,8 +190,9 @@ eight copies are the same hardened block, with no parameter override.
      - Address bits [47:6], op id and element index
    * - Load tracker
      - ``fakeregfile_32x46`` and flops, 32 entries
-     - Load elements waiting behind a store, with their address and the
-       entry and generation they wait for
+     - Load elements waiting behind a store, with their address, op id,
+       element index and mask, and the entry and generation they wait
+       for
    * - Input queue
      - flops, 4 entries
      - Elements from the crossbar, returned as element credits
@@ -160,7 +230,8 @@ and an entry becomes ready when that entry and generation is freed. Once
 the youngest hit is cleared, every older hit is too.
 
 A load with no hit left is sent to L1 at once. A load that waits enters
-the load tracker, with its address in the 32x46 SRAM and the rest in flops.
+the load tracker, with its address and the upper bits of its element index
+in the 32x46 SRAM and the rest in flops.
 When its hit clears, the tracker reads the address one cycle ahead and
 releases the request.
 
@@ -177,6 +248,25 @@ entry leaves without a request and without a credit. The L1 port takes, in
 this order of priority: a load released by the tracker, the drained store,
 and the load cleared in E6. An E6 load that loses the port or finds no
 credit enters the tracker as ready.
+
+Every request carries its op id and element index on ``l1_req_id``,
+registered with ``l1_req_data`` from the source that the port takes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Request
+     - Source of the op id and element index
+   * - Store
+     - The 64x64 word that the drain reads, which already holds both next
+       to the address
+   * - Load released by the tracker
+     - The tracker entry. The op id is in flops. The upper four bits of
+       the index use the four spare bits of the 32x46 word and the lower
+       three are in flops, 96 flops per slice instead of 224.
+   * - Load cleared in E6
+     - The E6 stage registers, which carry both from the input
 
 The slice returns an element credit for every input slot that it frees,
 killed elements included, and gives no verdict for an element that it has
@@ -207,7 +297,8 @@ address generation to the verdict registered at the top.
      - top
      - Address generation, registered. A unit-stride op gives 8-byte chunks
        from its base (16 aligned chunks take two cycles). Strided and
-       indexed ops give one element per lane per cycle. The crossbar
+       indexed ops give one element per lane per cycle, and a group with
+       a crossing element takes a second pass. The crossbar
        select for the next cycle is worked out from the same results and
        registered as a one-hot lane choice for each slice.
    * - E2
@@ -418,17 +509,17 @@ at the northeast.
    * - Item
      - Size (um)
    * - Slice die
-     - 76.032 x 77.76 (see `Slice outline`_)
+     - 76.896 x 77.76 (see `Slice outline`_)
    * - Slice pitch and channel
-     - 87.696 and 11.664
+     - 88.56 and 11.664
    * - Foot of the short leg (west of slice 0)
      - 90.72
    * - South strip, slice row, north strip
      - 15.12, 77.76, 12.96
    * - Long leg
-     - 786.672 x 105.84
+     - 793.584 x 105.84
    * - Whole outline
-     - 786.672 x 190.08, notch from (200.016, 105.84) to the northeast
+     - 793.584 x 190.08, notch from (200.016, 105.84) to the northeast
        corner
 
 In the short leg the op queue, coarse checker and load-wait table sit at
@@ -460,10 +551,10 @@ pins keeps room for hold buffers.
    * - ``idx_*`` (514)
      - West edge of the notch, from its corner up
      - M4 and M6, alternating
-   * - ``l1_req<i>_*``, ``l1_credit<i>`` (59 per slice)
+   * - ``l1_req<i>_*``, ``l1_credit<i>`` (74 per slice)
      - South edge, under slice *i*
      - M5
-   * - ECO revision: all L1 pins (472)
+   * - ECO revision: all L1 pins (592)
      - East end of the long leg
      - M4, M6
 
@@ -478,10 +569,19 @@ west through the corner where the long-leg buses leave the short leg, the
 only overflow that global routing found. The L1 pins stay on M5, because a
 via from an M7 pin would cross the M6 kept for the ECO.
 
-The power mesh of the top is on M8 (horizontal straps 1.6 um wide, one every
-10.8 um, alternating VDD and VSS) and M9 (vertical straps 1.6 um wide, a
-pair every 43.2 um), with the supply pins on M9. The top's own cells have
-M1 and M2 rails and thin M5 straps every 10.8 um. Nothing is drawn on M6 or
+Each slice's L1 group holds 74 pins: the request valid, 57 request data
+pins, 15 identity pins (``l1_req<i>_id``) and the credit. The identity adds
+120 pins to the top's south edge and 15 to each slice's south edge, each
+beside its own L1 group, and they move east with the group in the ECO
+revision. At every second M5 track (0.096 um) the 74 pins under a slice
+take 7.1 um of its 76 um.
+
+The power mesh of the top is on M8 (horizontal straps 0.6 um wide, a VDD
+and VSS pair every 10.8 um) and M9 (vertical straps 1.6 um wide, a pair
+every 21.6 um), with the supply pins on M9. The M8 straps stay under 0.64
+um, the widest M6 that the rules allow across its direction, because the M6
+pad of each via stack takes the strap's width. The top's own cells have M1
+and M2 rails and thin M5 straps every 10.8 um. Nothing is drawn on M6 or
 M7. Each slice has M1 and M2 rails and M5 straps (0.12 um, a pair every
 2.88 um), which are its supply pins. The top reaches them from M8 through
 via stacks at every crossing, and those stacks are what M6 loses to power.
@@ -601,12 +701,15 @@ table above, and the placed slice compares with the plan as follows
 
 The die shrinks much less than the cell count, because the flops, which
 were counted at their real size, take more than half of the cell area.
+The identity outputs of the L1 port later added about 700 cells (12,344
+after synthesis), and the same sizing now gives a die of 76.896 x 77.76 um
+(5,979 um², ``runs/vlsq_route_2.rst``).
 
 Top outline and channels
 ------------------------
 
 The slice pitch is the slice width plus at most 12 um, rounded down to the
-0.432 um grid: 76.032 + 12 = 88.032, so the pitch is 87.696 um and each
+0.432 um grid: 76.896 + 12 = 88.896, so the pitch is 88.56 um and each
 channel 11.664 um, as planned. A channel needs much less for its cells.
 The widest, east of slice 0, holds repeaters for about half of the crossbar
 wires that cross it (about 380), about 46 um² against 11.664 x 77.76 =
@@ -615,11 +718,12 @@ channels and strips are the only room for the ECO's cells and for hold
 repair, and a narrower channel would save less than 5% of the leg.
 
 The long leg is the foot (90.72 um), seven slice pitches, one slice and
-half a channel: 90.72 + 7 x 87.696 + 76.032 + 5.832 = 786.456, rounded up
-to 786.672 um. Its height is the south strip, the slice and the north
-strip, 15.12 + 77.76 + 12.96 = 105.84 um. The whole outline is 786.672 x
-190.08 um, with the notch from (200.016, 105.84)
-(``runs/vlsq_place_1.rst``). The estimated slice had given 876.528 x
+half a channel: 90.72 + 7 x 88.56 + 76.896 + 5.832 = 793.368, rounded up
+to 793.584 um. Its height is the south strip, the slice and the north
+strip, 15.12 + 77.76 + 12.96 = 105.84 um. The whole outline is 793.584 x
+190.08 um (100,842 um² in the L), with the notch from (200.016, 105.84)
+(``runs/vlsq_route_2.rst``; the first floorplan, on the 76.032 um slice,
+was 786.672 um long, ``runs/vlsq_place_1.rst``). The estimated slice had given 876.528 x
 110.16 um for the long leg.
 
 The shared logic was planned at 20,000 cells, with about 6,900 flops (the
@@ -647,10 +751,11 @@ vertical at 0.064 um. Per micron of strip height, M2 gives 22.2 free tracks
 (six of the seven tracks of a 0.27 um row, the seventh lying on the rail),
 M4 20.8 and M6 15.6. M2 is counted at half, because the strip's cells need
 it for pin access, so a strip gives 47.5 tracks per micron, or 36.4 for
-wide routes on M4 and M6. Over a slice, an M8 strap of 1.6 um, with the
-stacks under it and the spacing on both sides, takes (1.6 + 2 x 0.064) /
-0.064 = 27 M6 tracks, and one strap crosses every 10.8 um. M6 then keeps
-84% of its tracks, 13.1 per micron, or 509 over half of a slice.
+wide routes on M4 and M6. Over a slice, the M6 pads of the via stacks
+under each 0.6 um M8 strap take 10 M6 tracks, and a pair of straps crosses
+every 10.8 um. M6 then keeps 88% of its tracks, 13.7 per micron, or 534
+over half of a slice in the current floorplan
+(``runs/vlsq_route_1.rst``).
 
 Each slice takes 109 long wires from the foot: 67 element, 17 kill and
 commit, reset, scan enable, the scan chain in and out, 11 verdict, the
@@ -674,13 +779,22 @@ the half of the slices on its side, and rounded up to the 2.16 um grid
    * - North
      - 872
      - 1,090
-     - 581, 12.2 um
+     - 557, 11.7 um
      - 12.96 um
    * - South
      - 413, two tracks each
      - 1,033
-     - 523 wide, 14.4 um
+     - 500 wide, 13.7 um
      - 15.12 um
+
+The identity pins raise the ECO's wires to 74 per slice, 592 in all and
+518 at slice 7's west edge. Counted wide, they would need 1,295 tracks at
+80%, more than the 1,083 tracks of M4 and M6 in the south strip and over
+the south half of a slice. The ECO routes them at minimum width, one track
+each, so they take 48% of those tracks. Scaled from the trial's 59 wires
+per slice, M6 over the south half of slice 7 comes to about 56% use, and
+about 74% in its busiest column. These two figures are estimates until the
+ECO trial runs again with the identity pins.
 
 On the first routed top the long-leg buses run mostly in the north strip.
 M6 over the north half of slice 0 is 3.9% used and over slice 1 14.3%.
@@ -690,8 +804,8 @@ the detailed route is clean (``runs/vlsq_route_1.rst``). The ECO's wires
 route at minimum width (see `ECO L1 path`_), so the south strip has room to
 spare. M6 over the south half of slice 7, where the L1 wires of slices 0 to
 6 pass, is 45% used, and 59% in its busiest column
-(``runs/vlsq_eco_trial_1.rst``). M7 over a slice has 76.032 / 0.064 =
-1,188 tracks for the jogs down to about 110 pins per slice, which is ample,
+(``runs/vlsq_eco_trial_1.rst``). M7 over a slice has 76.896 / 0.064 =
+1,201 tracks for the jogs down to about 110 pins per slice, which is ample,
 but it cannot carry a bus along the leg.
 
 Port budgets
@@ -801,7 +915,7 @@ sources and the top with each slice's power drawn at its pins.
 
 The top takes the larger share because its path is longer and carries the
 current of all eight slices and the shared logic, and because each M8 strap
-costs 27 M6 tracks, so the mesh cannot be made dense. Inside a slice, M5
+costs 10 M6 tracks, so the mesh cannot be made dense. Inside a slice, M5
 straps every 2.88 um keep every cell within 1.44 um of a strap along its
 rail. For the analysis each ``fakeregfile_64x64`` counts 1.0 mW and each
 ``fakeregfile_32x46`` 0.6 mW.
@@ -881,7 +995,9 @@ with the requests at 50% and the credits at 40%.
      - 312.0
 
 The ECO adds 12 x 59 = 708 cells, 1.4% of the top's 50,547 instances and
-under the 3% that it may add. The slices add none. With RVT repeaters,
+under the 3% that it may add. The slices add none. With the 15 identity
+wires of each slice the same repeater plan gives 12 x 74 = 888 cells, about
+1.8% of that count, which no ECO run has confirmed yet. With RVT repeaters,
 slice 0 gave 18.9 and 40.0 ps in two routes that differed only in the
 timing that the router saw, so its margin is about 20 to 40 ps and no more
 should be counted on.
@@ -949,14 +1065,22 @@ commits a load only after its data returns from an L1 model of realistic
 latency. It prints the element checks completed per cycle over a steady
 window of 1,000 cycles, which must be 8.0.
 
+The testbench matches every L1 request to its op and element by
+``l1_req<i>_id``. It checks that ``disp_ready`` is 0 whenever
+``squash_valid`` is 1, and that an op id returns to a new op no earlier
+than 128 cycles after the last L1 request of a killed load that held it.
+Its core model is held to the writeback rule of the interface document,
+under which every base and stride tag is written back at or after each
+acceptance.
+
 Assertions in the RTL check, in every run, that every resident store entry
 is older than an arriving load, that no tracker entry waits on a younger
-store, that a committed store never has an older load waiting in its
-slice, and that an SRAM is never read and written at one word in one
-cycle. At the top they check that a store's first element group follows
-the last group of every older op, that no op with state falls 64 ids
-behind dispatch, and that no op is accepted 128 ids past the commit
-boundary or in a kill cycle.
+store, that a committed store never has an older load waiting in its slice,
+that an SRAM is never read and written at one word in one cycle, and that a
+store's L1 request carries the op id of its entry. At the top they check
+that a store's first element group follows the last group of every older
+op, that no op with state falls 64 ids behind dispatch, and that no op is
+accepted 128 ids past the commit boundary or in a kill cycle.
 
 The element check's 8 cycles are asserted in two parts. The slice asserts
 from its own pins that an element that meets no hold on arrival is taken
