@@ -28,3 +28,9 @@ vlsq_route_1,vlsq,groute (crosstalk cures on),-0.1671,-7.886,0.0058,1674,,,7784f
 vlsq_route_1,vlsq,route (L1 pins on M7),,,,,176,,7784f28
 vlsq_route_1,vlsq,final (rebuilt top),0.0891,0.000,0.0100,90,0,7552,d5dd701
 vlsq_signoff_1,vlsq,signoff partial (rebuilt top),0.0866,,0.0097,90,0,7552,d5dd701
+vlsq_slice_route_2,vlsq_slice,place,0.0471,0.000,0.0066,,,2839,52c5158
+vlsq_slice_route_2,vlsq_slice,final,0.0524,0.000,0.0099,0,0,2976,52c5158
+vlsq_slice_route_2,vlsq_slice,signoff partial (17 layout and timing checks),0.0740,0.000,0.0092,0,0,2611,52c5158
+vlsq_route_2,vlsq,place,0.0483,0.000,0.0184,,,6849,52c5158
+vlsq_route_2,vlsq,groute,0.0691,0.000,0.0112,87,,,52c5158
+vlsq_route_2,vlsq,final,0.0870,0.000,0.0106,87,0,,52c5158
