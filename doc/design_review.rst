@@ -29,10 +29,14 @@ in ``tests/cases``.
      - The safe boundary (``squash_safe_valid``, ``squash_safe_id``). The
        core commits a load only when it is older than the boundary, and a
        load stays in the squash compare until it is.
-     - Directed run r1_late_index: the index vector arrives 40 cycles after
-       the core would have committed. It checks that the load is squashed,
-       that ``squash_id`` never names a committed op, and that no younger
-       store reaches L1 first.
+     - ``+test=cases +group=1``, case group 1: 'R1 late index vector',
+       'R1 late base, negative stride', 'R1 late base without overlap' and
+       'R1 late index, load on the far index'. ``+test=cases +group=3,4``,
+       case group 3: 'counterexample R1: S0 resolves after the load has its
+       data' and 'counterexample R1-messages: S0 late after a flush'.
+       Assertion ``a_squash_not_committed``, and the bench checks in
+       ``squash``, ``boundary_check``, ``commit_step`` and
+       ``check_program`` (squash count against the reference model).
    * - R2
      - Entry 17 (committed store Sa to X) is a load's hit in E3. A credit
        arrives in E4, entry 17 is sent and freed, and younger store Sb to X
@@ -43,9 +47,11 @@ in ``tests/cases``.
      - A generation bit per entry. A hit is carried as entry and
        generation, and counts as cleared once the entry is sent or holds a
        later generation, in E3 to E6 and in the load tracker.
-     - Directed runs r2_drain_e3, r2_drain_e4 and r2_drain_e5: a full
-       buffer whose hit entry drains in each of those cycles of the load.
-       An assertion that no tracker entry waits on a younger store.
+     - ``+test=cases +group=2``, the bench's full-buffer sweep
+       (``full_buffer_sweep_all``, 15 credit-hold times in bank 3).
+       ``+test=cases +group=3,4``, case group 3, the six cases
+       'counterexample R2: S0 commit delay N' (N = 71 to 76). Assertions
+       ``tracker_waits_on_older`` and ``tracker_target_live``.
    * - R3
      - Older load L1 has a late base. Younger store S2 (strided, vl 128,
        stride 4,096 or 0) issues at once and sends all 128 elements to one
@@ -55,9 +61,12 @@ in ``tests/cases``.
      - A store issues only after every older op has finished address
        generation. The core may commit a store before its addresses are
        generated, and its elements then leave as they come.
-     - Directed runs r3_stride_4096 and r3_stride_0: a late-base load and
-       then that store. Each must finish without a watchdog timeout and
-       with the load's request first at L1.
+     - ``+test=cases +group=1``, case group 1: 'R3 stride 4096' and
+       'R3 stride 0'. ``+test=cases +group=3,4``, case group 3:
+       'counterexample R3: S2 ranged before the load'. Assertion
+       ``a_store_after_older_agen``, the bench watchdog, and the check in
+       ``store_request`` that no store passes an unsent element of an
+       older load to its bytes.
    * - R4
      - An indexed store with SEW 32, vl 32 and 64-bit indices has 2,048
        index bits in four beats. Taking two beats leaves indices 16 to 31
@@ -67,10 +76,12 @@ in ``tests/cases``.
      - Every op covers at most one vector register of data and one of
        indices. The sequencer splits larger groups, and an op that breaks
        the rule is a counted protocol error.
-     - Directed run r4_largest_indexed: the largest legal indexed op, with
-       its far index in the second beat overlapping a younger load.
-       Directed run r4_protocol_error: an illegal op is counted in
-       ``PROTOCOL_ERRORS`` and flagged.
+     - ``+test=cases +group=1``, case group 1: 'R4 64-bit indices, far
+       index in beat 1', 'R4 8-bit indices, far index in beat 1', 'R4 8-bit
+       indices, load just past the far index', 'R4 64-bit indices after the
+       killed vectors' and 'R4 protocol errors'. Every run ends with
+       ``finish_run`` comparing ``PROTOCOL_ERRORS`` with the illegal ops
+       dispatched.
    * - R5
      - With an L1 latency of 4 cycles and commit one cycle after the data,
        a unit-stride load holds its op queue entry about 18 cycles. Eight
@@ -80,9 +91,10 @@ in ``tests/cases``.
      - A load leaves the op queue once its addresses are generated and it
        is older than the safe boundary, a store once its addresses are
        generated. Commit reaches the slices as an age boundary.
-     - The workload run, with a core model that commits a load only after
-       its data returns from an L1 model of realistic latency. It must
-       report 8.0 checks per cycle.
+     - ``+test=workload``: a unit-stride stream at an L1 latency of 4
+       cycles, in which the core model commits a load only after all its
+       data has returned. The run fails below 8,000 L1 requests in a
+       1,000-cycle window and prints ``FIGURE checks_per_cycle``.
    * - R6
      - S0 (late base), L1 (went ahead) and S2 (a unit-stride store already
        in all eight slices). The squash of L1 removes L1 and S2 from the
@@ -96,9 +108,16 @@ in ``tests/cases``.
        applied to resident entries and to every later element or verdict.
        The index buffer drops the vectors of killed ops, including those
        still to come.
-     - Directed run r6_squash_drain, which checks that every store buffer
-       drains to empty. Directed runs r6_flush_sweep and r6_commit_sweep:
-       a flush and a commit in each cycle of a 16-cycle indexed store.
+     - ``+test=cases +group=2``, case group 2: 'R6 squash leaves no store
+       entries', the 21 cases 'R6 flush N cycles after an indexed store'
+       and the 12 cases 'R6 commit N cycles after an indexed store' (N
+       even), the two cases 'R6 flush N cycles after a store reached every
+       slice' and the 64 cases 'R6 flush of a resident store, buffer step
+       N'. Case group 3: the eight cases 'counterexample R6: S0 commit
+       delay N' and 'counterexample R6-messages: flush of resident S0,
+       replay committed early'. Group 1's 28 cases 'kill as the first of N
+       index beats arrives, index delay D' kill index vectors. The bench
+       watchdog, ``store_request`` and ``check_program``.
    * - R7
      - L0 waits on older store Sa. Younger store Sb to the same bytes is
        committed. When Sa is sent, Sb is next in age order and leaves
@@ -107,8 +126,12 @@ in ``tests/cases``.
      - The core commits a load only after all its data has returned, so a
        committed store never has an older load waiting in its slice. An
        assertion in the slice states it.
-     - Directed run r7_store_passes_load, with the assertion enabled in
-       every run.
+     - ``+test=cases +group=2``, case group 2: 'R7 younger committed store
+       behind a waiting load' and 'R7 whole registers'. Case group 3: the
+       eight cases 'counterexample R7: S0 commit delay N' (N = 10 to 17)
+       and the three cases 'counterexample R7-messages: S0 commit delay N'
+       (N = 1 to 3). Slice assertions ``store_passes_older_load`` and
+       ``store_passes_pipeline_load``, on in every run.
    * - R8
      - Three older stores and a younger load, 256 KiB apart, all map to
        slice 3 with equal address bits [17:6]. Reading one full address
@@ -118,11 +141,14 @@ in ``tests/cases``.
      - The partial tag folds address bits [47:18] into bits [17:6]. A load
        reads at most two full addresses and then waits on the youngest hit
        still unconfirmed, which is safe because stores leave in age order.
-     - Directed runs r8_alias_256k and r8_stride_2_18. In every run the
-       slice asserts that an element with no hold on arrival is taken at
-       once and has its verdict 5 cycles after it reaches the slice, and
-       the top asserts that such an element, sent the cycle after its
-       generation, has its verdict at the top by E8.
+     - ``+test=cases +group=2``, case group 2: 'R8 three stores 256 KiB
+       apart', 'R8 stride of 2^18', 'R8 two partial-tag aliases' and 'R8
+       three partial-tag aliases'. Case group 3: the 192 cases 'true hit
+       behind N aliases, buffer step S'. The bench's ``third_hit_case`` and
+       ``single_hit_case`` (group 1) and ``second_hit_case`` (group 3), 64
+       steps each. In every run, slice assertions
+       ``element_taken_on_arrival`` and ``element_verdict_in_five`` and the
+       top's ``a_verdict_latency``.
    * - R9
      - R1, R3, R6 and R7 need three ops (a store, a load and a younger
        store) to appear. Models at two ops pass with every one of these
@@ -130,8 +156,11 @@ in ``tests/cases``.
      - medium
      - Both ordering models run at three ops, two slices and two elements
        per op.
-     - ``make model``. Each counterexample is kept as a directed case in
-       ``tests/cases``.
+     - ``make model`` (variants messages, pipeline and pipeline-flush).
+       ``+test=cases +group=3,4``, case group 3: the 35 cases
+       'counterexample T: ...' from nine of the ten traces in
+       ``model/counterexamples``, and the 16 cases 'three ops: store late
+       L, load offsets F/S, younger store Y'.
    * - R10
      - At a 50% output delay and 35 ps of uncertainty, the path from slice
        0's L1 flop to the east end has about 553 ps for about 790 um of M6.
@@ -173,3 +202,172 @@ The specification derives the figures that R10 and R11 rest on and
 compares them with the first routed top and the ECO trial. The strips are
 sized for 80% use with a copy of the kill, commit, reset and scan enable
 nets for every slice, although each is built as one buffered net.
+
+
+Second review
+=============
+
+The plan was reviewed a second time after the RTL freeze, on the frozen
+RTL, again by working concrete cases through it. This time the cases came from the core's side
+of the ports: writebacks and dispatch around squashes and flushes, the
+data of L1 requests, kills that meet held elements, and element addresses
+and ranges at their limits. R14, R16 and R17 changed the design. Under the
+freeze rule, each of these changes needs a directed test that shows the
+fault on the frozen RTL. R12, R13 and R15 held, and the table names what
+in the design handles them. The directed cases of this review form case
+group 5 of the testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R12
+     - A load is squashed and dispatched again under a new id. Its base
+       tag was written back long before the squash, so the new op waits
+       for a writeback that a core would not think to repeat, and the load
+       never completes. An op held at the port by ``disp_ready`` at 0,
+       whose writeback comes before it is accepted, waits the same way.
+     - medium
+     - None needed. The op queue takes only writebacks in or after the
+       acceptance cycle, because it cannot tell an old value from a new
+       one. The interface document now states the core's rule: every base
+       and stride tag is sent once for every acceptance, in its cycle or
+       later, also after a squash or a flush and when the value was sent
+       before.
+     - ``+test=cases +group=5``, case group 5: the three cases 'squashed K
+       load replayed under its old tags, writeback at acceptance' (K =
+       unit-stride, strided, indexed), 'flushed load replayed under its old
+       tag, writeback at acceptance', and three cases each of 'op held by a
+       full queue, writeback in the acceptance cycle' and 'op held by a
+       full queue, writeback later'. The bench holds the core model to the
+       rule in ``writeback_rule_step``, ``commit_step`` and
+       ``check_program``.
+   * - R13
+     - The core keeps ``disp_valid`` at 1 through a squash and a flush. An
+       op accepted in the cycle of ``squash_valid`` or ``commit_flush``
+       could escape the kill although it is younger than the boundary, and
+       a store of it would then reach L1 after the core has thrown it
+       away.
+     - high
+     - None needed. ``disp_ready`` is 0 in the cycle of every
+       ``squash_valid`` and in the two cycles after a flush, and a flush
+       kills every op accepted up to its own cycle. The interface document
+       now says so, with the earliest redispatch in the cycle after
+       ``squash_valid`` or 3 cycles after the flush.
+     - ``+test=cases +group=5``, case group 5: the five cases 'offer kept
+       up through a squash and a flush N cycles after dispatch' (N = 1, 2,
+       3, 4, 6). ``+test=squash +seed=5`` and both random runs also keep
+       the offer up. The bench fails a run if ``disp_ready`` is 1 in a
+       cycle of ``squash_valid`` or in the two cycles after a flush
+       (``core_cycle``), or if a killed op makes a store request
+       (``store_request``). Assertion ``a_no_dispatch_at_kill``.
+   * - R14
+     - An indexed load whose elements all fall in slice 2 sends its
+       requests there with one tag, the low 6 bits of its op id, so the
+       core cannot tell which element each data beat belongs to. Ops 5
+       and 69 share that tag and can both have loads in flight, so data of
+       a killed load can also be taken for a live one. A store's data
+       cannot be found by op and element at all.
+     - high
+     - New outputs ``l1_req<i>_id`` (slice ``l1_req_id``), 15 bits of op
+       id and element index, valid with the request and driven from slice
+       flops. Stores take them from the 64x64 word, loads from the tracker,
+       which now keeps the element index, or from E6. They add 120 pins to
+       the top and 15 to each slice on the south edges, which move east in
+       the ECO revision. An op id returns to a new op at the earliest 128
+       cycles after the last request of a killed load.
+     - Every run: ``load_request`` and ``store_request`` match each L1
+       request by ``l1_req<i>_id`` to an unsent element of its op, and
+       ``accept_op`` fails an op id given out within 128 cycles of the
+       last request of the killed load that held it.
+       ``+test=cases +group=5``: the bench's ten ``id_reuse_case`` runs
+       (bank 0's credits back 8 cycles before to 1 cycle after the flush).
+   * - R15
+     - Slice 0's store buffer is full of committed stores, held by
+       withheld L1 credits. Store A issues and its slice-0 element waits in
+       the lanes of address generation for an element credit. A flush kills
+       A, store B and op C are dispatched, B commits and a second flush
+       kills C. If A's element were marked at one kill only, it would reach
+       slice 0 as a live store once the credits return, and go to L1.
+     - high
+     - None needed. A kill applies at once to everything held. Address
+       generation clears its lanes of killed ops, the slice marks its input
+       queue slots dead and its store entries killed, so no element of a
+       killed op waits unmarked for a later kill.
+     - ``+test=cases +group=5``, case group 5: the ten cases 'kill of a
+       store held N elements past a full bank 0, then a flush' or '... then
+       a squash' (N = 0 to 4), and the eight cases 'bank B: kill of one of
+       two loads that fill the tracker'. ``store_request`` fails a store
+       request of a killed op, and ``check_program`` fails if an op does
+       not commit or a live op does not send all its elements. Assertion
+       ``a_lanes_not_killed``.
+   * - R16
+     - A strided store of 4-byte elements with a stride of 6 puts element
+       1 at bytes 6 to 9 of its line. Its mask was cut at the chunk of its
+       first byte, so bytes 8 and 9 were never checked or written, and a
+       younger load of byte 8 in slice 1 read the old value.
+     - high
+     - A strided or indexed element that crosses an 8-byte boundary is
+       checked as two chunks, the second at the next chunk in the next
+       slice, each with its own verdict and L1 request and both with the
+       element's index. ``CHECKS`` counts both. Address generation loads
+       the second chunks in one more pass after each group that holds a
+       crossing element.
+     - ``+test=cases +group=5``, case group 5: 'strided 64-bit store
+       across chunks, load of the second half', 'indexed 64-bit store
+       across chunks and lines, loads of the second chunks' (slice 7 into
+       slice 0), 'strided 32-bit and indexed 16-bit stores across chunks',
+       'misaligned strided load behind a store to its second chunk' and
+       'two groups of misaligned elements, stride 12'. ``+test=strided``,
+       ``+test=indexed`` and the random runs draw misaligned elements.
+       ``check_case_elements`` compares the chunks with the reference
+       model, every request must match one, and ``finish_run`` reads
+       ``CHECKS``.
+   * - R17
+     - An indexed load of 8-byte elements with 64-bit indices 0 and
+       2^64 - 8 reads the base and 8 bytes below it. Taken as unsigned,
+       the largest index puts the high end at the base minus 1 modulo
+       2^48, below the low end, so the range overlaps no store and a late
+       store at the base cannot squash the load. A unit-stride op whose
+       bytes wrap past 2^48 - 1 to 0 fails the same way.
+     - high
+     - Offsets are signed (indices zero-extended to 64 bits and then taken
+       as signed, the stride as its low 49 bits), both ends are computed
+       without wrapping, and a range with its low end below 0 or its high
+       end above 2^48 - 1 is the whole address space.
+     - ``+test=cases +group=5``, case group 5: the nine cases 'T, late
+       range, load at A went ahead' for T = '64-bit indices 8 and -8',
+       'negative stride below 0', 'unit-stride past 2^48 - 1', 'stride of
+       2^48' and '32-bit index near 2^32', and 'load whose range passes
+       2^48 - 1 behind a late store'. ``check_case_elements`` compares each
+       range with the reference model, and ``check_program`` each load's
+       squash count.
+
+
+Gaps
+====
+
+The table names only checks that exist in the testbench or the RTL. The
+following parts of the findings have no check, or a weaker one than the
+finding suggests:
+
+* Nothing records in which stage of the load a drain falls (R2). The six
+  counterexample cases were chosen in simulation to put the load in E4 to E6
+  as S0 drains, and the full-buffer sweep moves the drain by the
+  credit-hold time, but a drain in E3, E4 or E5 is not shown case by case.
+* An op with a protocol error (R4) is only counted in ``PROTOCOL_ERRORS``,
+  and nothing else flags it.
+* No check reads the store buffers at the end of a run (R6). A killed entry
+  left behind blocks its buffer's drain, so it shows only as a watchdog stop
+  once the buffer fills. The flush and commit sweeps run every second cycle
+  of the indexed store, not every cycle.
+* The trace ``R3-messages.txt`` has no directed case of its own (R9).
+* The bench compares ``CHECKS`` exactly only in a run with no squash and no
+  flush (R16). The group 5 run has both, so there ``CHECKS`` is held only
+  to at most the elements dispatched, and the second chunks are not
+  counted exactly.
