@@ -34,3 +34,4 @@ vlsq_slice_route_2,vlsq_slice,signoff partial (17 layout and timing checks),0.07
 vlsq_route_2,vlsq,place,0.0483,0.000,0.0184,,,6849,52c5158
 vlsq_route_2,vlsq,groute,0.0691,0.000,0.0112,87,,,52c5158
 vlsq_route_2,vlsq,final,0.0870,0.000,0.0106,87,0,,52c5158
+vlsq_slice_signoff_4,vlsq_slice,signoff PASS,0.0740,0.000,0.0092,0,0,2611,87316b8

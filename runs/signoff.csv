@@ -1,14 +1,15 @@
 name,figure,value
 vlsq_slice,bench_checks_per_cycle,8
-vlsq_slice,cell_area_um2,2523.89
-vlsq_slice,core_area_um2,5617.38
-vlsq_slice,die_area_um2,5912.25
+vlsq_slice,bench_id_reuse_cycles,2735
+vlsq_slice,cell_area_um2,2610.56
+vlsq_slice,core_area_um2,5682.7
+vlsq_slice,die_area_um2,5979.43
 vlsq_slice,excepted_endpoints,0
 vlsq_slice,exceptions,2
-vlsq_slice,hold_slack_ns,0.009606
+vlsq_slice,hold_slack_ns,0.009207
 vlsq_slice,period_ns,1.176
-vlsq_slice,power_mw,13.5394
-vlsq_slice,setup_slack_ns,0.06677
-vlsq_slice,synth_cells,11648
-vlsq_slice,timed_endpoints,15844
-vlsq_slice,wire_length_um,81901
+vlsq_slice,power_mw,13.6522
+vlsq_slice,setup_slack_ns,0.073952
+vlsq_slice,synth_cells,12342
+vlsq_slice,timed_endpoints,16394
+vlsq_slice,wire_length_um,87097.9
