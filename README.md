@@ -19,31 +19,31 @@ design review's findings and what covers them are in
 
 ## Status
 
-The slice is signed off. The top is routed and has had one whole
-sign-off run, which failed; its layout has been rebuilt since with the
-fixes that run called for, and its next whole run is the open item. The
-ECO revision exists only as a trial so far. The RTL is frozen at the tag
-`rtl-freeze` (commit `ab2596f`): from there on an RTL change needs a
-reason from a report, a review or a failing test, named in its commit.
+The slice is signed off on the current RTL. The top is routed on it and
+its whole sign-off run is the open item. The ECO revision exists only as a
+trial so far. The RTL was frozen at the tag `rtl-freeze` (commit
+`ab2596f`) and changed since only for the six cases of the plan's second
+review (doc/design_review.rst, R12 to R17), in commits `62d6b6c` and
+`52c5158`, each shown by a directed test that failed on the frozen RTL.
 
 | Target (the requirements) | Measured | Run, commit |
 |---|---|---|
-| `vlsq_slice` signed off | SIGNOFF PASS, 27 checks | `vlsq_slice_signoff_3`, `ab2596f` |
-| `vlsq` signed off | SIGNOFF FAIL on the first routed top (see below) | `vlsq_signoff_1`, before `d9c473e` |
-| 850 MHz at SS with 5% OCV, slice | setup +66.8 ps, hold at FF +9.6 ps (sign-off) | `vlsq_slice_signoff_3`, `ab2596f` |
-| 850 MHz at SS with 5% OCV, top | setup +52.1 ps at SS, hold +5.6 ps, extracted (flow) | `vlsq_route_1`, `d9c473e` |
-| Flat timing across both levels | setup +70.2 ps on register paths, hold +10.4 ps at FF | `vlsq_flat_timing_1`, `a45b5c3` |
-| Clock skew across both levels, clk | 61.4 ps at SS; every slice's mean within 24 ps of the top's | `vlsq_clock_1`, `a45b5c3` |
-| 8 checks per cycle, unit-stride stream | 8.000 | bench `test=workload`, `ab2596f` |
-| Slice utilization 48% | 48.3% placed (51.4% with the tree and repair) | `vlsq_slice_place_1`, `vlsq_slice_signoff_3` |
-| Channels at most 12 um | 11.664 um | `vlsq_place_1` |
-| SLVT at most 32% of cells | slice 2.8%, top 2.9% | `make check-slvt`, `ab2596f` |
-| Static IR drop, slice share 0.8% | 0.51% | `vlsq_slice_signoff_3` |
-| Static IR drop, top share 1.7% | 2.13% (VDD) and 2.74% (VSS) on the first grid | `vlsq_signoff_1` |
-| About 24,000 cells per slice | 11,648 after synthesis at 64 store entries, 13,551 placed | `vlsq_slice_signoff_3` |
-| About 20,000 cells of the top's own | 37,640 after synthesis, about 50,500 placed | `vlsq_route_1` |
-| About 212,000 placed cells | about 161,700 | `vlsq_route_1` |
-| ECO: L1 path at 50% within 3% added cells | slice 0 meets by +29.7 ps with 708 repeaters (1.4%) | `vlsq_eco_trial_1` |
+| `vlsq_slice` signed off | SIGNOFF PASS, 27 checks | `vlsq_slice_signoff_4`, `87316b8` |
+| `vlsq` signed off | open: the first whole run failed on an older layout; the rebuilt top has not had a whole run | `vlsq_signoff_1`, before `d9c473e` |
+| 850 MHz at SS with 5% OCV, slice | setup +74.0 ps, hold at FF +9.2 ps (sign-off) | `vlsq_slice_signoff_4`, `87316b8` |
+| 850 MHz at SS with 5% OCV, top | setup +87.0 ps at SS, hold +10.6 ps at FF, extracted (flow) | `vlsq_route_2`, `52c5158` |
+| Flat timing across both levels | setup +70.7 ps at SS, hold +9.9 ps at FF | `vlsq_route_2`, `52c5158` |
+| Clock skew across both levels, clk | 29.1 ps at SS over 39,812 flops | `vlsq_route_2`, `52c5158` |
+| 8 checks per cycle, unit-stride stream | 8.000 | bench `test=workload`, `87316b8` |
+| Slice utilization 48% | 50% placed (52% with the tree and repair) | `vlsq_route_2`, `52c5158` |
+| Channels at most 12 um | 11.664 um | `vlsq_route_2` |
+| SLVT at most 32% of cells | slice 2.8%, top 3.5% (placed) | `make check-slvt`, `52c5158` |
+| Static IR drop, slice share 0.8% | 0.64% (VSS), 0.62% (VDD) | `vlsq_slice_signoff_4` |
+| Static IR drop, top share 1.7% | 2.13% (VDD) and 2.74% (VSS) on the first grid; not yet judged on the current one | `vlsq_signoff_1` |
+| About 24,000 cells per slice | 12,342 after synthesis at 64 store entries, 14,416 placed | `vlsq_slice_signoff_4`, `vlsq_route_2` |
+| About 20,000 cells of the top's own | 39,116 after synthesis, 45,209 placed | `vlsq_route_2` |
+| About 212,000 placed cells | 160,537 | `vlsq_route_2` |
+| ECO: L1 path at 50% within 3% added cells | slice 0 meets by +29.7 ps with 708 repeaters (1.4%), on the layout before the identity pins | `vlsq_eco_trial_1` |
 
 Every figure marked as sign-off's rests on SRAM views that have a typical
 corner only, so it is an estimate. The run records are in `runs/`, with
@@ -51,15 +51,19 @@ the table of runs in `runs/runs.csv`.
 
 What is open:
 
-- The top's whole sign-off. The first run failed on the layout (DRC on the
-  M6 pads of the M5 to M8 via stacks, IR drop, port buffers, dangling
-  repeaters) and on RTL and bench faults that are fixed since. The layout
-  scripts carry the fixes and partial runs on the rebuilt top pass
-  structure, crossings, equivalence, grid, gate-level simulation and DRC
-  (no marker outside the stock rules), but no whole run has been made on
-  it. The open items stand in
-  `signoff/pending`.
-- The ECO revision itself (`vlsq_eco`, `vlsq_slice_eco`).
+- The top's whole sign-off on the current layout. The first run failed on
+  an older layout (DRC on the M6 pads of the M5 to M8 via stacks, IR drop,
+  port buffers, dangling repeaters). The layout scripts carry the fixes,
+  and a partial run on the current top passed size, equivalence,
+  crossings, grid, placement, LVS, macros, parasitics, electrical, slack
+  and corners (its structure check failed on the list of unread writeback
+  bits, corrected since). The open items stand in `signoff/pending`.
+- The ECO revision itself (`vlsq_eco`, `vlsq_slice_eco`), and a new trial
+  with the 15 identity pins of each slice, which the specification's ECO
+  figures only estimate.
+- Surviving mutants: two in the slice's draw (the tracker's round-robin
+  start and a queued store missing from `oldest_*`) and one in the top's
+  (the reset value of one generation bit), listed in the run records.
 - Both size estimates: the slice is half and the top almost twice the
   plan's cell count (the specification's sizes section compares them).
 
