@@ -791,10 +791,9 @@ The identity pins raise the ECO's wires to 74 per slice, 592 in all and
 518 at slice 7's west edge. Counted wide, they would need 1,295 tracks at
 80%, more than the 1,083 tracks of M4 and M6 in the south strip and over
 the south half of a slice. The ECO routes them at minimum width, one track
-each, so they take 48% of those tracks. Scaled from the trial's 59 wires
-per slice, M6 over the south half of slice 7 comes to about 56% use, and
-about 74% in its busiest column. These two figures are estimates until the
-ECO trial runs again with the identity pins.
+each, so they take 48% of those tracks. In the trial with the identity
+pins, M6 over the south half of slice 7 is 56% used, and 78% in its
+busiest column (``runs/vlsq_eco_trial_2.rst``).
 
 On the first routed top the long-leg buses run mostly in the north strip.
 M6 over the north half of slice 0 is 3.9% used and over slice 1 14.3%.
@@ -996,8 +995,11 @@ with the requests at 50% and the credits at 40%.
 
 The ECO adds 12 x 59 = 708 cells, 1.4% of the top's 50,547 instances and
 under the 3% that it may add. The slices add none. With the 15 identity
-wires of each slice the same repeater plan gives 12 x 74 = 888 cells, about
-1.8% of that count, which no ECO run has confirmed yet. With RVT repeaters,
+wires of each slice the same repeater plan adds 888 cells, 1.7% of the
+52,473 instances of the current top (``runs/vlsq_eco_trial_2.rst``). That
+trial missed by 5.2 ps at slice 2, whose request outputs carry hold buffers
+from the base's hold repair. The ECO must size or bypass such chains on
+the request paths, because a further repeater made the miss larger. With RVT repeaters,
 slice 0 gave 18.9 and 40.0 ps in two routes that differed only in the
 timing that the router saw, so its margin is about 20 to 40 ps and no more
 should be counted on.

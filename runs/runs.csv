@@ -35,3 +35,5 @@ vlsq_route_2,vlsq,place,0.0483,0.000,0.0184,,,6849,52c5158
 vlsq_route_2,vlsq,groute,0.0691,0.000,0.0112,87,,,52c5158
 vlsq_route_2,vlsq,final,0.0870,0.000,0.0106,87,0,,52c5158
 vlsq_slice_signoff_4,vlsq_slice,signoff PASS,0.0740,0.000,0.0092,0,0,2611,87316b8
+vlsq_eco_trial_2,vlsq,eco trial (identity pins),-0.0052,-0.020,0.0106,,0,,52c5158
+vlsq_eco_trial_2,vlsq,eco trial (three repeaters at slice 2; dropped),-0.0229,-0.101,0.0106,,0,,52c5158
