@@ -21,6 +21,7 @@ FLAG_SAME_TAG, FLAG_WRONG_PATH, FLAG_DECOY, FLAG_OFFER_THROUGH_KILL = 6, 7, 8, 9
 # Model addresses 0 and 2 fall into bank 0 and address 1 into bank 1, as in slices 0 and 1 of the ordering models.
 SPOTS = (0x00, 0x08, 0x40)
 L1_CREDITS = 8
+TRACKER_ENTRIES = 32
 DELAYS = ("base_delay", "stride_delay", "index_delay", "commit_delay", "flush_after", "replay_delay", "latency")
 
 # S0's commit delays that cover each fault's window, found in simulation of the RTL. The load is in E4 to E6 as S0
@@ -578,6 +579,21 @@ def group_five():
         wrong = 2 <= k < 14
         case.add(indexed(False, 3, 0, [0, 0x40], start + 0x80 * k, pcs.load()), index_delay=100,
                  flush_after=10 if k in (2, 8) else None, wrong_path=wrong)
+    cases.append(case)
+
+    # Bank 0 keeps its credits while its tracker fills with ready loads, so the next load element is held at the
+    # slice input with a store behind it in the queue. Only the slice's input then holds the store's id, and loads
+    # to bank 1 dispatch behind it until the id window stops them.
+    start = base + 0x12_0000
+    case = Case(5, "store queued at bank 0's input behind a full tracker, loads to bank 1 behind it")
+    held = L1_CREDITS + TRACKER_ENTRIES + 2
+    for first in range(0, held, 16):
+        case.add(strided(False, 3, min(16, held - first), start + 64 * first, 64, pcs.load()),
+                 hold=(0, 300) if first == 0 else None)
+    case.add(unit(True, 3, 1, start + 0x4000))
+    follower = pcs.load()
+    for k in range(100):
+        case.add(unit(False, 3, 1, start + 0x8008 + 64 * k, follower))
     cases.append(case)
 
     # elements that cross an 8-byte boundary are checked as two chunks, each ordered in its own bank

@@ -14,6 +14,8 @@ module vlsq_tb;
   localparam int CASE_ELEMENTS_MAX = 32768;
   localparam int CASE_RECORD_BITS = 1024 + 5 * 64 + 17 * 16;
   localparam int ID_REUSE_BOUND = 128;
+  localparam int WINDOW_STALL_IDS = 62;
+  localparam int WINDOW_STALL_LAG = 5;
 
   // clocks and resets
   logic clk;
@@ -240,6 +242,8 @@ module vlsq_tb;
   logic [7:0] last_load_commit_id;
   logic previous_safe_valid;
   logic [7:0] previous_safe_id;
+  logic [7:0] previous_next_id;
+  int window_far_cycles;
 
   // scalar writebacks waiting to go out
   int wbq_due [$];
@@ -392,6 +396,8 @@ module vlsq_tb;
     offer_prog = -1;
     last_load_commit = -1;
     previous_safe_valid = 1'b0;
+    previous_next_id = 8'd0;
+    window_far_cycles = 0;
     squash_count = 0;
     flush_count = 0;
     illegal_count = 0;
@@ -1259,6 +1265,30 @@ module vlsq_tb;
                      last_load_commit_id, last_load_commit));
   endfunction
 
+  // A live store with unsent elements is in the op queue, in address generation or in a slice, and the id window
+  // stalls dispatch once it is 62 ids behind the next op of the cycle before. The flags lag up to five cycles, so
+  // disp_ready must be 0 after six such cycles in a row.
+  function automatic void window_check(input logic ready);
+    int oldest;
+    oldest = -1;
+    for (int b = 0; b < BANKS; b++)
+      if (store_queue[b].size() != 0) begin
+        int store_id;
+        store_id = store_queue[b][0] / 256;
+        if (oldest < 0 || int'(8'(previous_next_id - 8'(store_id))) > int'(8'(previous_next_id - 8'(oldest))))
+          oldest = store_id;
+      end
+    if (oldest >= 0 && int'(8'(previous_next_id - 8'(oldest))) >= WINDOW_STALL_IDS
+        && int'(8'(previous_next_id - 8'(oldest))) < 128)
+      window_far_cycles++;
+    else
+      window_far_cycles = 0;
+    if (ready && window_far_cycles > WINDOW_STALL_LAG)
+      fail($sformatf("disp_ready is 1 although %s has unsent store elements and has been %0d or more ids behind the next op for %0d cycles",
+                     op_name(oldest), WINDOW_STALL_IDS, window_far_cycles));
+    previous_next_id = next_id;
+  endfunction
+
   // outputs of logic in reset must be idle
   function automatic void reset_output_check(input logic ready, input logic iready, input logic squash_now,
                                              input logic safe_valid, input logic [BANKS-1:0] requests);
@@ -1301,6 +1331,8 @@ module vlsq_tb;
         clear_core();
         core_cleared = 1'b1;
       end
+      previous_next_id = next_id;
+      window_far_cycles = 0;
       if (offer_in_reset && next_prog < prog_count) begin
         disp_valid = 1'b1;
         disp_op = with_tags(prog_desc[next_prog], 8'd200, 8'd201);
@@ -1334,6 +1366,7 @@ module vlsq_tb;
         l1_request(b, l1_req_data[b], l1_req_id[b]);
     if (squash_now)
       squash(victim);
+    window_check(ready);
     l1_return_step();
     boundary_check(safe_valid, safe_id);
     index_step(iready);
