@@ -43,7 +43,7 @@ review (doc/design_review.rst, R12 to R17), in commits `62d6b6c` and
 | About 24,000 cells per slice | 12,342 after synthesis at 64 store entries, 14,416 placed | `vlsq_slice_signoff_4`, `vlsq_route_2` |
 | About 20,000 cells of the top's own | 39,116 after synthesis, 45,209 placed | `vlsq_route_2` |
 | About 212,000 placed cells | 160,537 | `vlsq_route_2` |
-| ECO: L1 path at 50% within 3% added cells | slice 0 meets by +29.7 ps with 708 repeaters (1.4%), on the layout before the identity pins | `vlsq_eco_trial_1` |
+| ECO: L1 path at 50% within 3% added cells | trial with the identity pins: 888 repeaters (1.7%), slice 2 misses by 5.2 ps through hold buffers of the base | `vlsq_eco_trial_2`, `52c5158` |
 
 Every figure marked as sign-off's rests on SRAM views that have a typical
 corner only, so it is an estimate. The run records are in `runs/`, with
@@ -58,12 +58,16 @@ What is open:
   crossings, grid, placement, LVS, macros, parasitics, electrical, slack
   and corners (its structure check failed on the list of unread writeback
   bits, corrected since). The open items stand in `signoff/pending`.
-- The ECO revision itself (`vlsq_eco`, `vlsq_slice_eco`), and a new trial
-  with the 15 identity pins of each slice, which the specification's ECO
-  figures only estimate.
-- Surviving mutants: two in the slice's draw (the tracker's round-robin
-  start and a queued store missing from `oldest_*`) and one in the top's
-  (the reset value of one generation bit), listed in the run records.
+- The ECO revision itself (`vlsq_eco`, `vlsq_slice_eco`). Its trial with
+  the identity pins misses by 5.2 ps at slice 2, whose request paths carry
+  hold buffers that the ECO script must size or bypass
+  (`runs/vlsq_eco_trial_2.rst`).
+- Two surviving mutants, one in each level's draw: the tracker's
+  round-robin start in the slice and the reset value of one generation bit
+  at the top. Neither changes anything that the interface specifies (the
+  order among loads is free, and the generation bit is only compared with
+  itself), so no test at the ports can catch them. The third survivor, a
+  queued store missing from `oldest_*`, is caught since `db34227`.
 - Both size estimates: the slice is half and the top almost twice the
   plan's cell count (the specification's sizes section compares them).
 
