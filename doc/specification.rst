@@ -9,8 +9,8 @@ allows it, squashes a load that an older store turns out to overlap, and
 sends every element to its L1 bank only once no older store element in
 that bank covers the same bytes. It is built in ASAP7 for 850 MHz as one
 top level, ``vlsq``, and eight copies of one hardened bank slice,
-``vlsq_slice``. The first routed unit has about 161,700 placed cells,
-against the 212,000 planned, and 16 SRAMs.
+``vlsq_slice``. The routed unit has 160,537 placed cells, against the
+212,000 planned, and 16 SRAMs.
 
 The ports, the registers and every rule that you need to verify the unit
 are given in the vlsq interface document. This document
@@ -738,9 +738,11 @@ including 8,566 hold buffers and the repeaters of the long leg
 (``runs/vlsq_route_1.rst``). Their 7,329 um², twice the estimate, would
 still fill under a third of the short leg, and many of them stand in the
 strips and channels instead, so the short leg could still give room to the
-register-file partition. The placed total of the unit is about 161,700
-cells against the 212,000 planned, because each slice holds about 13,900
-cells after its own routing, not 24,000.
+register-file partition. With the changes of the plan's second review the
+top has 39,116 cells of its own after synthesis and 45,209 placed, and the
+placed total of the unit is 160,537 cells against the 212,000 planned,
+because each slice holds 14,416 cells after its own routing, not 24,000
+(``runs/vlsq_route_2.rst``).
 
 Strip tracks
 ------------
