@@ -37,3 +37,5 @@ vlsq_route_2,vlsq,final,0.0870,0.000,0.0106,87,0,,52c5158
 vlsq_slice_signoff_4,vlsq_slice,signoff PASS,0.0740,0.000,0.0092,0,0,2611,87316b8
 vlsq_eco_trial_2,vlsq,eco trial (identity pins),-0.0052,-0.020,0.0106,,0,,52c5158
 vlsq_eco_trial_2,vlsq,eco trial (three repeaters at slice 2; dropped),-0.0229,-0.101,0.0106,,0,,52c5158
+vlsq_signoff_2,vlsq,signoff FAIL (stale pending rows only),0.0903,0.000,0.0108,,0,7569,dacaa82
+vlsq_signoff_3,vlsq,signoff PASS,0.0903,0.000,0.0108,,0,7569,899f92f

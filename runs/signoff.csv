@@ -1,4 +1,19 @@
 name,figure,value
+vlsq,bench_checks_per_cycle,8
+vlsq,bench_id_reuse_cycles,2735
+vlsq,cell_area_um2,7569.02
+vlsq,core_area_um2,148724
+vlsq,die_area_um2,150844
+vlsq,excepted_endpoints,916
+vlsq,exceptions,26
+vlsq,hold_slack_ns,0.010829
+vlsq,max_delays_ns,1.176
+vlsq,period_ns,1.176
+vlsq,power_mw,121.288
+vlsq,setup_slack_ns,0.090348
+vlsq,synth_cells,39108
+vlsq,timed_endpoints,36280
+vlsq,wire_length_um,572179
 vlsq_slice,bench_checks_per_cycle,8
 vlsq_slice,bench_id_reuse_cycles,2735
 vlsq_slice,cell_area_um2,2610.56
