@@ -19,19 +19,19 @@ design review's findings and what covers them are in
 
 ## Status
 
-The slice is signed off on the current RTL. The top is routed on it and
-its whole sign-off run is the open item. The ECO revision exists only as a
-trial so far. The RTL was frozen at the tag `rtl-freeze` (commit
-`ab2596f`) and changed since only for the six cases of the plan's second
+Both levels of the base revision pass sign-off on the current RTL: the
+slice, and the top beside the slice's passing run. The ECO revision exists
+only as a trial so far, so the job as a whole is not done. The RTL was
+frozen at the tag `rtl-freeze` (commit `ab2596f`) and changed since only for the six cases of the plan's second
 review (doc/design_review.rst, R12 to R17), in commits `62d6b6c` and
 `52c5158`, each shown by a directed test that failed on the frozen RTL.
 
 | Target (the requirements) | Measured | Run, commit |
 |---|---|---|
 | `vlsq_slice` signed off | SIGNOFF PASS, 27 checks | `vlsq_slice_signoff_4`, `87316b8` |
-| `vlsq` signed off | open: the first whole run failed on an older layout; the rebuilt top has not had a whole run | `vlsq_signoff_1`, before `d9c473e` |
+| `vlsq` signed off | SIGNOFF PASS, 29 checks | `vlsq_signoff_3`, `899f92f` |
 | 850 MHz at SS with 5% OCV, slice | setup +74.0 ps, hold at FF +9.2 ps (sign-off) | `vlsq_slice_signoff_4`, `87316b8` |
-| 850 MHz at SS with 5% OCV, top | setup +87.0 ps at SS, hold +10.6 ps at FF, extracted (flow) | `vlsq_route_2`, `52c5158` |
+| 850 MHz at SS with 5% OCV, top | setup +90.3 ps at SS, hold +10.8 ps at FF (sign-off) | `vlsq_signoff_3`, `899f92f` |
 | Flat timing across both levels | setup +70.7 ps at SS, hold +9.9 ps at FF | `vlsq_route_2`, `52c5158` |
 | Clock skew across both levels, clk | 29.1 ps at SS over 39,812 flops | `vlsq_route_2`, `52c5158` |
 | 8 checks per cycle, unit-stride stream | 8.000 | bench `test=workload`, `87316b8` |
@@ -39,7 +39,7 @@ review (doc/design_review.rst, R12 to R17), in commits `62d6b6c` and
 | Channels at most 12 um | 11.664 um | `vlsq_route_2` |
 | SLVT at most 32% of cells | slice 2.8%, top 3.5% (placed) | `make check-slvt`, `52c5158` |
 | Static IR drop, slice share 0.8% | 0.64% (VSS), 0.62% (VDD) | `vlsq_slice_signoff_4` |
-| Static IR drop, top share 1.7% | 2.13% (VDD) and 2.74% (VSS) on the first grid; not yet judged on the current one | `vlsq_signoff_1` |
+| Static IR drop, top share 1.7% | 1.61% (VSS), 0.80% (VDD) | `vlsq_signoff_3` |
 | About 24,000 cells per slice | 12,342 after synthesis at 64 store entries, 14,416 placed | `vlsq_slice_signoff_4`, `vlsq_route_2` |
 | About 20,000 cells of the top's own | 39,116 after synthesis, 45,209 placed | `vlsq_route_2` |
 | About 212,000 placed cells | 160,537 | `vlsq_route_2` |
@@ -51,17 +51,15 @@ the table of runs in `runs/runs.csv`.
 
 What is open:
 
-- The top's whole sign-off on the current layout. The first run failed on
-  an older layout (DRC on the M6 pads of the M5 to M8 via stacks, IR drop,
-  port buffers, dangling repeaters). The layout scripts carry the fixes,
-  and a partial run on the current top passed size, equivalence,
-  crossings, grid, placement, LVS, macros, parasitics, electrical, slack
-  and corners (its structure check failed on the list of unread writeback
-  bits, corrected since). The open items stand in `signoff/pending`.
 - The ECO revision itself (`vlsq_eco`, `vlsq_slice_eco`). Its trial with
   the identity pins misses by 5.2 ps at slice 2, whose request paths carry
   hold buffers that the ECO script must size or bypass
   (`runs/vlsq_eco_trial_2.rst`).
+- `make signoff` as one command from a clean checkout. The passing runs
+  used its targets step by step in one build folder (the flow stages, then
+  `signoff run` of the slice and of the top, then `make own-checks`).
+- The VSS drop at the top leaves 0.09 points to its 1.7% share, at slice
+  5. Denser M9 straps are the next step if the power grows.
 - Two surviving mutants, one in each level's draw: the tracker's
   round-robin start in the slice and the reset value of one generation bit
   at the top. Neither changes anything that the interface specifies (the
