@@ -108,6 +108,6 @@ again only when the content of its inputs changed.
 | `flow/` | The layout scripts by level and stage, and their settings |
 | `tools/` | Everything that names the synthesis, layout, simulation and equivalence tools |
 | `scripts/` | The project's own checks |
-| `signoff/` | The sign-off configurations, the locked limits and the pending list |
+| `signoff/` | The sign-off configurations and the locked limits; a `pending` list holds any open check |
 | `runs/` | The table of runs and a record of each run that decided something |
 | `doc/` | The specification, the interface and the design review |
