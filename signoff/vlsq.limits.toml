@@ -87,3 +87,8 @@ load_ff = 10
 [[goal]]
 figure = "bench_checks_per_cycle"
 min = 8.0
+
+# L outline's bounding box from the slices at 48% and channels of at most 12 um: 793.6 x 190.1 um, 150,844 um2
+[[goal]]
+figure = "die_area_um2"
+max = 155000.0

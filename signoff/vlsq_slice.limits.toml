@@ -33,3 +33,9 @@ name = ["clk"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.035]
+
+# outline at 48% utilization of the frozen RTL: 76.896 x 77.76 um, 5,979 um2
+[[goal]]
+figure = "die_area_um2"
+min = 5850.0
+max = 6250.0
