@@ -10,8 +10,9 @@ create_clock -name reg_clk -period 5000 [get_ports reg_clk]
 set_clock_uncertainty -setup 35 [get_clocks reg_clk]
 set_clock_uncertainty -hold 8 [get_clocks reg_clk]
 
-# Hold scan_en at 0, because the functional mode never shifts. The enable
-# is static here, and the shift mode times it and its buffer tree.
+# Hold scan_en at 0, because the functional mode never shifts. The shift
+# mode times the enable and its buffer tree, and layout repairs them at
+# this mode's period with the case analysis taken off.
 set_case_analysis 0 [get_ports scan_en]
 
 # port drive and load

@@ -5,8 +5,9 @@ create_clock -name clk -period 1176 [get_ports clk]
 set_clock_uncertainty -setup 35 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
-# Hold scan_en at 0, because the functional mode never shifts. The enable
-# is static here, and the shift mode times it and its buffer tree.
+# Hold scan_en at 0, because the functional mode never shifts. The shift
+# mode times the enable and its buffer tree, and layout repairs them at
+# this mode's period with the case analysis taken off.
 set_case_analysis 0 [get_ports scan_en]
 
 # port drive and load

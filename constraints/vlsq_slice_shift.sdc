@@ -5,9 +5,9 @@ create_clock -name clk -period 10000 [get_ports clk]
 set_clock_uncertainty -setup 35 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
-# Hold scan_en at 1, because this mode times the shift alone. The functional
-# mode holds it at 0.
-set_case_analysis 1 [get_ports scan_en]
+# Leave scan_en free, so that it is timed as an input with its budget and
+# both the scan and the functional D paths are timed at the shift period,
+# as stuck-at patterns shift and capture at this clock.
 
 # port drive and load
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]

@@ -7,7 +7,7 @@ run_hook setup
 set out $::env(STAGE_DIR)
 set reports $out/reports
 read_db $out/placed.odb
-read_sdc $::env(FLOW_SDC)
+read_flow_sdc
 source $::env(RC_SCRIPT)
 set_dont_use $::env(PNR_DONT_USE)
 set_max_transition $::env(SLICE_OUTPUT_SLEW) [all_outputs]
@@ -120,7 +120,7 @@ report_clock_latency > $reports/cts_latency.txt
 # Read the constraints again with the tree built, so that the port budgets
 # count from the mean arrival at the registers
 set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
+read_flow_sdc
 set_propagated_clock [all_clocks]
 set_max_transition $::env(SLICE_OUTPUT_SLEW) [all_outputs]
 estimate_parasitics -placement

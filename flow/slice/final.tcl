@@ -24,7 +24,7 @@ foreach lib [[ord::get_db] getLibs] {
 write_verilog -remove_cells $physical $out/final.v
 
 set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
+read_flow_sdc
 set_propagated_clock [all_clocks]
 source $::env(RC_SCRIPT)
 

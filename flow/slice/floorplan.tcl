@@ -7,7 +7,7 @@ run_hook setup
 set out $::env(STAGE_DIR)
 read_verilog $out/synth.v
 link_design vlsq_slice
-read_sdc $::env(FLOW_SDC)
+read_flow_sdc
 source $::env(RC_SCRIPT)
 
 set db [ord::get_db]

@@ -6,7 +6,7 @@ run_hook setup
 
 set out $::env(STAGE_DIR)
 read_db $out/scan.odb
-read_sdc $::env(FLOW_SDC)
+read_flow_sdc
 source $::env(RC_SCRIPT)
 set_dont_use $::env(PNR_DONT_USE)
 set_routing_layers -signal $::env(SLICE_ROUTING_LAYERS) -clock $::env(SLICE_ROUTING_LAYERS)

@@ -6,7 +6,7 @@ run_hook setup
 
 set out $::env(STAGE_DIR)
 read_db $out/$::env(TIMING_DB)
-read_sdc $::env(FLOW_SDC)
+read_flow_sdc
 source $::env(RC_SCRIPT)
 estimate_parasitics -placement
 

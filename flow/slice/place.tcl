@@ -8,7 +8,7 @@ set out $::env(STAGE_DIR)
 set reports $out/reports
 file mkdir $reports
 read_db $out/stitched.odb
-read_sdc $::env(FLOW_SDC)
+read_flow_sdc
 source $::env(RC_SCRIPT)
 set_dont_use $::env(PNR_DONT_USE)
 set block [ord::get_db_block]

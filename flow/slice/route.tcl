@@ -8,7 +8,7 @@ set out $::env(STAGE_DIR)
 set reports $out/reports
 read_db $out/groute.odb
 set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
+read_flow_sdc
 set_propagated_clock [all_clocks]
 source $::env(RC_SCRIPT)
 set_dont_use $::env(PNR_DONT_USE)

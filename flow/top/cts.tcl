@@ -9,7 +9,7 @@ set reports $out/reports
 file mkdir $reports
 read_db $out/placed.odb
 run_hook top
-read_sdc $::env(FLOW_SDC)
+read_flow_sdc
 source $::env(RC_SCRIPT)
 source flow/top/wires.tcl
 set_dont_use $::env(PNR_DONT_USE)
@@ -30,7 +30,7 @@ report_clock_latency -include_internal_latency > $reports/cts_latency.rpt
 # Read the constraints again with the tree built, so that the port budgets
 # count from the mean arrival at the top's registers
 set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
+read_flow_sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -76,7 +76,11 @@ report_worst_slack -min
 # Repair at both corners, then legalize
 repair_design
 repair_timing -setup -setup_margin $::env(TOP_CTS_SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN)
+# Pad only the ends that miss the margin, with the options that the top's
+# hook gives. A repair that also pads ends that meet the margin wherever
+# setup slack allows put hold chains on the L1 request outputs, which the
+# ECO's longer wires cannot spare.
+repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN) {*}$::hold_repair_options
 
 # Win back setup where a hold buffer landed on a shared stretch, keeping
 # the hold buffers in

@@ -10,7 +10,7 @@ read_lef $::env(SLICE_VIEWS)/vlsq_slice.lef
 read_liberty $::env(SLICE_VIEWS)/vlsq_slice_slow.lib
 read_verilog $::env(TOP_NETLIST)
 link_design vlsq
-read_sdc $::env(FLOW_SDC)
+read_flow_sdc
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

@@ -9,7 +9,7 @@ read_lef $::env(SLICE_VIEWS)/vlsq_slice.lef
 read_liberty $::env(SLICE_VIEWS)/vlsq_slice_slow.lib
 read_db $out/scan.odb
 run_hook top
-read_sdc $::env(FLOW_SDC)
+read_flow_sdc
 source $::env(RC_SCRIPT)
 source flow/top/wires.tcl
 set_dont_use $::env(PNR_DONT_USE)

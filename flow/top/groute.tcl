@@ -10,7 +10,7 @@ file mkdir $reports
 read_db $out/cts.odb
 run_hook top
 set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
+read_flow_sdc
 set_propagated_clock [all_clocks]
 source $::env(RC_SCRIPT)
 source flow/top/wires.tcl
@@ -70,7 +70,11 @@ close $usage
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $::env(TOP_CTS_SETUP_MARGIN) -skip_buffer_removal
-repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN)
+# Pad only the ends that miss the margin, with the options that the top's
+# hook gives. A repair that also pads ends that meet the margin wherever
+# setup slack allows put hold chains on the L1 request outputs, which the
+# ECO's longer wires cannot spare.
+repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN) {*}$::hold_repair_options
 repair_timing -setup -setup_margin $::env(TOP_CTS_SETUP_MARGIN) -skip_buffer_removal
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repaired.rpt

@@ -10,7 +10,7 @@ read_lef $::env(SLICE_VIEWS)/vlsq_slice.lef
 read_liberty $::env(SLICE_VIEWS)/vlsq_slice_slow.lib
 read_db $out/groute.odb
 set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
+read_flow_sdc
 set_propagated_clock [all_clocks]
 source $::env(RC_SCRIPT)
 set_dont_use $::env(PNR_DONT_USE)

@@ -20,14 +20,12 @@ foreach lib [concat [dict get $cell_libs $corner] $::env(MACRO_LIBS)] {
 }
 read_db $::env(SLICE_DB)
 
-# Time the routed slice behind its own tree, and a placed one with ideal clocks
-set routed [string match *final.odb $::env(SLICE_DB)]
-if {$routed} {
-  set ::clock_tree_built 1
-}
+set ::clock_tree_built 1
 
 # Drop set_driving_cell from the constraints, because the model would
-# count the clock port's driving cell into every arc.
+# count the clock port's driving cell into every arc. Leave scan_en free,
+# so that the model carries its setup and hold and the top can time it in
+# the shift mode.
 set sdc_in [open $::env(SLICE_SDC)]
 set sdc_lines [split [read $sdc_in] \n]
 close $sdc_in
@@ -35,28 +33,25 @@ set sdc_file $views_dir/vlsq_slice_$corner.sdc
 set sdc_out [open $sdc_file w]
 foreach line $sdc_lines {
   if {[regexp {^\s*set_driving_cell} $line]} continue
+  if {[regexp {^\s*set_case_analysis .*scan_en} $line]} continue
   puts $sdc_out $line
 }
 close $sdc_out
 read_sdc $sdc_file
 source $::env(RC_SCRIPT)
 
-# Extract the routed wires, or estimate them from the placement
-if {$routed} {
-  set_propagated_clock [all_clocks]
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $views_dir/vlsq_slice_$corner.spef
-  read_spef $views_dir/vlsq_slice_$corner.spef
-  report_clock_latency > $views_dir/latency_$corner.rpt
+# Extract the routed wires
+set_propagated_clock [all_clocks]
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $views_dir/vlsq_slice_$corner.spef
+read_spef $views_dir/vlsq_slice_$corner.spef
+report_clock_latency > $views_dir/latency_$corner.rpt
 
-  # Save the mean arrival at the slice's registers, which the top's tree
-  # must make up for at each slice's clock pin
-  set latency [open $views_dir/vlsq_slice_$corner.latency w]
-  puts $latency [format %.2f [mean_clock_arrival clk]]
-  close $latency
-} else {
-  estimate_parasitics -placement
-}
+# Save the mean arrival at the slice's registers, which the top's tree
+# must make up for at each slice's clock pin
+set latency [open $views_dir/vlsq_slice_$corner.latency w]
+puts $latency [format %.2f [mean_clock_arrival clk]]
+close $latency
 report_worst_slack -max
 report_worst_slack -min
 

@@ -54,9 +54,10 @@ TOP_VIEWS := $(SLICE_VIEWS)/vlsq_slice.lef $(SLICE_VIEWS)/vlsq_slice_slow.lib
 TOP_CORNER_VIEWS := $(TOP_VIEWS) $(SLICE_VIEWS)/vlsq_slice_fast.lib flow/common/corners.tcl flow/top/corners.tcl \
   flow/top/slice_clock.tcl $(SLICE_VIEWS)/vlsq_slice_slow.latency $(SLICE_VIEWS)/vlsq_slice_fast.latency
 
-# The views come from the routed slice once it exists, else from its placement
-SLICE_VIEW_DB := $(SLICE_BUILD)/$(if $(wildcard $(SLICE_BUILD)/final.odb),final,placed).odb
-SLICE_VIEW_STAGE := $(if $(wildcard $(SLICE_BUILD)/final.odb),,place-slice)
+# The views come from the routed slice. Make routes the slice first when
+# it is this checkout's own build; a slice built elsewhere must be routed.
+SLICE_VIEW_DB := $(SLICE_BUILD)/final.odb
+SLICE_VIEW_STAGE := $(if $(filter $(SLICE_DIR),$(SLICE_BUILD)),final-slice)
 SLICE_VIEWS_ENV = SLICE_DB=$(SLICE_VIEW_DB) SLICE_SDC=$(SLICE_SDC) VIEWS_DIR=$(SLICE_VIEWS)
 SLICE_VIEW_INPUTS = $(SLICE_VIEW_DB) $(SLICE_SDC) flow/top/slice_views.tcl flow/common/util.tcl $(PNR_HOOKS)
 
@@ -69,18 +70,18 @@ slice-views: $(SLICE_VIEW_STAGE)
 	@$(STAGE) --name $@-slow --stamp $(SLICE_VIEWS)/slow.sha --log $(SLICE_VIEWS)/slow.log \
 	  --inputs $(SLICE_VIEW_INPUTS) --settings "$(call settings,PNR_EFFORT) $(PNR)" \
 	  --outputs $(SLICE_VIEWS)/vlsq_slice.lef $(SLICE_VIEWS)/vlsq_slice_slow.lib $(SLICE_VIEWS)/vlsq_slice.cells \
-	  $(if $(filter %final.odb,$(SLICE_VIEW_DB)),$(SLICE_VIEWS)/vlsq_slice_slow.latency) -- \
+	  $(SLICE_VIEWS)/vlsq_slice_slow.latency -- \
 	  env $(SLICE_VIEWS_ENV) VIEW_CORNER=slow $(call PNR_RUN,flow/top/slice_views.tcl,$(SLICE_VIEWS)/slow.pnr.log)
 	@for corner in fast typical; do \
 	  $(STAGE) --name $@-$$corner --stamp $(SLICE_VIEWS)/$$corner.sha --log $(SLICE_VIEWS)/$$corner.log \
 	    --inputs $(SLICE_VIEW_INPUTS) --settings "$(call settings,PNR_EFFORT) $(PNR)" \
-	    --outputs $(SLICE_VIEWS)/vlsq_slice_$$corner.lib $(if $(filter %final.odb,$(SLICE_VIEW_DB)),$(SLICE_VIEWS)/vlsq_slice_$$corner.latency) -- \
+	    --outputs $(SLICE_VIEWS)/vlsq_slice_$$corner.lib $(SLICE_VIEWS)/vlsq_slice_$$corner.latency -- \
 	    env $(SLICE_VIEWS_ENV) VIEW_CORNER=$$corner \
 	    $(call PNR_RUN,flow/top/slice_views.tcl,$(SLICE_VIEWS)/$$corner.pnr.log) || exit 1; \
 	done
 
 # Slice layout beside its views, where the top's sign-off reads it
-slice-gds: $(if $(wildcard $(SLICE_BUILD)/final.gds),,gds-slice)
+slice-gds: $(if $(filter $(SLICE_DIR),$(SLICE_BUILD)),gds-slice)
 	@$(STAGE) --name $@ --stamp $(SLICE_VIEWS)/gds.sha --inputs $(SLICE_BUILD)/final.gds \
 	  --outputs $(SLICE_VIEWS)/final.gds -- cp $(SLICE_BUILD)/final.gds $(SLICE_VIEWS)/final.gds
 
