@@ -28,7 +28,7 @@ export $(SLICE_CTS_SETTINGS) $(SLICE_ROUTE_SETTINGS) TOP_ROUTING_LAYERS
 .PHONY: test ci-flow check-flow-slice check-flow-faults check-scripts-faults check-floorplan
 .PHONY: check-slvt check-slvt-slice check-slvt-top model
 .PHONY: synth-slice floorplan-slice scan-slice global-slice stitch-slice place-slice cts-slice groute-slice route-slice final-slice
-.PHONY: gds-slice views-slice scan-flush-slice check-scan-faults signoff-slice timing-slice image-slice equiv-slice
+.PHONY: gds-slice scan-flush-slice check-scan-faults signoff-slice timing-slice image-slice equiv-slice
 .PHONY: synth-top early-slice clean-slice doc/images/vlsq_slice_placed.png
 
 # Synthesis
@@ -114,24 +114,6 @@ doc/images/vlsq_slice_routed.png: final-slice
 	  openroad -no_init -no_splash -exit -threads 2 flow/common/image.tcl > $(SLICE_DIR)/image_routed.log 2>&1 \
 	  || { tail $(SLICE_DIR)/image_routed.log; exit 1; }
 	@echo "wrote $@"
-
-# Hand-off views, each corner in a session of its own
-SLICE_VIEWS_DIR := $(SLICE_DIR)/views
-SLICE_HANDOFF_INPUTS := $(SLICE_DIR)/final.odb $(SLICE_DIR)/final.v $(SLICE_SDC) flow/slice/views.tcl flow/common/util.tcl
-
-views-slice: final-slice
-	@mkdir -p $(SLICE_VIEWS_DIR)
-	@for corner in slow typical fast; do \
-	  case $$corner in slow) libs="$(SLOW_CELL_LIBS)";; typical) libs="$(TYPICAL_CELL_LIBS)";; fast) libs="$(FAST_CELL_LIBS)";; esac; \
-	  outputs="$(SLICE_VIEWS_DIR)/vlsq_slice_$$corner.lib $(SLICE_VIEWS_DIR)/vlsq_slice_$$corner.spef"; \
-	  if [ $$corner = slow ]; then \
-	    outputs="$$outputs $(SLICE_VIEWS_DIR)/vlsq_slice.lef $(SLICE_VIEWS_DIR)/vlsq_slice.v $(SLICE_VIEWS_DIR)/vlsq_slice.sdc"; \
-	  fi; \
-	  $(STAGE) --name $@-$$corner --stamp $(SLICE_VIEWS_DIR)/views_$$corner.sha --log $(SLICE_VIEWS_DIR)/views_$$corner.log \
-	    --inputs $(SLICE_HANDOFF_INPUTS) $(LAYOUT_INPUTS) --settings "$$libs $(PNR)" --outputs $$outputs -- \
-	    env $(SLICE_LAYOUT_ENV) VIEWS_DIR=$(SLICE_VIEWS_DIR) VIEW_CORNER=$$corner VIEW_CELL_LIBS="$$libs" \
-	    $(call PNR_RUN,flow/slice/views.tcl,$(SLICE_VIEWS_DIR)/views_$$corner.pnr.log) || exit 1; \
-	done
 
 # Shift random patterns through every scan chain of the final netlist, and
 # show that a broken chain fails
@@ -246,13 +228,20 @@ ci-flow: check-flow-slice check-flow-faults check-floorplan check-slvt check-scr
 model:
 	$(MAKE) -f model/Makefile model
 
-# Whole sign-off of every level, the slice first, then the own checks.
-# The slice needs its views (for the top) and the top its slice's passing run.
+# Whole sign-off of both revisions, each level after the one it holds, and
+# the own checks of each revision. Every step runs whatever the ones before
+# gave, and the target fails if any of them failed.
+SIGNOFF_STEPS := signoff-slice signoff-top own-checks signoff-slice-eco signoff-eco own-checks-eco
+
 .PHONY: signoff
 signoff:
-	$(MAKE) signoff-slice views-slice
-	$(MAKE) signoff-top
-	$(MAKE) own-checks
+	@failed=""; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "signoff: $$step"; \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: FAIL$$failed"; exit 1; fi; \
+	echo "signoff: PASS"
 
 # Continuous integration
 CI_DIR := build/ci
@@ -283,3 +272,5 @@ clean-slice:
 -include flow/top/top.mk
 -include flow/eco/eco.mk
 -include scripts/checks.mk
+-include flow/handoff.mk
+-include scripts/clock_frozen.mk

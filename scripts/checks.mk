@@ -11,6 +11,8 @@ CHECK_SLICE_CHAINS ?= $(SLICE_DIR)/scan_chains.txt
 CHECK_CORNERS := SS TT FF
 CHECK_TIMING_CORNERS := SS FF
 CHECK_MODES := func shift
+CHECK_SDC_DIR ?= constraints
+CHECK_TOP_SDC ?= $(TOP_SDC)
 
 .PHONY: own-checks check-own-faults reset-check reset-check-rtl reset-check-netlist scan-flush-top
 .PHONY: clock-check flat-timing
@@ -72,7 +74,7 @@ clock-check: $(CHECK_LAYOUT)
 	@failed=0; \
 	for corner in $(CHECK_CORNERS); do \
 	  echo "clock-check: $$corner"; \
-	  $(call check_flat,$$corner,$(TOP_SDC),$(CHECKS_DIR)/clock_$$corner.rpt,func,$(CHECK_TOP_NETLIST),scripts/clock_check.tcl) \
+	  $(call check_flat,$$corner,$(CHECK_TOP_SDC),$(CHECKS_DIR)/clock_$$corner.rpt,func,$(CHECK_TOP_NETLIST),scripts/clock_check.tcl) \
 	    || failed=$$((failed + 1)); \
 	done; \
 	echo "clock-check: $$failed of $(words $(CHECK_CORNERS)) corners failed"; test $$failed -eq 0
@@ -84,7 +86,7 @@ flat-timing: $(CHECK_LAYOUT)
 	for mode in $(CHECK_MODES); do \
 	  for corner in $(CHECK_TIMING_CORNERS); do \
 	    echo "flat-timing: $$mode $$corner"; \
-	    $(call check_flat,$$corner,constraints/$(TOP)_$$mode.sdc,$(CHECKS_DIR)/flat_$${mode}_$$corner.rpt,$$mode,$(CHECK_TOP_NETLIST),scripts/flat_timing.tcl) \
+	    $(call check_flat,$$corner,$(CHECK_SDC_DIR)/$(TOP)_$$mode.sdc,$(CHECKS_DIR)/flat_$${mode}_$$corner.rpt,$$mode,$(CHECK_TOP_NETLIST),scripts/flat_timing.tcl) \
 	      || failed=$$((failed + 1)); \
 	  done; \
 	done; \
@@ -127,13 +129,13 @@ check-own-faults: $(CHECK_LAYOUT)
 	  test -n "$$leaf" || { echo "FAIL no leaf net of the top's tree"; exit 1; }; \
 	  sed -E "/^ *$(SLICE) u_slice3 \(/ s/\.clk\([^)]*\)/.clk$${leaf#.CLK}/" $(CHECK_TOP_NETLIST) > $(FAULTS_DIR)/late_slice.v
 	@test $$(diff $(CHECK_TOP_NETLIST) $(FAULTS_DIR)/late_slice.v | grep -c '^<') -eq 1 || { echo "FAIL the clock fault was not planted"; exit 1; }
-	@if $(call check_flat,SS,$(TOP_SDC),$(FAULTS_DIR)/clock_SS.rpt,func,$(FAULTS_DIR)/late_slice.v,scripts/clock_check.tcl) \
+	@if $(call check_flat,SS,$(CHECK_TOP_SDC),$(FAULTS_DIR)/clock_SS.rpt,func,$(FAULTS_DIR)/late_slice.v,scripts/clock_check.tcl) \
 	    > $(FAULTS_DIR)/clock.out; then \
 	  echo "FAIL the clock check passed a late slice"; exit 1; fi
 	@grep '^FAIL' $(FAULTS_DIR)/clock.out
 	@echo "PASS the clock check fails on a late slice"
 	@echo "check-own-faults: flat hold at FF with the late slice"
-	@if $(call check_flat,FF,$(TOP_SDC),$(FAULTS_DIR)/flat_func_FF.rpt,func,$(FAULTS_DIR)/late_slice.v,scripts/flat_timing.tcl) \
+	@if $(call check_flat,FF,$(CHECK_TOP_SDC),$(FAULTS_DIR)/flat_func_FF.rpt,func,$(FAULTS_DIR)/late_slice.v,scripts/flat_timing.tcl) \
 	    > $(FAULTS_DIR)/flat.out; then \
 	  echo "FAIL flat timing passed a late slice"; exit 1; fi
 	@grep -q '^FAIL func FF hold' $(FAULTS_DIR)/flat.out || { echo "FAIL flat timing did not fail hold with a late slice"; exit 1; }

@@ -74,6 +74,10 @@ foreach delay {max min} {
   worst port_to_slice $delay [list -from [all_inputs] -through $slice_in]
   worst slice_to_top $delay [list -through $slice_out -to $top_data]
   worst slice_to_port $delay [list -through $slice_out -to [all_outputs]]
+  if {$::env(CHECK_MODE) eq "shift"} {
+    worst scan_en_to_top $delay [list -from [get_ports scan_en] -to $top_data]
+    worst scan_en_to_slices $delay [list -from [get_ports scan_en] -to $slice_data]
+  }
   if {$slack < 0} {
     say [format "FAIL %s %s worst slack %.1f ps" $label $check $slack]
     incr failed

@@ -1,79 +1,160 @@
-# ECO trial on the routed base
+# ECO revision on the routed base
 
-ECO_TRIAL := build/eco_trial
-ECO_TRIAL_BASE := $(ECO_TRIAL)/base
-ECO_BASE_DB := build/vlsq/final.odb
-ECO_BASE_SPEF := build/vlsq/final.spef
-ECO_SLICE_DB := build/vlsq_slice/final.odb
+ECO_SLICE_DIR := build/vlsq_slice_eco
+ECO_TOP_DIR := build/vlsq_eco
+ECO_SLICE_VIEWS := $(ECO_SLICE_DIR)/views
+ECO_CONSTRAINTS := $(ECO_TOP_DIR)/constraints
+ECO_TOP_SDC := $(ECO_CONSTRAINTS)/vlsq_func.sdc
+ECO_TOP_SHIFT_SDC := $(ECO_CONSTRAINTS)/vlsq_shift.sdc
 
-# revised port budgets, in shares of the clk period
-ECO_OUTPUT_SHARE := 0.50
-ECO_WRITEBACK_SHARE := 0.50
-
-# L1 wires: slices on the wide rule, repeaters in each wire of slices 0 to
-# 7, the layers of the wires
-# No slice is on the wide rule, because the router leaves thousands of M6
-# violations on 0.16 um wires. Three repeaters keep every stretch of
-# minimum-width wire under about 170 um.
-ECO_WIDE_SLICES :=
+# repeaters in each wire of slices 0 to 7, their cell and layers
+# Three repeaters keep every stretch of minimum-width wire under about
+# 170 um.
 ECO_REPEATERS := 3 3 2 2 1 1 0 0
+ECO_REPEATER_CELL := BUFx12f_ASAP7_75t_L
 ECO_L1_LAYERS := M4-M7
 
-# wide rule, and the cells that drive and repeat the wires
-ECO_WIDE_WIDTH := 0.16
-ECO_WIDE_SPACING := 0.072
-ECO_DRIVER_CELL := BUFx12f_ASAP7_75t_L
-ECO_REPEATER_CELL := BUFx12f_ASAP7_75t_L
+# slices whose request drivers are sized up in place, and the sizes to
+# try, largest first
+ECO_DRIVER_SLICES := 0 1 2 3
+ECO_DRIVER_CELLS := BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L
 
-# cells that the ECO may add, as a share of each level's instances
+# cells that the ECO may add, move, size or remove, as a share of each
+# level's instances
 ECO_CELL_SHARE := 0.03
 
-ECO_SETTINGS := ECO_OUTPUT_SHARE ECO_WRITEBACK_SHARE ECO_WIDE_SLICES ECO_REPEATERS ECO_L1_LAYERS ECO_WIDE_WIDTH \
-  ECO_WIDE_SPACING ECO_DRIVER_CELL ECO_REPEATER_CELL ECO_CELL_SHARE
+ECO_SETTINGS := ECO_REPEATERS ECO_REPEATER_CELL ECO_L1_LAYERS ECO_DRIVER_SLICES ECO_DRIVER_CELLS ECO_CELL_SHARE
 export $(ECO_SETTINGS)
 
-ECO_TRIAL_ENV = STAGE_DIR=$(ECO_TRIAL) FLOW_SDC=$(ECO_TRIAL_BASE)/vlsq_func.sdc \
-  SLICE_VIEWS=$(ECO_TRIAL_BASE)/views RCX_RULES=$(RCX_RULES)
+ECO_TOP_ENV = STAGE_DIR=$(ECO_TOP_DIR) FLOW_SDC=$(ECO_TOP_SDC) SLICE_VIEWS=$(ECO_SLICE_VIEWS) \
+  ECO_BASE_DB=$(TOP_DIR)/final.odb
+ECO_TOP_CORNER_VIEWS := $(ECO_SLICE_VIEWS)/vlsq_slice.lef $(ECO_SLICE_VIEWS)/vlsq_slice_slow.lib \
+  $(ECO_SLICE_VIEWS)/vlsq_slice_fast.lib flow/common/corners.tcl flow/top/corners.tcl flow/top/slice_clock.tcl
 
-.PHONY: eco-trial eco-trial-base
+.PHONY: eco-constraints eco-slice eco-slice-views eco-slice-gds route-eco final-eco gds-eco eco-timing eco
 
-# Copy the routed base, its constraints and the slice views, so that the
-# trial never writes into the base's own folders
-eco-trial-base:
-	@for path in $(ECO_BASE_DB) $(ECO_BASE_SPEF) $(ECO_SLICE_DB) $(SLICE_VIEWS)/vlsq_slice.lef; do \
-	  test -f $$path || { echo "eco-trial: no $$path, route the base first"; exit 1; }; done
-	@mkdir -p $(ECO_TRIAL_BASE)/views
-	cp $(ECO_BASE_DB) $(ECO_TRIAL_BASE)/vlsq.odb
-	cp $(ECO_BASE_SPEF) $(ECO_TRIAL_BASE)/vlsq.spef
-	cp $(ECO_SLICE_DB) $(ECO_TRIAL_BASE)/vlsq_slice.odb
-	cp $(TOP_SDC) $(ECO_TRIAL_BASE)/vlsq_func.sdc
-	cp $(SLICE_VIEWS)/vlsq_slice.lef $(SLICE_VIEWS)/vlsq_slice_slow.lib $(SLICE_VIEWS)/vlsq_slice_fast.lib \
-	  $(ECO_TRIAL_BASE)/views/
-	sha256sum $(ECO_TRIAL_BASE)/vlsq.odb $(ECO_TRIAL_BASE)/vlsq_slice.odb > $(ECO_TRIAL_BASE)/sha256.txt
+# Constraints of the ECO revision: the base's, patched
+eco-constraints:
+	@mkdir -p $(ECO_CONSTRAINTS)
+	@$(STAGE) --name $@ --stamp $(ECO_CONSTRAINTS)/constraints.sha \
+	  --inputs $(TOP_SDC) constraints/vlsq_shift.sdc eco/constraints.patch \
+	  --outputs $(ECO_TOP_SDC) $(ECO_TOP_SHIFT_SDC) -- \
+	  bash -c 'cp $(TOP_SDC) constraints/vlsq_shift.sdc $(ECO_CONSTRAINTS)/ && \
+	    patch --quiet -d $(ECO_TOP_DIR) -p1 < eco/constraints.patch'
 
-# Move the L1 ports east and reroute them, time the base and the trial each
-# in a session of its own, then count the slice
-eco-trial: eco-trial-base
-	@mkdir -p $(ECO_TRIAL)/reports
-	@$(STAGE) --name $@ --stamp $(ECO_TRIAL)/trial.sha --log $(ECO_TRIAL)/trial.log \
-	  --inputs $(ECO_TRIAL_BASE) flow/eco/trial.tcl flow/eco/m6_usage.tcl flow/common/util.tcl \
-	  flow/common/corners.tcl $(PNR_HOOKS) \
-	  --settings "$(call settings,$(ECO_SETTINGS) TOP_ROUTING_LAYERS TOP_FILL_CELLS) $(PNR) $(PNR_EFFORT)" \
-	  --outputs $(ECO_TRIAL)/trial.odb $(ECO_TRIAL)/trial.spef $(ECO_TRIAL)/reports/cells.rpt -- \
-	  env $(ECO_TRIAL_ENV) $(call PNR_RUN,flow/eco/trial.tcl,$(ECO_TRIAL)/trial.pnr.log)
-	@for label in base trial; do \
-	  if [ $$label = base ]; then db=$(ECO_TRIAL_BASE)/vlsq.odb; spef=$(ECO_TRIAL_BASE)/vlsq.spef; \
-	  else db=$(ECO_TRIAL)/trial.odb; spef=$(ECO_TRIAL)/trial.spef; fi; \
-	  $(STAGE) --name $@-timing-$$label --stamp $(ECO_TRIAL)/timing_$$label.sha --log $(ECO_TRIAL)/timing_$$label.log \
-	    --inputs $$db $$spef $(ECO_TRIAL_BASE)/vlsq_func.sdc $(ECO_TRIAL_BASE)/views flow/eco/timing.tcl \
-	    flow/common/util.tcl flow/common/corners.tcl $(PNR_HOOKS) \
-	    --settings "$(call settings,ECO_OUTPUT_SHARE ECO_WRITEBACK_SHARE) $(PNR)" \
-	    --outputs $(ECO_TRIAL)/reports/slices_$$label.rpt -- \
-	    env $(ECO_TRIAL_ENV) TIMING_LABEL=$$label TIMING_DB=$$db TIMING_SPEF=$$spef \
-	    $(call PNR_RUN,flow/eco/timing.tcl,$(ECO_TRIAL)/timing_$$label.pnr.log) || exit 1; \
+# Slice ECO: empty, so the slice's routed layout carries over unchanged
+ECO_SLICE_FILES := final.odb final.def final.v final.spef final.gds synth.v scan_chains.txt
+
+eco-slice: gds-slice
+	@mkdir -p $(ECO_SLICE_DIR)
+	@$(STAGE) --name $@ --stamp $(ECO_SLICE_DIR)/eco.sha \
+	  --inputs $(addprefix $(SLICE_DIR)/,$(ECO_SLICE_FILES)) \
+	  --outputs $(addprefix $(ECO_SLICE_DIR)/,$(ECO_SLICE_FILES)) -- \
+	  cp $(addprefix $(SLICE_DIR)/,$(ECO_SLICE_FILES)) $(ECO_SLICE_DIR)/
+
+# Slice views of the ECO revision, one session a corner
+ECO_SLICE_VIEWS_ENV = SLICE_DB=$(ECO_SLICE_DIR)/final.odb SLICE_SDC=$(SLICE_SDC) VIEWS_DIR=$(ECO_SLICE_VIEWS)
+ECO_SLICE_VIEW_INPUTS = $(ECO_SLICE_DIR)/final.odb $(SLICE_SDC) flow/top/slice_views.tcl flow/common/util.tcl $(PNR_HOOKS)
+
+eco-slice-views: eco-slice
+	@mkdir -p $(ECO_SLICE_VIEWS)
+	@for corner in slow fast typical; do \
+	  outputs="$(ECO_SLICE_VIEWS)/vlsq_slice_$$corner.lib $(ECO_SLICE_VIEWS)/vlsq_slice_$$corner.latency"; \
+	  if [ $$corner = slow ]; then outputs="$$outputs $(ECO_SLICE_VIEWS)/vlsq_slice.lef $(ECO_SLICE_VIEWS)/vlsq_slice.cells"; fi; \
+	  $(STAGE) --name $@-$$corner --stamp $(ECO_SLICE_VIEWS)/$$corner.sha --log $(ECO_SLICE_VIEWS)/$$corner.log \
+	    --inputs $(ECO_SLICE_VIEW_INPUTS) --settings "$(call settings,PNR_EFFORT) $(PNR)" --outputs $$outputs -- \
+	    env $(ECO_SLICE_VIEWS_ENV) VIEW_CORNER=$$corner \
+	    $(call PNR_RUN,flow/top/slice_views.tcl,$(ECO_SLICE_VIEWS)/$$corner.pnr.log) || exit 1; \
 	done
-	@$(STAGE) --name $@-slice --stamp $(ECO_TRIAL)/slice.sha --log $(ECO_TRIAL)/slice.log \
-	  --inputs $(ECO_TRIAL_BASE)/vlsq_slice.odb flow/eco/slice_cells.tcl flow/common/util.tcl $(PNR_HOOKS) \
-	  --settings "$(call settings,ECO_CELL_SHARE) $(PNR)" \
-	  --outputs $(ECO_TRIAL)/reports/slice_cells.rpt -- \
-	  env $(ECO_TRIAL_ENV) $(call PNR_RUN,flow/eco/slice_cells.tcl,$(ECO_TRIAL)/slice.pnr.log)
+
+eco-slice-gds: eco-slice
+	@mkdir -p $(ECO_SLICE_VIEWS)
+	@$(STAGE) --name $@ --stamp $(ECO_SLICE_VIEWS)/gds.sha --inputs $(ECO_SLICE_DIR)/final.gds \
+	  --outputs $(ECO_SLICE_VIEWS)/final.gds -- cp $(ECO_SLICE_DIR)/final.gds $(ECO_SLICE_VIEWS)/final.gds
+
+# Top ECO on the routed base: pins, drivers, repeaters and their routes
+route-eco: final-top eco-constraints eco-slice-views
+	@mkdir -p $(ECO_TOP_DIR)/reports
+	@$(STAGE) --name $@ --stamp $(ECO_TOP_DIR)/eco.sha --log $(ECO_TOP_DIR)/eco.log \
+	  --inputs $(TOP_DIR)/final.odb $(ECO_TOP_SDC) $(ECO_TOP_CORNER_VIEWS) flow/eco/eco.tcl flow/eco/m6_usage.tcl \
+	  $(TOP_STEP_INPUTS) \
+	  --settings "$(call settings,$(ECO_SETTINGS) TOP_FILL_CELLS) $(PNR) $(PNR_EFFORT)" \
+	  --outputs $(ECO_TOP_DIR)/routed.odb $(ECO_TOP_DIR)/reports/eco_cells.rpt -- \
+	  env $(ECO_TOP_ENV) $(call PNR_RUN,flow/eco/eco.tcl,$(ECO_TOP_DIR)/eco.pnr.log)
+
+# Final database, netlist and extraction of the ECO revision, as for the base
+final-eco: route-eco
+	@$(STAGE) --name $@ --stamp $(ECO_TOP_DIR)/final.sha --log $(ECO_TOP_DIR)/final.log \
+	  --inputs $(ECO_TOP_DIR)/routed.odb $(ECO_TOP_SDC) $(ECO_TOP_CORNER_VIEWS) flow/top/final.tcl flow/top/wires.tcl \
+	  $(TOP_STEP_INPUTS) \
+	  --settings "$(call settings,$(TOP_ROUTE_SETTINGS)) $(PNR) $(PNR_EFFORT)" \
+	  --outputs $(ECO_TOP_DIR)/final.odb $(ECO_TOP_DIR)/final.def $(ECO_TOP_DIR)/final.v $(ECO_TOP_DIR)/final.spef -- \
+	  env $(ECO_TOP_ENV) $(call PNR_RUN,flow/top/final.tcl,$(ECO_TOP_DIR)/final.pnr.log)
+	@$(STAGE) --name $@-copy --stamp $(ECO_TOP_DIR)/copy.sha \
+	  --inputs $(TOP_DIR)/synth.v $(TOP_DIR)/scan_chains.txt \
+	  --outputs $(ECO_TOP_DIR)/synth.v $(ECO_TOP_DIR)/scan_chains.txt -- \
+	  cp $(TOP_DIR)/synth.v $(TOP_DIR)/scan_chains.txt $(ECO_TOP_DIR)/
+
+# GDS: the ECO's top cells from its final DEF, the slices from their own GDS
+gds-eco: final-eco eco-slice-gds
+	@$(STAGE) --name $@ --stamp $(ECO_TOP_DIR)/gds.sha --log $(ECO_TOP_DIR)/gds.log \
+	  --inputs $(ECO_TOP_DIR)/final.def $(ECO_SLICE_VIEWS)/vlsq_slice.lef $(ECO_SLICE_VIEWS)/final.gds \
+	  flow/common/gds.py flow/top/merge_gds.py $(KLAYOUT_TECH) $(CELL_GDS) \
+	  --settings "$(SLICE_GDS_ALLOW_EMPTY)" --outputs $(ECO_TOP_DIR)/final.gds -- \
+	  bash -c '$(PYTHON_EXE) flow/common/gds.py --def $(ECO_TOP_DIR)/final.def --tech $(KLAYOUT_TECH) \
+	    --lef $(TECH_LEF) $(CELL_LEFS) $(ECO_SLICE_VIEWS)/vlsq_slice.lef --gds $(CELL_GDS) \
+	    --allow-empty "vlsq_slice" --top $(TOP) --out $(ECO_TOP_DIR)/top_cells.gds && \
+	    $(PYTHON_EXE) flow/top/merge_gds.py --top-gds $(ECO_TOP_DIR)/top_cells.gds \
+	    --block-gds $(ECO_SLICE_VIEWS)/final.gds --block vlsq_slice --allow-empty "$(SLICE_GDS_ALLOW_EMPTY)" \
+	    --out $(ECO_TOP_DIR)/final.gds'
+
+# Request paths of each slice at the revised budgets, base and ECO each in
+# a session of its own on its extracted wires
+eco-timing: final-eco
+	@for label in base eco; do \
+	  if [ $$label = base ]; then db=$(TOP_DIR)/final.odb; spef=$(TOP_DIR)/final.spef; views=$(SLICE_VIEWS); \
+	  else db=$(ECO_TOP_DIR)/final.odb; spef=$(ECO_TOP_DIR)/final.spef; views=$(ECO_SLICE_VIEWS); fi; \
+	  $(STAGE) --name $@-$$label --stamp $(ECO_TOP_DIR)/timing_$$label.sha --log $(ECO_TOP_DIR)/timing_$$label.log \
+	    --inputs $$db $$spef $(ECO_TOP_SDC) $$views/vlsq_slice_slow.lib $$views/vlsq_slice_fast.lib flow/eco/timing.tcl \
+	    flow/common/util.tcl flow/common/corners.tcl flow/top/corners.tcl $(PNR_HOOKS) --settings "$(PNR)" \
+	    --outputs $(ECO_TOP_DIR)/reports/slices_$$label.rpt -- \
+	    env STAGE_DIR=$(ECO_TOP_DIR) FLOW_SDC=$(ECO_TOP_SDC) SLICE_VIEWS=$$views TIMING_LABEL=$$label \
+	    TIMING_DB=$$db TIMING_SPEF=$$spef \
+	    $(call PNR_RUN,flow/eco/timing.tcl,$(ECO_TOP_DIR)/timing_$$label.pnr.log) || exit 1; \
+	done
+
+# The whole ECO revision through GDS, with its request-path report
+eco: gds-eco eco-slice-gds eco-timing
+
+# Whole sign-off of each level of the ECO revision, the slice first
+.PHONY: signoff-slice-eco signoff-eco own-checks-eco
+
+signoff-slice-eco: eco-slice eco-slice-gds
+	@if pgrep -af "signoff run" | grep -v -e "--only" -e "--early" | grep -q .; then \
+	  echo "signoff-slice-eco: another whole sign-off run is going"; exit 1; fi
+	signoff run signoff/vlsq_slice_eco.toml
+
+signoff-eco: gds-eco
+	@if pgrep -af "signoff run" | grep -v -e "--only" -e "--early" | grep -q .; then \
+	  echo "signoff-eco: another whole sign-off run is going"; exit 1; fi
+	signoff run signoff/vlsq_eco.toml
+
+# Own checks of the ECO revision on its netlists, parasitics and constraints,
+# and the check that its clock wiring is the base's. The RTL and the slice
+# are the base's, so the reset check of the RTL and the slice's own flush
+# are not run again.
+OWN_CHECKS_ECO := reset-check-netlist scan-flush-top clock-check flat-timing check-clock-frozen
+
+own-checks-eco: gds-eco
+	@$(MAKE) --no-print-directory own-checks OWN_CHECKS="$(OWN_CHECKS_ECO)" CHECK_LAYOUT=final-eco \
+	  CHECKS_DIR=build/checks_eco CHECK_TOP_SDC=$(ECO_TOP_SDC) CHECK_SDC_DIR=$(ECO_CONSTRAINTS) \
+	  CHECK_TOP_NETLIST=$(ECO_TOP_DIR)/final.v CHECK_SLICE_NETLIST=$(ECO_SLICE_DIR)/final.v \
+	  CHECK_TOP_SPEF=$(ECO_TOP_DIR)/final.spef CHECK_SLICE_SPEF=$(ECO_SLICE_DIR)/final.spef \
+	  CHECK_TOP_CHAINS=$(ECO_TOP_DIR)/scan_chains.txt CHECK_SLICE_CHAINS=$(ECO_SLICE_DIR)/scan_chains.txt \
+	  CLOCK_FROZEN_DIR=build/checks_eco/clock_frozen CLOCK_SDC=$(ECO_TOP_SDC)
+
+# Hand-off views of both revisions come from their own builds
+HANDOFF_BASE_DEPS := gds-top gds-slice
+HANDOFF_ECO_DEPS := gds-eco eco-slice-gds
+HANDOFF_ECO_TOP_FUNC_SDC := $(ECO_TOP_SDC)
+HANDOFF_ECO_TOP_SHIFT_SDC := $(ECO_TOP_SHIFT_SDC)

@@ -1,4 +1,4 @@
-# ECO trial timing at the revised budgets
+# Request paths of each slice at the ECO revision's budgets
 
 source flow/common/util.tcl
 source flow/top/corners.tcl
@@ -10,15 +10,11 @@ set label $::env(TIMING_LABEL)
 read_db $::env(TIMING_DB)
 run_hook top
 
-# Read the committed constraints, then raise the L1 output and writeback
-# input budgets
+# Read the ECO revision's constraints, whose budgets both databases are
+# timed against
 set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
+read_flow_sdc
 set_propagated_clock [all_clocks]
-set core [at_mean_arrival clk]
-set period [get_property [get_clocks clk] period]
-set_output_delay {*}$core -max [expr {$::env(ECO_OUTPUT_SHARE) * $period}] [get_ports l1_req*]
-set_input_delay {*}$core -max [expr {$::env(ECO_WRITEBACK_SHARE) * $period}] [get_ports {wb0_* wb1_*}]
 
 # Read the extracted wires at both corners
 source $::env(RC_SCRIPT)
@@ -35,16 +31,24 @@ proc port_slack {ports delay corner direction} {
   get_property [lindex $paths 0] slack
 }
 
-# Report each slice's L1 ports: requests at both corners, credits at the slow one
+# Report each slice's L1 ports: the worst and best request at the slow
+# corner, whose difference is the spread across the slice's 73 requests,
+# hold at the fast corner, and the credit at the slow one
 set file [open $reports/slices_$label.rpt w]
-set header [format "%-6s %-9s %12s %12s %15s" $label slice req_setup_ps req_hold_ps credit_setup_ps]
+set header [format "%-6s %-9s %12s %12s %12s %12s %15s" $label slice req_setup_ps req_best_ps spread_ps \
+  req_hold_ps credit_setup_ps]
 puts $file $header
 puts "Timing: $header"
 for {set index 0} {$index < 8} {incr index} {
   set requests [get_ports "l1_req${index}_*"]
-  set credit [get_ports l1_credit$index]
-  set line [format "%-6s %-9s %12.1f %12.1f %15.1f" $label u_slice$index \
-    [port_slack $requests max slow -to] [port_slack $requests min fast -to] [port_slack $credit max slow -from]]
+  set slacks {}
+  foreach port $requests {
+    lappend slacks [port_slack $port max slow -to]
+  }
+  set worst [tcl::mathfunc::min {*}$slacks]
+  set best [tcl::mathfunc::max {*}$slacks]
+  set line [format "%-6s %-9s %12.1f %12.1f %12.1f %12.1f %15.1f" $label u_slice$index $worst $best \
+    [expr {$best - $worst}] [port_slack $requests min fast -to] [port_slack [get_ports l1_credit$index] max slow -from]]
   puts $file $line
   puts "Timing: $line"
 }

@@ -62,7 +62,7 @@ SLICE_VIEWS_ENV = SLICE_DB=$(SLICE_VIEW_DB) SLICE_SDC=$(SLICE_SDC) VIEWS_DIR=$(S
 SLICE_VIEW_INPUTS = $(SLICE_VIEW_DB) $(SLICE_SDC) flow/top/slice_views.tcl flow/common/util.tcl $(PNR_HOOKS)
 
 .PHONY: slice-views slice-gds floorplan-top pdn-top scan-top global-top stitch-top place-top
-.PHONY: cts-top groute-top route-top final-top gds-top image-top views-top signoff-top
+.PHONY: cts-top groute-top route-top final-top gds-top image-top signoff-top
 
 # Slice views, one session a corner
 slice-views: $(SLICE_VIEW_STAGE)
@@ -170,22 +170,6 @@ image-top: final-top
 	    QT_QPA_PLATFORM=offscreen SLICE_VIEWS=$(SLICE_VIEWS) IMAGE_DEF=$(TOP_BUILD)/final.def \
 	    IMAGE_FILE=$(TOP_BUILD)/routed.png IMAGE_WIDTH=2400 $(OPENROAD) -exit flow/top/picture.tcl && \
 	    test -s $(TOP_BUILD)/routed.png && convert $(TOP_BUILD)/routed.png -resize $(TOP_ROUTED_IMAGE_WIDTH)x $(TOP_ROUTED_IMAGE)'
-
-# Hand-off views: netlist, constraints and GDS once, parasitics a corner
-TOP_VIEWS_DIR := $(TOP_BUILD)/views
-
-views-top: final-top gds-top
-	@mkdir -p $(TOP_VIEWS_DIR)
-	@for corner in slow typical fast; do \
-	  outputs="$(TOP_VIEWS_DIR)/vlsq_$$corner.spef"; \
-	  if [ $$corner = slow ]; then outputs="$$outputs $(TOP_VIEWS_DIR)/vlsq.v $(TOP_VIEWS_DIR)/vlsq.sdc $(TOP_VIEWS_DIR)/vlsq.gds"; fi; \
-	  $(STAGE) --name $@-$$corner --stamp $(TOP_VIEWS_DIR)/views_$$corner.sha --log $(TOP_VIEWS_DIR)/views_$$corner.log \
-	    --inputs $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.v $(TOP_BUILD)/final.gds $(TOP_SDC) $(SLICE_VIEWS)/vlsq_slice.lef \
-	    $(SLICE_VIEWS)/vlsq_slice_$$corner.lib flow/top/views.tcl $(TOP_STEP_INPUTS) \
-	    --settings "$(RCX_RULES) $(PNR)" --outputs $$outputs -- \
-	    env $(TOP_LAYOUT_ENV) VIEWS_DIR=$(TOP_VIEWS_DIR) VIEW_CORNER=$$corner \
-	    $(call PNR_RUN,flow/top/views.tcl,$(TOP_VIEWS_DIR)/views_$$corner.pnr.log) || exit 1; \
-	done
 
 # Whole sign-off of the top, one whole run at a time on this machine
 signoff-top: gds-top slice-gds

@@ -13,9 +13,10 @@ SRAM.
 ![The routed top level: the short leg at the west, the eight slices along the long leg, the notch blocked](doc/images/vlsq_routed.png)
 
 The specification is [doc/specification.rst](doc/specification.rst), the
-ports and registers are in [doc/interface.rst](doc/interface.rst), and the
+ports and registers are in [doc/interface.rst](doc/interface.rst), the
 design review's findings and what covers them are in
-[doc/design_review.rst](doc/design_review.rst).
+[doc/design_review.rst](doc/design_review.rst), and the guide for chip
+integration is [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
@@ -86,7 +87,8 @@ The tools this project needs:
 |---|---|
 | `make test` | What CI runs: sign-off's lock, design and bench checks at both levels, the slice's flow through placement with its checks, equivalence of the placed netlist with the RTL, early sign-off of both levels, and the floorplan and scan target check |
 | `make sim` | Every bench run in the simulator |
-| `make place-slice`, `make final-slice`, `make gds-slice`, `make views-slice` | The slice through placement, routing, GDS and its hand-off views |
+| `make place-slice`, `make final-slice`, `make gds-slice` | The slice through placement, routing and GDS |
+| `make handoff`, `make handoff-base` | The hand-off views (GDS, netlist, LEF, Liberty at SS, TT and FF, SPEF and the SDC of each mode) of both levels, for both revisions or for the base alone, in `build/handoff/` with a manifest |
 | `make place-top` and the other top targets in `flow/top/top.mk` | The top level |
 | `make signoff` | Rebuilds every level from the checkout to GDS, runs the whole sign-off of the slice and then of the top, and the project's own checks (`make own-checks`: scan flush, four-state reset, clock skew and insertion across levels, flat timing); it fails when any of them fails |
 | `make signoff-slice`, `make signoff-top` | A whole sign-off run of one level |
