@@ -20,11 +20,11 @@ vlsq_slice,cell_area_um2,2610.56
 vlsq_slice,core_area_um2,5682.7
 vlsq_slice,die_area_um2,5979.43
 vlsq_slice,excepted_endpoints,0
-vlsq_slice,exceptions,2
+vlsq_slice,exceptions,1
 vlsq_slice,hold_slack_ns,0.009207
 vlsq_slice,period_ns,1.176
 vlsq_slice,power_mw,13.6522
 vlsq_slice,setup_slack_ns,0.073952
 vlsq_slice,synth_cells,12342
-vlsq_slice,timed_endpoints,16394
+vlsq_slice,timed_endpoints,20429
 vlsq_slice,wire_length_um,87097.9
