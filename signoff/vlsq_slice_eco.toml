@@ -81,8 +81,9 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted in the layout; functional mode holds scan_en low"
 
-# The slice's ECO is empty: its routed layout is the base's, unchanged.
+# The slice's ECO swaps the cells on the L1 request paths to their SLVT
+# twins in place: no cell moves and no wire changes.
 [frozen]
 start = "$base/final.def"
-keep = ["ports", "netlist", "clock_tree", "logic", "placement", "base_layers", "pins", "pin_order", "outline"]
+keep = ["ports", "clock_tree", "logic", "placement", "pins", "pin_order", "outline"]
 layers = ["M1", "M2", "M3", "M4", "M5", "V1", "V2", "V3", "V4"]

@@ -42,15 +42,32 @@ eco-constraints:
 	  bash -c 'cp $(TOP_SDC) constraints/vlsq_shift.sdc $(ECO_CONSTRAINTS)/ && \
 	    patch --quiet -d $(ECO_TOP_DIR) -p1 < eco/constraints.patch'
 
-# Slice ECO: empty, so the slice's routed layout carries over unchanged
-ECO_SLICE_FILES := final.odb final.def final.v final.spef final.gds synth.v scan_chains.txt
+# Slice ECO: the cells on the L1 request paths swapped to SLVT in place,
+# then the final database, netlist, extraction and GDS as for the base
+ECO_SLICE_ENV = STAGE_DIR=$(ECO_SLICE_DIR) FLOW_SDC=$(SLICE_SDC) ECO_BASE_DB=$(SLICE_DIR)/final.odb
 
 eco-slice: gds-slice
-	@mkdir -p $(ECO_SLICE_DIR)
-	@$(STAGE) --name $@ --stamp $(ECO_SLICE_DIR)/eco.sha \
-	  --inputs $(addprefix $(SLICE_DIR)/,$(ECO_SLICE_FILES)) \
-	  --outputs $(addprefix $(ECO_SLICE_DIR)/,$(ECO_SLICE_FILES)) -- \
-	  cp $(addprefix $(SLICE_DIR)/,$(ECO_SLICE_FILES)) $(ECO_SLICE_DIR)/
+	@mkdir -p $(ECO_SLICE_DIR)/reports
+	@$(STAGE) --name $@ --stamp $(ECO_SLICE_DIR)/eco.sha --log $(ECO_SLICE_DIR)/eco.log \
+	  --inputs $(SLICE_DIR)/final.odb flow/eco/slice_eco.tcl flow/eco/cells.tcl $(LAYOUT_INPUTS) \
+	  --settings "$(call settings,ECO_CELL_SHARE) $(PNR)" \
+	  --outputs $(ECO_SLICE_DIR)/routed.odb $(ECO_SLICE_DIR)/reports/eco_cells.rpt -- \
+	  env $(ECO_SLICE_ENV) $(call PNR_RUN,flow/eco/slice_eco.tcl,$(ECO_SLICE_DIR)/eco.pnr.log)
+	@$(STAGE) --name $@-final --stamp $(ECO_SLICE_DIR)/final.sha --log $(ECO_SLICE_DIR)/final.log \
+	  --inputs $(ECO_SLICE_DIR)/routed.odb $(SLICE_SDC) flow/slice/final.tcl flow/common/corners.tcl $(LAYOUT_INPUTS) \
+	  --settings "$(call settings,$(SLICE_ROUTE_SETTINGS)) $(PNR) $(PNR_EFFORT)" \
+	  --outputs $(ECO_SLICE_DIR)/final.odb $(ECO_SLICE_DIR)/final.def $(ECO_SLICE_DIR)/final.v $(ECO_SLICE_DIR)/final.spef -- \
+	  env $(ECO_SLICE_ENV) $(call PNR_RUN,flow/slice/final.tcl,$(ECO_SLICE_DIR)/final.pnr.log)
+	@$(STAGE) --name $@-gds --stamp $(ECO_SLICE_DIR)/gds.sha --log $(ECO_SLICE_DIR)/gds.log \
+	  --inputs $(ECO_SLICE_DIR)/final.def flow/common/gds.py $(KLAYOUT_TECH) $(CELL_GDS) \
+	  --settings "$(SLICE_GDS_ALLOW_EMPTY)" --outputs $(ECO_SLICE_DIR)/final.gds -- \
+	  $(PYTHON_EXE) flow/common/gds.py --def $(ECO_SLICE_DIR)/final.def --tech $(KLAYOUT_TECH) \
+	  --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --gds $(CELL_GDS) --allow-empty '$(SLICE_GDS_ALLOW_EMPTY)' \
+	  --top $(SLICE) --out $(ECO_SLICE_DIR)/final.gds
+	@$(STAGE) --name $@-copy --stamp $(ECO_SLICE_DIR)/copy.sha \
+	  --inputs $(SLICE_DIR)/synth.v $(SLICE_DIR)/scan_chains.txt \
+	  --outputs $(ECO_SLICE_DIR)/synth.v $(ECO_SLICE_DIR)/scan_chains.txt -- \
+	  cp $(SLICE_DIR)/synth.v $(SLICE_DIR)/scan_chains.txt $(ECO_SLICE_DIR)/
 
 # Slice views of the ECO revision, one session a corner
 ECO_SLICE_VIEWS_ENV = SLICE_DB=$(ECO_SLICE_DIR)/final.odb SLICE_SDC=$(SLICE_SDC) VIEWS_DIR=$(ECO_SLICE_VIEWS)
@@ -76,7 +93,7 @@ eco-slice-gds: eco-slice
 route-eco: final-top eco-constraints eco-slice-views
 	@mkdir -p $(ECO_TOP_DIR)/reports
 	@$(STAGE) --name $@ --stamp $(ECO_TOP_DIR)/eco.sha --log $(ECO_TOP_DIR)/eco.log \
-	  --inputs $(TOP_DIR)/final.odb $(ECO_TOP_SDC) $(ECO_TOP_CORNER_VIEWS) flow/eco/eco.tcl flow/eco/m6_usage.tcl \
+	  --inputs $(TOP_DIR)/final.odb $(ECO_TOP_SDC) $(ECO_TOP_CORNER_VIEWS) flow/eco/eco.tcl flow/eco/cells.tcl flow/eco/m6_usage.tcl \
 	  $(TOP_STEP_INPUTS) \
 	  --settings "$(call settings,$(ECO_SETTINGS) TOP_FILL_CELLS) $(PNR) $(PNR_EFFORT)" \
 	  --outputs $(ECO_TOP_DIR)/routed.odb $(ECO_TOP_DIR)/reports/eco_cells.rpt -- \

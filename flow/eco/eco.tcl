@@ -1,6 +1,7 @@
 # Top ECO: L1 groups to the east end of the long leg
 
 source flow/common/util.tcl
+source flow/eco/cells.tcl
 source flow/top/corners.tcl
 source flow/eco/m6_usage.tcl
 run_hook setup
@@ -16,9 +17,7 @@ set dbu [$tech getDbUnitsPerMicron]
 set_dont_use $::env(PNR_DONT_USE)
 
 # Note where every instance of the base stands
-foreach inst [$block getInsts] {
-  set base_place([$inst getName]) [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
-}
+note_base_cells
 puts "ECO: base has [array size base_place] instances"
 
 # Measure M6 over slices 0, 1 and 7 on the base's routes
@@ -235,22 +234,53 @@ set_net_routing -layers $::env(ECO_L1_LAYERS) [get_nets $l1_nets]
 puts "ECO: [llength $l1_nets] L1 nets on $::env(ECO_L1_LAYERS)"
 
 # Legalize the new and resized cells alone, with every other cell locked
-set movable [concat $added $driver_buffers $resized]
-foreach name $movable {
-  set is_movable($name) 1
-}
-set held {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && ![info exists is_movable([$inst getName])]} {
-    $inst setPlacementStatus LOCKED
-    lappend held $inst
+proc legalize_only {names} {
+  foreach name $names {
+    set movable($name) 1
+  }
+  set held {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![info exists movable([$inst getName])]} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
   }
 }
-detailed_placement
-foreach inst $held {
-  $inst setPlacementStatus PLACED
+legalize_only [concat $added $driver_buffers $resized]
+
+# Take back the size of a driver that legalization moved, and give it a
+# strong buffer beside it instead, so that no cell of the base moves
+set reverted {}
+foreach name $resized {
+  set inst [$block findInst $name]
+  lassign $base_place($name) x y orient base_master
+  if {[list {*}[$inst getLocation] [$inst getOrient]] eq [list $x $y $orient]} continue
+  replace_cell $name $base_master
+  $inst setOrient $orient
+  $inst setLocation $x $y
+  lappend reverted $name
+}
+foreach name $reverted {
+  set output [get_pins -of_objects [get_cells $name] -filter "direction == output"]
+  set box [[$block findInst $name] getBBox]
+  set buffer [insert_buffer -buffer_cell $strong -net [get_nets -of_objects $output] \
+    -location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]] \
+    -buffer_name eco_l1_drive_[regsub -all {[][/]} $name _] -net_name eco_l1_0_[regsub -all {[][/]} $name _]]
+  lappend driver_buffers [get_full_name $buffer]
+  set_net_routing -layers $::env(ECO_L1_LAYERS) \
+    [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == output"]]
+}
+set resized [lmap name $resized {expr {$name in $reverted ? [continue] : $name}}]
+if {[llength $reverted]} {
+  puts "ECO: [llength $reverted] sized drivers moved in legalization, taken back and given a buffer"
+  legalize_only [concat $added $driver_buffers]
 }
 check_placement -verbose
+set movable [concat $added $driver_buffers $resized $reverted]
 
 # Reroute every net whose pins moved
 set touched {}
@@ -359,42 +389,7 @@ set markers [route_markers $reports/route_check.rpt]
 puts "ECO: route violations $markers"
 
 # Count the cells that the ECO added, moved, resized or removed
-# Fill and taps hold no logic and are left out.
-set counts [dict create added 0 moved 0 resized 0 removed 0 base 0]
-set seen {}
-foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  if {[regexp {^(FILLER|TAPCELL|DECAP)} $master]} continue
-  set name [$inst getName]
-  if {![info exists base_place($name)]} {
-    dict incr counts added
-    continue
-  }
-  dict set seen $name 1
-  lassign $base_place($name) x y orient base_master
-  if {[list {*}[$inst getLocation] [$inst getOrient]] ne [list $x $y $orient]} {
-    dict incr counts moved
-  }
-  if {$master ne $base_master} {
-    dict incr counts resized
-  }
-}
-foreach name [array names base_place] {
-  if {[regexp {^(FILLER|TAPCELL|DECAP)} [lindex $base_place($name) 3]]} continue
-  dict incr counts base
-  if {![dict exists $seen $name]} {
-    dict incr counts removed
-  }
-}
-set changed [expr {[dict get $counts added] + [dict get $counts moved] + [dict get $counts resized] + [dict get $counts removed]}]
-set limit [expr {int($::env(ECO_CELL_SHARE) * [dict get $counts base])}]
-set file [open $reports/eco_cells.rpt w]
-puts $file [format "%-6s %8s %7s %7s %8s %8s %8s %7s" level base added moved resized removed changed limit]
-puts $file [format "%-6s %8d %7d %7d %8d %8d %8d %7d" vlsq [dict get $counts base] [dict get $counts added] \
-  [dict get $counts moved] [dict get $counts resized] [dict get $counts removed] $changed $limit]
-close $file
-puts "Figure eco_cells base [dict get $counts base] added [dict get $counts added] moved [dict get $counts moved]\
- resized [dict get $counts resized] removed [dict get $counts removed] changed $changed limit $limit"
+count_eco_cells vlsq $reports/eco_cells.rpt
 
 write_db $out/routed.odb
 puts "ECO: wrote $out/routed.odb"
