@@ -347,6 +347,85 @@ group 5 of the testbench.
        2^48 - 1 behind a late store'. ``check_case_elements`` compares each
        range with the reference model, and ``check_program`` each load's
        squash count.
+   * - R18
+     - Both levels held ``scan_en`` by case analysis in both modes, so its
+       transition and its buffer tree were timed in no mode. Stuck-at
+       patterns that shift and capture at 10 ns need the enable to settle
+       at every scan flop within a shift period, through about 500 buffers
+       to slice 7, and the tree to meet slew and capacitance.
+     - medium
+     - The shift constraints leave ``scan_en`` free, so it is timed as an
+       input with its budget and the scan and functional D paths at 10 ns.
+       The functional mode keeps it at 0. Layout times it at eight ``clk``
+       cycles, and the slice's timing views keep it free.
+     - Sign-off's shift mode at both levels (``vlsq_slice_signoff_5``
+       and the top's whole run), and flat timing's ``scan_en`` paths in
+       ``runs/vlsq_route_3.rst``: setup +3,771 ps at SS to the farthest
+       flop in slice 7, hold +24.7 ps at FF.
+   * - R19
+     - The base put four hold buffers (about 140 ps at SS) between
+       ``u_slice2/l1_req_data[38]`` and its port buffer, although the
+       request outputs leave slice flops and meet hold at FF by the
+       clock-to-output alone. Once the ECO moved the pins east, slice 2
+       missed setup by 5.2 ps through them.
+     - high
+     - Hold repair pads only the ends that miss its margin. Its default
+       also padded ends that met it wherever setup slack allowed, which
+       put 102 hold cells on the request outputs.
+     - ``runs/vlsq_route_3.rst``: no hold cell on any request port path,
+       whose hold at FF is +27.4 to +33.5 ps; 3,766 hold cells at the top
+       against 5,418.
+   * - R20
+     - The top's VSS drop was 1.61% against its 1.7% share, and the ECO
+       adds about 1,100 repeaters in the south strip and along the long
+       leg.
+     - medium
+     - The ECO's drop was measured on its own routed database with the
+       sign-off workload before the grid was frozen: VSS stays at 1.614%
+       at slice 5, VDD rises from 0.80% to 0.93% at a repeater near slice
+       5, so the grid is kept.
+     - ``runs/vlsq_eco_1.rst``, and the ``ir`` check of both ECO
+       configurations.
+   * - E1
+     - With the planned repeaters (3, 3, 2, 2, 1, 1, 0, 0) slice 2's
+       requests missed by 5.2 ps through the base's hold buffers, slice 3
+       met by 8.5 ps, and sizing or bypassing those chains would have
+       removed or moved cells.
+     - high
+     - The chains are gone at their cause in the base (R19). The ECO
+       sizes request drivers of slices 0 to 3 in place where the row has
+       room and otherwise adds a strong buffer beside them, and the slice's
+       ECO swaps its request path to SLVT in place.
+     - ``make eco-timing`` (``runs/vlsq_eco_1.rst``): every request path
+       at 50% at SS on extracted wires, by slice, worst and spread. Worst
+       +54.8 ps (slice 1), slice 2 +80.3 ps, slice 3 +109.1 ps.
+   * - E2
+     - The trial counted 888 added cells against 1,574 but left 584
+       resized drivers free to move, some by more than 12 rows; added
+       plus moved came to about 1,472.
+     - high
+     - Every added, moved, resized and removed cell counts once for each
+       kind of change, against 3% of the base's instances. Drivers are
+       sized only in place, and one that legalization moves gets its size
+       and place back.
+     - The goal ``eco_changed_share`` in both ECO configurations, from
+       sign-off's ``cells_added``, ``cells_moved``, ``cells_resized`` and
+       ``cells_removed``. It failed on a copy of the ECO's DEF with 600
+       more cells moved by one site (0.036 against 0.03,
+       ``runs/vlsq_eco_1.rst``).
+   * - E3
+     - The ECO's detailed route can move clock wiring beside the rerouted
+       nets, and sign-off's frozen ``clock_tree`` compares only the tree's
+       cells, places and sinks, so each slice's clock arrival could shift.
+     - high
+     - The clock nets are special while the router runs, so it takes them
+       as fixed shapes.
+     - ``make check-clock-frozen``: every clock net's wires and vias and
+       each slice pin's clock arrival at SS and FF, base against ECO. Its
+       fault target moves one clock wire by a track at each level and
+       weakens a tree buffer above ``u_slice3/clk``, and each fails the
+       check. The cross-level clock check and flat timing run on the ECO
+       revision in ``make own-checks-eco``.
 
 
 Gaps

@@ -47,10 +47,11 @@ Clocks and resets
 The unit has two modes. In functional mode (``func``) ``scan_en`` is 0.
 In shift mode (``shift``) both clocks run at 10 ns and ``scan_en`` is 1.
 The setup uncertainty is 35 ps and the hold uncertainty 8 ps on both clocks
-in both modes. The constraints of each mode hold ``scan_en`` at its value
-by case analysis, so no mode times a change of ``scan_en``. It reaches
-every flop within two ``clk`` periods at the slow corner, so you should
-change it only while the clocks run at the shift period.
+in both modes. The functional constraints hold ``scan_en`` at 0. The shift
+constraints time it as an input with its budget, and it reaches every scan
+flop within 2.1 ns at the slow corner, which fits the shift period but not
+the functional one, so you must change it only while the clocks run at the
+shift period.
 
 Each reset is synchronized into its own clock domain by two flops and then
 used synchronously. No flop in the unit has an asynchronous reset, so the
@@ -980,7 +981,8 @@ mean clock arrival at the slice's registers. Input minimum delays are 0.
      - in
      - 1
      - in 50% (588)
-     - Scan shift enable, held at 0 by the functional constraints
+     - Scan shift enable, held at 0 by the functional constraints and
+       timed in the shift mode
    * - ``scan_in``
      - in
      - 4

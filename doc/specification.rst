@@ -479,10 +479,15 @@ Clocks, resets and modes
 The core clock ``clk`` has a period of 1.176 ns and the register-port
 clock ``reg_clk`` 5.0 ns, asynchronous to it. Only the register port's own
 flops run on ``reg_clk``. The slices see ``clk`` only. In shift mode both
-clocks run at 10 ns with ``scan_en`` at 1. The constraints of each mode,
-at both levels, hold ``scan_en`` at its value by case analysis. It changes
-only between modes, and its tree of about 500 buffers would otherwise
-need more than the 40% budget to reach slice 7.
+clocks run at 10 ns with ``scan_en`` at 1. The functional constraints of
+both levels hold ``scan_en`` at 0 by case analysis. The shift constraints
+leave it free, so that it is timed as an input with its budget (40% at the
+top, 50% at a slice pin) and the scan and functional D paths are both
+timed at 10 ns, as stuck-at patterns shift and capture at that clock. The
+enable then reaches the farthest scan flop in slice 7 2.05 ns after the
+top's port at the slow corner, 3.77 ns inside the shift period
+(``runs/vlsq_route_3.rst``). It would not fit the functional period, and
+it changes only while the clocks run at the shift period.
 
 Each reset is synchronized by a ``vlsq_sync`` in its own domain and then
 used synchronously, because no ASAP7 scan flop has an asynchronous reset.
@@ -705,6 +710,14 @@ The identity outputs of the L1 port later added about 700 cells (12,344
 after synthesis), and the same sizing now gives a die of 76.896 x 77.76 um
 (5,979 um², ``runs/vlsq_route_2.rst``).
 
+The 48% is taken of the synthesized netlist, with every flop counted at the
+size of its scan twin and the two SRAMs included: 2,368.0 um² of cells and
+336.2 um² of SRAM over 0.48 give 5,634 um², and the grid rounds the core up
+to 75.168 x 75.6 um (5,682.7 um², 47.6%). The placed slice, with its port
+buffers and the first repair, fills 50.1% of the core, and the final slice,
+with its clock tree, hold buffers and the repairs after it, 52.6% (the
+placement check of ``vlsq_slice_signoff_5``; ``runs/vlsq_route_3.rst``).
+
 Top outline and channels
 ------------------------
 
@@ -843,10 +856,13 @@ of setup uncertainty.
      - 2,465
 
 In shift mode the same percentages apply to 10 ns. ``scan_en`` is held at
-its value in each mode, so its budget is not timed. At 40%, against the
-slice pin's 50%, it would leave only 118 ps for the 700 um to slice 7. The
-routed top delivers it within two cycles, with 57.1 ps to spare at the
-slow corner (``runs/vlsq_route_1.rst``). Every input is driven by
+0 in the functional mode and timed with its 40% in the shift mode only.
+At the functional period, against the slice pin's 50%, it would leave only
+118 ps for the 700 um to slice 7; at the shift period it meets with 3.77 ns
+to spare at the slow corner and holds by 24.7 ps at the fast one
+(``runs/vlsq_route_3.rst``). Layout times the enable at eight ``clk``
+cycles (9.4 ns), inside the shift period, so that repair builds and mends
+its tree for the shift mode. Every input is driven by
 ``BUFx4_ASAP7_75t_R`` and every output is loaded with 10 fF. A slice's
 flop and a strong buffer take about 95 + 45 = 140 ps at the slow corner.
 
@@ -882,7 +898,8 @@ path, and the slice keeps the rest less the uncertainty.
    * - ``scan_en``, ``scan_in``
      - in 50% (588 ps)
      - A top flop and the wire from the short leg, as for ``rst_n``.
-       ``scan_en`` is held at 0 in the functional mode.
+       ``scan_en`` is held at 0 in the functional mode and timed in the
+       shift mode.
    * - ``verdict_*``, ``oldest_*``, ``elem_credit``
      - out 70% (823 ps)
      - The slice's flop and output buffer need about 140 ps of its 318 ps.
@@ -996,30 +1013,90 @@ with the requests at 50% and the credits at 40%.
      - 312.0
 
 The ECO adds 12 x 59 = 708 cells, 1.4% of the top's 50,547 instances and
-under the 3% that it may add. The slices add none. With the 15 identity
-wires of each slice the same repeater plan adds 888 cells, 1.7% of the
-52,473 instances of the current top (``runs/vlsq_eco_trial_2.rst``). That
-trial missed by 5.2 ps at slice 2, whose request outputs carry hold buffers
-from the base's hold repair. The ECO must size or bypass such chains on
-the request paths, because a further repeater made the miss larger. With RVT repeaters,
-slice 0 gave 18.9 and 40.0 ps in two routes that differed only in the
-timing that the router saw, so its margin is about 20 to 40 ps and no more
-should be counted on.
+under the 3% that it may add. With the 15 identity wires of each slice the
+same repeater plan adds 888 cells (``runs/vlsq_eco_trial_2.rst``). That
+trial missed by 5.2 ps at slice 2, whose request outputs carried hold
+buffers from the base's hold repair. They came from the repair padding
+ends that already met its margin, and the base no longer has them
+(``runs/vlsq_route_3.rst``).
 
-The request leaves slice 0 about 236 ps after the top's mean clock
-arrival, against the 140 ps planned for a flop and a strong buffer. The
-slice's arc from its clock pin to the L1 pin is 333 ps, of which 176 ps is
-its mean clock latency, and the top delivers ``clk`` to the slice pin only
-97 ps ahead of its own mean. The wire to the east edge then takes 327 ps in
-three repeaters and four stretches.
+The ECO revision (``runs/vlsq_eco_1.rst``) keeps the repeater plan. The
+base's request drivers are small port buffers beside the old pins, and in
+the ECO those of slices 0 to 3 drive a long first stretch. Each is sized
+in place to the largest of ``BUFx12f``, ``BUFx8``, ``BUFx6f`` and
+``BUFx4f`` that fits in the free sites to its right (47 drivers), and
+every other one gets a ``BUFx12f_ASAP7_75t_L`` beside it (245 cells), so
+that no cell of the base moves. A small driver left to drive the first
+stretch alone made slice 0 miss by 69.8 ps. The slice's ECO swaps the 116
+cells from each request flop to its pin to their SLVT twins in place. The
+table gives each slice's request ports at 50% at the slow corner (worst
+and spread over its 73 requests) and at the fast corner, and the credits
+at 40%, on the ECO's extracted wires.
 
-The base drives 336 of the 464 request ports through chains of hold
-buffers. The ECO may not remove cells, so it sizes the last buffer of each
-chain up to ``BUFx12f_ASAP7_75t_L``, and its sign-off must list these cells
-as exceptions in its frozen table. The L1 wires of slices 0 and 1 run in
-the south strip, so M6 over those slices' south halves stays almost empty.
-The reservation is kept, because the north buses use at most 36% of M6
-over those slices and would gain nothing from it.
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 18 18 18 18
+
+   * - Slice
+     - Repeaters per wire
+     - Request setup (ps)
+     - Spread (ps)
+     - Request hold (ps)
+     - Credit setup (ps)
+   * - 0
+     - 3
+     - 63.9
+     - 52.1
+     - 180.7
+     - 85.6
+   * - 1
+     - 3
+     - 54.8
+     - 85.6
+     - 175.2
+     - 102.4
+   * - 2
+     - 2
+     - 80.3
+     - 96.0
+     - 155.3
+     - 126.6
+   * - 3
+     - 2
+     - 109.1
+     - 81.3
+     - 137.7
+     - 170.8
+   * - 4
+     - 1
+     - 102.5
+     - 100.9
+     - 111.7
+     - 160.7
+   * - 5
+     - 1
+     - 159.2
+     - 74.5
+     - 85.1
+     - 245.7
+   * - 6
+     - 0
+     - 207.2
+     - 49.8
+     - 67.7
+     - 248.3
+   * - 7
+     - 0
+     - 278.7
+     - 31.9
+     - 41.7
+     - 297.5
+
+The L1 wires of slices 0 and 1 run in the south strip, so M6 over those
+slices' south halves stays empty. Over slice 7's south half M6 carries 297
+wires on average and 405 at most, 58% and 79% of its 511 tracks. The
+reservation is kept, because the north buses use at most 43% of M6 over
+those slices and would gain nothing from it.
 
 
 ECO revision
@@ -1027,16 +1104,42 @@ ECO revision
 
 The ECO revision moves the L1 request and credit pins to the east end of
 the long leg and raises the writeback input budget and the L1 request
-output budget to 50%. It is a script on the routed databases. The clock
-trees of both levels, the macros, the slice placement and all other pins
-are frozen. It may add or move data cells, up to 3% of each level's
-instances, and must stay equivalent to the frozen RTL. The base is built
-for it: the writeback ports are registered before the tag match, every
-``l1_req<i>_*`` pin is driven straight from a slice flop through a strong
-buffer at the slice's south edge, ``l1_credit`` is registered at the
-slice's south edge, and M6 is kept free as described above. In the trial
-the writeback ports meet 50% with 194.9 ps to spare, and hold at the fast
-corner is unchanged at 10.3 ps.
+output budget to 50%. It is a script on the routed databases of both
+levels (``make eco``): ``flow/eco/slice_eco.tcl`` for the slice and
+``flow/eco/eco.tcl`` for the top, with the constraints of the revision
+patched from the base's by ``eco/constraints.patch``. The clock trees of
+both levels, the macros, the slice placement and all other pins are
+frozen, and the result must stay equivalent to the frozen RTL.
+
+Each level may change up to 3% of its base instances. Every cell that the
+ECO adds, moves, resizes or removes counts once for each kind of change,
+so a cell sized and moved counts twice. Fill, taps and decap count as
+none. Sign-off holds each level to this with the goal
+``eco_changed_share``, made of its ``cells_added``, ``cells_moved``,
+``cells_resized`` and ``cells_removed`` over the base's instance count. The
+top changes 1,180 cells (1,133 added, 47 resized) of 49,530, 2.4%, and the
+slice 116 (resized) of 14,405, 0.8%.
+
+The router keeps the clock wiring: the ECO marks every clock net special
+while the touched nets are routed, so that the router takes them as fixed
+shapes, and makes them plain again after. ``make check-clock-frozen``
+compares every clock net's wires and each slice pin's clock arrival with
+the base.
+
+The slice keeps its partition budgets in the ECO revision. Its requests
+leave at 80% (235 ps after the mean clock arrival), which leaves the top
+50% less that, 353 ps, for the wire to the east edge and its repeaters.
+The base is built for the ECO: the writeback ports are registered before
+the tag match, every ``l1_req<i>_*`` pin is driven from a slice flop
+through a strong buffer at the slice's south edge, ``l1_credit`` is
+registered at the slice's south edge, and M6 is kept free as described
+above. The writeback ports meet 50% with 216.4 ps to spare.
+
+The revision's static drop was measured on its own database with the
+sign-off workload before the base's grid was frozen: VSS stays at 1.614%
+at slice 5, VDD rises from 0.80% to 0.93% at a repeater near slice 5, and
+the power from 121.1 to 122.5 mW (``runs/vlsq_eco_1.rst``). Both stay
+within the top's 1.7% share, so the grid is unchanged.
 
 
 Ordering models
@@ -1113,6 +1216,8 @@ what sign-off sees only one level at a time.
   in both modes at the slow and fast corners. Its first run met hold
   everywhere and setup on every path except ``scan_en``, which the
   functional constraints now hold at 0 (``runs/vlsq_flat_timing_1.rst``).
+  In the shift mode it also reports the paths from ``scan_en`` to the top's
+  and to the slices' scan flops.
 
 ``make check-own-faults`` plants a fault in a copy of each check's input
 (a control flop without reset, a broken chain, a slice clocked from a leaf

@@ -39,3 +39,6 @@ vlsq_eco_trial_2,vlsq,eco trial (identity pins),-0.0052,-0.020,0.0106,,0,,52c515
 vlsq_eco_trial_2,vlsq,eco trial (three repeaters at slice 2; dropped),-0.0229,-0.101,0.0106,,0,,52c5158
 vlsq_signoff_2,vlsq,signoff FAIL (stale pending rows only),0.0903,0.000,0.0108,,0,7569,dacaa82
 vlsq_signoff_3,vlsq,signoff PASS,0.0903,0.000,0.0108,,0,7569,899f92f
+vlsq_route_3,vlsq_slice,final (flow),0.0506,0.000,0.0092,0,0,2989,1b6b152
+vlsq_route_3,vlsq,final (flow; no hold cells on the L1 request ports),0.0649,0.000,0.0047,0,0,55448,1b6b152
+vlsq_slice_signoff_5,vlsq_slice,signoff PASS,0.0623,0.000,0.0082,0,0,2623,01e6646
