@@ -176,6 +176,7 @@ check-flow-faults: place-slice
 
 # Own checks: SLVT share and the floorplan targets
 FLOORPLAN_CHECK = scripts/check_floorplan.py --lef $(CELL_LEFS) $(MACRO_LEFS) --utilization $(SLICE_UTILIZATION) \
+  --synth-def $(SLICE_DIR)/floorplan.def \
   --halo $(SLICE_MACRO_HALO) --slice-layers $(SLICE_ROUTING_LAYERS) --top-layers $(TOP_ROUTING_LAYERS)
 
 check-slvt-slice: place-slice

@@ -713,7 +713,9 @@ after synthesis), and the same sizing now gives a die of 76.896 x 77.76 um
 The 48% is taken of the synthesized netlist, with every flop counted at the
 size of its scan twin and the two SRAMs included: 2,368.0 um² of cells and
 336.2 um² of SRAM over 0.48 give 5,634 um², and the grid rounds the core up
-to 75.168 x 75.6 um (5,682.7 um², 47.6%). The placed slice, with its port
+to 75.168 x 75.6 um (5,682.7 um², 47.6%, or 48.1% with the 990 taps that
+the floorplan adds, which ``make check-floorplan`` holds to 48% +- 2). The
+placed slice, with its port
 buffers and the first repair, fills 50.1% of the core, and the final slice,
 with its clock tree, hold buffers and the repairs after it, 52.6% (the
 placement check of ``vlsq_slice_signoff_5``; ``runs/vlsq_route_3.rst``).

@@ -111,6 +111,8 @@ class Report:
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--synth-def", required=True,
+                        help="the floorplan's DEF, whose synthesized cells the utilization counts")
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--utilization", type=float, required=True, help="target as a share, 0.48")
     parser.add_argument("--tolerance", type=float, default=0.02)
@@ -132,15 +134,35 @@ def main():
             max(row[2] for row in rows), max(row[1] for row in rows) + 0.27)
     core_area = (core[2] - core[0]) * (core[3] - core[1])
 
-    # Utilization: cells, taps and macros over the core
-    unknown = sorted({master for _, master, _ in design["components"] if master not in sizes})
-    used = sum(sizes[master][0] * sizes[master][1] for _, master, _ in design["components"]
-               if master in sizes and not master.startswith(PHYSICAL))
+    # Utilization: the synthesized cells, each flop at its scan twin's size,
+    # the taps and the macros over the core, as the specification defines
+    # it; the placed share is printed beside it
+    def used_area(components):
+        unknown = set()
+        used = 0.0
+        for _, master, _ in components:
+            if master.startswith(PHYSICAL):
+                continue
+            twin = re.sub(r"^DFFHQNx(\d)_ASAP7_75t_(\w+)$", r"SDFHx\1_ASAP7_75t_\2", master)
+            if twin not in sizes:
+                unknown.add(master)
+                continue
+            used += sizes[twin][0] * sizes[twin][1]
+        return used, sorted(unknown)
+
+    try:
+        synthesized = read_def(args.synth_def)
+    except (OSError, AttributeError) as error:
+        print(f"FAIL cannot read the floorplan: {error}")
+        return 1
+    used, unknown = used_area(synthesized["components"])
+    placed, unknown_placed = used_area(design["components"])
     share = used / core_area
-    problems = [f"no size for {', '.join(unknown[:5])}"] if unknown else []
+    problems = [f"no size for {', '.join((unknown + unknown_placed)[:5])}"] if unknown or unknown_placed else []
     if abs(share - args.utilization) > args.tolerance:
         problems.append(f"{100 * share:.1f}% against {100 * args.utilization:.0f}%")
-    print(f"  utilization {100 * share:.1f}% of a {core[2] - core[0]:.2f} x {core[3] - core[1]:.2f} um core")
+    print(f"  utilization {100 * share:.1f}% synthesized, {100 * placed / core_area:.1f}% placed, "
+          f"of a {core[2] - core[0]:.2f} x {core[3] - core[1]:.2f} um core")
     report.check(f"utilization {100 * args.utilization:.0f}% +- {100 * args.tolerance:.0f}", problems)
 
     # SRAMs: turned R0 against the east edge, pins facing the logic
