@@ -1228,8 +1228,10 @@ of the top's tree) and expects the check to fail.
 RTL freeze
 ==========
 
-The RTL is frozen at the tag ``rtl-freeze``. From there on, a change to
+The RTL was frozen at commit ``ab2596f``. From there on, a change to
 ``rtl/`` needs a reason from a report, a review or a failing test, and the
-commit that makes it names that reason. The ECO revision leaves the frozen
-RTL as it is, and any change that it needs is a patch in ``eco/`` that the
-make flow applies to a copy.
+commit that makes it names that reason. The six cases of the plan's second
+review changed it in commits ``62d6b6c`` and ``52c5158``, and the RTL has
+not changed since. The ECO revision leaves the RTL as it is. It needs no
+RTL change, and any that it did would be a patch in ``eco/`` that the make
+flow applies to a copy, as its constraints are.

@@ -45,6 +45,14 @@ from = ["rst_n", "reg_rst_n"]
 modes = ["func"]
 reason = "asserted asynchronously by the system; each has a two-flop synchronizer in its own domain"
 
+# raw resets in the shift mode, where scan_en is timed and the scan muxes
+# leave the synchronizers' reset paths in the analysis
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "reg_rst_n"]
+modes = ["shift"]
+reason = "the shift mode no longer holds scan_en, so each raw reset reaches its two-flop synchronizer through the scan mux as in the functional mode; the system asserts it asynchronously and releases it before shifting starts"
+
 # register-port handshake
 [[crossing]]
 scheme = "synchroniser"
