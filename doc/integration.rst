@@ -36,11 +36,15 @@ differs from the base in two points only:
 
 Every other pin and budget, the clock trees of both levels, the SRAMs and
 the placement of the slices stay as in the base. The function does not
-change, and both revisions must be equivalent to the same frozen RTL. To
-carry the L1 wires east, the ECO opens the M6 that the base keeps free over
-the south strip and the south half of the slices, routes the wires at
-minimum width on M4 to M7 and adds repeaters in the channels between the
-slices. It may add or move data cells, up to 3% of each level's instances.
+change, and both revisions are equivalent to the same frozen RTL. To carry
+the L1 wires east, the ECO opens the M6 that the base keeps free over the
+south strip and the south half of the slices, routes the wires at minimum
+width on M4 to M7, adds ``BUFx12f_ASAP7_75t_L`` repeaters in the channels
+between the slices (three in each wire of slices 0 and 1, two for slices 2
+and 3, one for slices 4 and 5), and sizes or buffers the request drivers
+of slices 0 to 3. Inside each slice it swaps the cells of the request path
+to their SLVT twins in place. It changes 1,180 of the top's 49,530 cells
+and 116 of the slice's 14,405, within the 3% that each level may change.
 The slice keeps its pins and its budgets in the ECO revision, because they
 were set for the ECO from the start (the vlsq specification, section Slice
 partition budgets).
@@ -55,23 +59,32 @@ partition budgets).
      - Run
    * - Base
      - ``vlsq_slice``
-     - SIGNOFF PASS, 27 checks. Setup +74.0 ps at SS, hold +9.2 ps at FF.
-     - ``vlsq_slice_signoff_4``
+     - SIGNOFF PASS, 29 checks. Setup +62.3 ps at SS, hold +8.2 ps at FF.
+     - ``vlsq_slice_signoff_5``
    * - Base
      - ``vlsq``
-     - SIGNOFF PASS, 29 checks. Setup +90.3 ps at SS, hold +10.8 ps at FF.
-     - ``vlsq_signoff_3``, with its figures recorded in ``vlsq_signoff_2``
+     - Not signed off at the current commit. Its last whole run passed
+       every check that it reached but the shift mode's crossings (a
+       configuration entry, since added); setup +74.6 ps at SS, hold +6.2
+       ps at FF.
+     - ``vlsq_signoff_4``
    * - Base
      - Both, flat
-     - Setup +70.7 ps at SS, hold +9.9 ps at FF, with both levels' SPEF.
-     - ``vlsq_route_2``
+     - Setup +50.6 ps at SS, hold +4.2 ps at FF, with both levels' SPEF.
+     - ``vlsq_route_3``
    * - ECO
-     - Both
-     - Not built yet. A trial of its L1 change on the base met at every
-       slice except slice 2, whose request paths carry the base's hold
-       buffers, which the ECO script must size or bypass.
-     - ``vlsq_eco_trial_2``
-
+     - ``vlsq_slice_eco``
+     - SLICE_ECO_STATE
+     - ``vlsq_slice_eco_signoff_1``
+   * - ECO
+     - ``vlsq_eco``
+     - ECO_STATE
+     - ``vlsq_eco_signoff_1``
+   * - ECO
+     - Both, flat
+     - Setup +49.9 ps at SS, hold +4.7 ps at FF. Every request path meets
+       its 50% at SS, by +54.8 ps at worst (slice 1).
+     - ``vlsq_eco_1``
 
 Outline
 =======
@@ -236,7 +249,7 @@ ECO revision
 
 The west edge and the notch's west edge are as in the base. The south edge
 carries no pins, and the 592 L1 pins stand on the east edge instead. They
-follow the pin placement of the ECO trial (``vlsq_eco_trial_2``):
+follow this rule:
 
 * Group 0 is lowest and group 7 highest. Within a group the order is
   ``l1_req<i>_valid``, ``l1_req<i>_data[0]`` to ``[56]``,
@@ -259,39 +272,40 @@ follow the pin placement of the ECO trial (``vlsq_eco_trial_2``):
    * - L1 group 0
      - 74
      - M6 and M4, alternating
-     - About y 2.0 to 7.3
+     - y 2.000 to 7.308 (pin centres)
    * - L1 group 1
      - 74
      - M6 and M4
-     - About y 7.4 to 12.7
+     - y 7.376 to 12.684 (pin centres)
    * - L1 group 2
      - 74
      - M6 and M4
-     - About y 12.8 to 18.1
+     - y 12.752 to 18.108 (pin centres)
    * - L1 group 3
      - 74
      - M6 and M4
-     - About y 18.2 to 23.5
+     - y 18.192 to 23.484 (pin centres)
    * - L1 group 4
      - 74
      - M6 and M4
-     - About y 23.6 to 28.9
+     - y 23.568 to 28.860 (pin centres)
    * - L1 group 5
      - 74
      - M6 and M4
-     - About y 28.9 to 34.3
+     - y 28.944 to 34.284 (pin centres)
    * - L1 group 6
      - 74
      - M6 and M4
-     - About y 34.4 to 39.7
+     - y 34.384 to 39.660 (pin centres)
    * - L1 group 7
      - 74
      - M6 and M4
-     - About y 39.8 to 45.0
+     - y 39.760 to 45.036 (pin centres)
 
-The ranges follow from the rule above and the base's M8 straps, which lie
-every 5.4 um, alternating VDD and VSS. The ECO revision's abstract gives
-the exact places. Your L1 banks connect from the south under each slice in
+The ranges are those of the ECO revision's layout (``vlsq_eco_1``). They
+follow from the rule above and the base's M8 straps, which lie every 5.4
+um, alternating VDD and VSS, and the ECO revision's abstract gives every
+pin's place. Your L1 banks connect from the south under each slice in
 the base revision, and at the southeast end of the long leg in the ECO
 revision.
 
@@ -680,18 +694,24 @@ up to those pins comes on top of the figures below.
    * - Figure
      - Value
      - Run
-   * - Static drop at the top, VDD
+   * - Static drop at the top, VDD, base
      - 0.80% (limit 1.7%)
-     - ``vlsq_signoff_2``
-   * - Static drop at the top, VSS
-     - 1.61% at ``u_slice5`` (limit 1.7%)
-     - ``vlsq_signoff_2``
+     - ``vlsq_eco_1``
+   * - Static drop at the top, VSS, base
+     - 1.614% at ``u_slice5`` (limit 1.7%)
+     - ``vlsq_eco_1``
+   * - Static drop at the top, VDD, ECO
+     - 0.93% at a repeater near slice 5 (limit 1.7%)
+     - ``vlsq_eco_1``
+   * - Static drop at the top, VSS, ECO
+     - 1.614% at ``u_slice5`` (limit 1.7%)
+     - ``vlsq_eco_1``
    * - Static drop inside a slice, VDD and VSS
      - 0.62% and 0.64% (limit 0.8%)
-     - ``vlsq_slice_signoff_4``
+     - ``vlsq_slice_signoff_5``
    * - Power in the workload, at TT
-     - 121.3 mW, each slice at 13.65 mW
-     - ``vlsq_signoff_2``
+     - base 121.1 mW, ECO 122.5 mW, each slice at 13.67 mW
+     - ``vlsq_eco_1``
 
 The worst drops of both levels, both on VSS, add up to 2.25% of 0.7 V
 (15.8 mV), within the unit's limit of 2.5% (17.5 mV). The drop analysis
