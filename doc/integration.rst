@@ -74,12 +74,13 @@ partition budgets).
      - ``vlsq_route_3``
    * - ECO
      - ``vlsq_slice_eco``
-     - SLICE_ECO_STATE
+     - SIGNOFF PASS, 29 checks. Setup +62.3 ps at SS, hold +7.6 ps at FF,
+       116 cells swapped in place (0.8%).
      - ``vlsq_slice_eco_signoff_1``
    * - ECO
      - ``vlsq_eco``
-     - ECO_STATE
-     - ``vlsq_eco_signoff_1``
+     - Not signed off yet.
+     - ``vlsq_eco_1``
    * - ECO
      - Both, flat
      - Setup +49.9 ps at SS, hold +4.7 ps at FF. Every request path meets
