@@ -175,3 +175,16 @@ HANDOFF_BASE_DEPS := gds-top gds-slice
 HANDOFF_ECO_DEPS := gds-eco eco-slice-gds
 HANDOFF_ECO_TOP_FUNC_SDC := $(ECO_TOP_SDC)
 HANDOFF_ECO_TOP_SHIFT_SDC := $(ECO_TOP_SHIFT_SDC)
+
+# Picture of the routed ECO revision, small, for the documents
+ECO_ROUTED_IMAGE := doc/images/vlsq_eco_routed.png
+
+.PHONY: image-eco
+image-eco: final-eco
+	@$(STAGE) --name $@ --stamp $(ECO_TOP_DIR)/image_routed.sha --log $(ECO_TOP_DIR)/image_routed.log \
+	  --inputs $(ECO_TOP_DIR)/final.def $(ECO_SLICE_VIEWS)/vlsq_slice.lef flow/top/picture.tcl \
+	  --settings "$(TOP_ROUTED_IMAGE_WIDTH)" --outputs $(ECO_ROUTED_IMAGE) -- \
+	  bash -c 'mkdir -p $(dir $(ECO_ROUTED_IMAGE)) && \
+	    QT_QPA_PLATFORM=offscreen SLICE_VIEWS=$(ECO_SLICE_VIEWS) IMAGE_DEF=$(ECO_TOP_DIR)/final.def \
+	    IMAGE_FILE=$(ECO_TOP_DIR)/routed.png IMAGE_WIDTH=2400 $(OPENROAD) -exit flow/top/picture.tcl && \
+	    test -s $(ECO_TOP_DIR)/routed.png && convert $(ECO_TOP_DIR)/routed.png -resize $(TOP_ROUTED_IMAGE_WIDTH)x $(ECO_ROUTED_IMAGE)'
