@@ -14,9 +14,12 @@ ECO_REPEATERS := 3 3 2 2 1 1 0 0
 ECO_REPEATER_CELL := BUFx12f_ASAP7_75t_L
 ECO_L1_LAYERS := M4-M7
 
-# slices whose request drivers are sized up in place, and the sizes to
-# try, largest first
-ECO_DRIVER_SLICES := 0 1 2 3
+# slices whose request drivers are sized up in place, or given a strong
+# buffer where the row has no room, and the sizes to try, largest first.
+# Slices 0 to 3 drive a long first stretch, and slices 6 and 7 drive the
+# whole way to the east edge with no repeater; a BUFx2 left there broke
+# the 320 ps slew limit.
+ECO_DRIVER_SLICES := 0 1 2 3 6 7
 ECO_DRIVER_CELLS := BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L
 
 # cells that the ECO may add, move, size or remove, as a share of each

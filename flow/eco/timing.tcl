@@ -61,6 +61,12 @@ report_checks -corner slow -path_delay max -from [get_ports {wb0_* wb1_*}] -fiel
   -digits 1 > $reports/writeback_$label.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical_$label.rpt
 
+# Count the pins over a slew, capacitance or fanout limit
+set file [open $reports/electrical_$label.rpt]
+set violators [regexp -all {\(VIOLATED\)} [read $file]]
+close $file
+puts "Figure $label electrical_violators $violators"
+
 # Report the whole design
 report_design_area
 foreach corner {slow fast} {
@@ -68,3 +74,6 @@ foreach corner {slow fast} {
     [worst_slack -corner $corner -max] [total_negative_slack -corner $corner -max] [worst_slack -corner $corner -min]]
 }
 puts [format "Figure %s writeback_setup_ps %.1f" $label [port_slack [get_ports {wb0_* wb1_*}] max slow -from]]
+if {$violators > 0} {
+  fail "$violators pins over an electrical limit, in $reports/electrical_$label.rpt"
+}
