@@ -377,8 +377,8 @@ group 5 of the testbench.
        against 5,418.
    * - R20
      - The top's VSS drop was 1.61% against its 1.7% share, and the ECO
-       adds about 1,100 repeaters in the south strip and along the long
-       leg.
+       adds about 900 repeaters and 400 driver buffers in the south strip
+       and along the long leg.
      - medium
      - The ECO's drop was measured on its own routed database with the
        sign-off workload before the grid was frozen: VSS stays at 1.614%
@@ -393,12 +393,12 @@ group 5 of the testbench.
        removed or moved cells.
      - high
      - The chains are gone at their cause in the base (R19). The ECO
-       sizes request drivers of slices 0 to 3 in place where the row has
-       room and otherwise adds a strong buffer beside them, and the slice's
-       ECO swaps its request path to SLVT in place.
+       sizes request drivers of slices 0 to 3, 6 and 7 in place where the
+       row has room and otherwise adds a strong buffer beside them, and the
+       slice's ECO swaps its request path to SLVT in place.
      - ``make eco-timing`` (``runs/vlsq_eco_1.rst``): every request path
        at 50% at SS on extracted wires, by slice, worst and spread. Worst
-       +54.8 ps (slice 1), slice 2 +80.3 ps, slice 3 +109.1 ps.
+       +56.8 ps (slice 0), slice 2 +96.8 ps, slice 3 +113.2 ps.
    * - E2
      - The trial counted 888 added cells against 1,574 but left 584
        resized drivers free to move, some by more than 12 rows; added

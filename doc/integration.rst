@@ -42,9 +42,10 @@ south strip and the south half of the slices, routes the wires at minimum
 width on M4 to M7, adds ``BUFx12f_ASAP7_75t_L`` repeaters in the channels
 between the slices (three in each wire of slices 0 and 1, two for slices 2
 and 3, one for slices 4 and 5), and sizes or buffers the request drivers
-of slices 0 to 3. Inside each slice it swaps the cells of the request path
-to their SLVT twins in place. It changes 1,180 of the top's 49,530 cells
-and 116 of the slice's 14,405, within the 3% that each level may change.
+of slices 0 to 3, 6 and 7. Inside each slice it swaps the cells of the
+request path to their SLVT twins in place. It changes 1,326 of the top's
+49,530 cells and 116 of the slice's 14,405, within the 3% that each level
+may change.
 The slice keeps its pins and its budgets in the ECO revision, because they
 were set for the ECO from the start (the vlsq specification, section Slice
 partition budgets).
@@ -83,8 +84,8 @@ partition budgets).
      - ``vlsq_eco_1``
    * - ECO
      - Both, flat
-     - Setup +49.9 ps at SS, hold +4.7 ps at FF. Every request path meets
-       its 50% at SS, by +54.8 ps at worst (slice 1).
+     - Every request path meets its 50% at SS, by +56.8 ps at worst
+       (slice 0), on the ECO's extracted wires.
      - ``vlsq_eco_1``
 
 Outline

@@ -1024,12 +1024,13 @@ ends that already met its margin, and the base no longer has them
 
 The ECO revision (``runs/vlsq_eco_1.rst``) keeps the repeater plan. The
 base's request drivers are small port buffers beside the old pins, and in
-the ECO those of slices 0 to 3 drive a long first stretch. Each is sized
-in place to the largest of ``BUFx12f``, ``BUFx8``, ``BUFx6f`` and
-``BUFx4f`` that fits in the free sites to its right (47 drivers), and
-every other one gets a ``BUFx12f_ASAP7_75t_L`` beside it (245 cells), so
-that no cell of the base moves. A small driver left to drive the first
-stretch alone made slice 0 miss by 69.8 ps. The slice's ECO swaps the 116
+the ECO those of slices 0 to 3 drive a long first stretch, and those of
+slices 6 and 7 the whole way to the east edge. Each of these is sized in
+place to the largest of ``BUFx12f``, ``BUFx8``, ``BUFx6f`` and ``BUFx4f``
+that fits in the free sites to its right (71 drivers), and every other
+one gets a ``BUFx12f_ASAP7_75t_L`` beside it (367 cells), so that no cell
+of the base moves. A small driver left to drive the first stretch alone
+made slice 0 miss by 69.8 ps, and at slice 6 broke the 320 ps slew limit. The slice's ECO swaps the 116
 cells from each request flop to its pin to their SLVT twins in place. The
 table gives each slice's request ports at 50% at the slow corner (worst
 and spread over its 73 requests) and at the fast corner, and the credits
@@ -1047,52 +1048,52 @@ at 40%, on the ECO's extracted wires.
      - Credit setup (ps)
    * - 0
      - 3
-     - 63.9
-     - 52.1
-     - 180.7
-     - 85.6
+     - 56.8
+     - 66.4
+     - 178.5
+     - 66.4
    * - 1
      - 3
-     - 54.8
-     - 85.6
-     - 175.2
-     - 102.4
+     - 79.6
+     - 61.4
+     - 162.1
+     - 79.2
    * - 2
      - 2
-     - 80.3
-     - 96.0
-     - 155.3
-     - 126.6
+     - 96.8
+     - 69.6
+     - 155.8
+     - 108.1
    * - 3
      - 2
-     - 109.1
-     - 81.3
-     - 137.7
-     - 170.8
+     - 113.2
+     - 80.1
+     - 130.8
+     - 181.9
    * - 4
      - 1
-     - 102.5
-     - 100.9
-     - 111.7
-     - 160.7
+     - 122.6
+     - 67.3
+     - 119.3
+     - 219.3
    * - 5
      - 1
-     - 159.2
-     - 74.5
-     - 85.1
-     - 245.7
+     - 157.9
+     - 70.0
+     - 92.1
+     - 227.6
    * - 6
      - 0
-     - 207.2
-     - 49.8
-     - 67.7
-     - 248.3
+     - 277.4
+     - 51.2
+     - 51.3
+     - 243.8
    * - 7
      - 0
-     - 278.7
-     - 31.9
-     - 41.7
-     - 297.5
+     - 311.7
+     - 46.4
+     - 27.6
+     - 287.2
 
 The L1 wires of slices 0 and 1 run in the south strip, so M6 over those
 slices' south halves stays empty. Over slice 7's south half M6 carries 297
@@ -1119,7 +1120,7 @@ so a cell sized and moved counts twice. Fill, taps and decap count as
 none. Sign-off holds each level to this with the goal
 ``eco_changed_share``, made of its ``cells_added``, ``cells_moved``,
 ``cells_resized`` and ``cells_removed`` over the base's instance count. The
-top changes 1,180 cells (1,133 added, 47 resized) of 49,530, 2.4%, and the
+top changes 1,326 cells (1,255 added, 71 resized) of 49,530, 2.7%, and the
 slice 116 (resized) of 14,405, 0.8%.
 
 The router keeps the clock wiring: the ECO marks every clock net special

@@ -6,7 +6,7 @@ ECO revision on the rebuilt base
 (``flow/eco/eco.tcl``) on ``build/vlsq/final.odb``, its final database and
 GDS, and ``make eco-timing``, which times the request paths of every slice
 at the revised budgets, base and ECO each on its own extracted wires. The
-revision that sign-off judges is the one at commit ``c9a77ca``; four runs
+revision that sign-off judges is run 6, at commit ``59dcc7a``; the runs
 before it decided its form.
 
 Runs
@@ -26,6 +26,8 @@ Runs
     no room                                                                  moved, 51 resized)
 5   As 4, a driver that legalization moved taken      clean     +54.8 ps     1,180 (1,133 added, 47
     back, and the slice's request path in SLVT                               resized)
+6   As 5, with the drivers of slices 6 and 7 sized    clean     +56.8 ps     1,326 (1,255 added, 71
+    or buffered too                                                          resized)
 ==  ================================================  ========  ===========  ===========================
 
 Run 1 met timing but changed 1,989 cells: the legalizer moved 517 of the
@@ -52,28 +54,38 @@ Run 5 gives such a driver its size and place back and a buffer beside it,
 and swaps the 116 cells from each of the slice's request flops to its pin
 to their SLVT twins in place. Sign-off's ``--only placement,frozen`` passes
 on both levels of run 5 (16 of 16 frozen items at the slice, with the
-592 L1 pins excepted at the top).
+592 L1 pins excepted at the top). The top's first whole run on run 5 then
+failed the slew limit on two request ports of slice 6, whose ``BUFx2``
+drivers drove the whole way to the east edge with no repeater::
+
+   fail slew/func/SS: 2 pins over; worst output6711/Y 0.3277 ns (at most 0.32), output6672/Y 0.3268 ns (at most 0.32)
+
+Every other check that it had reached passed (frozen, equivalence, LVS,
+crossings, slack and the rest). Run 6 sizes or buffers the drivers of
+slices 6 and 7 too, and ``make eco-timing`` now fails on any pin over an
+electrical limit.
 
 Request paths (E1)
 ------------------
 
-Run 5, from ``make eco-timing``, every request path at 50% and the credits
+Run 6, from ``make eco-timing``, every request path at 50% and the credits
 at 40%, on extracted wires. "Base" is the base's database timed at the
 same budgets, with its pins still on the south edge::
 
    eco    slice     req_setup_ps  req_best_ps    spread_ps  req_hold_ps credit_setup_ps
-   eco    u_slice0          63.9        116.0         52.1        180.7            85.6
-   eco    u_slice1          54.8        140.4         85.6        175.2           102.4
-   eco    u_slice2          80.3        176.2         96.0        155.3           126.6
-   eco    u_slice3         109.1        190.5         81.3        137.7           170.8
-   eco    u_slice4         102.5        203.4        100.9        111.7           160.7
-   eco    u_slice5         159.2        233.7         74.5         85.1           245.7
-   eco    u_slice6         207.2        257.0         49.8         67.7           248.3
-   eco    u_slice7         278.7        310.6         31.9         41.7           297.5
+   eco    u_slice0          56.8        123.2         66.4        178.5            66.4
+   eco    u_slice1          79.6        140.9         61.4        162.1            79.2
+   eco    u_slice2          96.8        166.3         69.6        155.8           108.1
+   eco    u_slice3         113.2        193.3         80.1        130.8           181.9
+   eco    u_slice4         122.6        189.8         67.3        119.3           219.3
+   eco    u_slice5         157.9        227.9         70.0         92.1           227.6
+   eco    u_slice6         277.4        328.7         51.2         51.3           243.8
+   eco    u_slice7         311.7        358.1         46.4         27.6           287.2
    base   u_slice0         328.2        337.2          9.1         33.1           406.3
 
+No pin is over a slew, capacitance or fanout limit.
 The writeback inputs meet their 50% with 216.4 ps to spare. The whole
-design's worst setup at SS is +54.8 ps and hold at FF +4.7 ps, both as in
+design's worst setup at SS is +56.8 ps and hold at FF +4.7 ps, both as in
 the base apart from the request paths. M6 over slice 7's south half
 carries 297 wires on average and 405 at most (58% and 79% of 511 tracks).
 
@@ -87,7 +99,7 @@ once for each kind of change, against the base's instances:
 ==========  ======  =====  =====  =======  =======  =======  =====
 Level       Base    Added  Moved  Resized  Removed  Changed  Limit
 ==========  ======  =====  =====  =======  =======  =======  =====
-vlsq        49,530  1,133  0      47       0        1,180    1,485
+vlsq        49,530  1,255  0      71       0        1,326    1,485
 vlsq_slice  14,405  0      0      116      0        116      432
 ==========  ======  =====  =====  =======  =======  =======  =====
 
@@ -106,7 +118,7 @@ the top), so that it takes them as fixed shapes.
 ``make check-clock-frozen`` compares the clock nets' wires and vias
 exactly, and each slice pin's clock arrival at SS and FF, base against
 ECO, each database extracted in its own session. On run 5 (``make
-own-checks-eco``)::
+own-checks-eco``; run 6 is recorded in the sign-off record)::
 
    PASS clock wiring: 346 nets and 30967 shapes as in the base          (slice)
    PASS clock wiring: 400 nets and 73219 shapes as in the base          (top)
