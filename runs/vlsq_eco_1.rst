@@ -117,8 +117,8 @@ The ECO makes every clock net special while the router runs (400 nets at
 the top), so that it takes them as fixed shapes.
 ``make check-clock-frozen`` compares the clock nets' wires and vias
 exactly, and each slice pin's clock arrival at SS and FF, base against
-ECO, each database extracted in its own session. On run 5 (``make
-own-checks-eco``; run 6 is recorded in the sign-off record)::
+ECO, each database extracted in its own session. On run 6 (``make
+own-checks-eco``), as on run 5::
 
    PASS clock wiring: 346 nets and 30967 shapes as in the base          (slice)
    PASS clock wiring: 400 nets and 73219 shapes as in the base          (top)
@@ -136,12 +136,12 @@ fails the check. ``make check-clock-frozen-faults`` on run 5::
 
 and the same wire fault fails the slice's clock wiring.
 
-The other own checks of the revision (``make own-checks-eco``) pass on its
-netlists and parasitics: the four-state reset check of both netlists, the
-scan flush of all nine chains (4,976 or 4,977 flops, and 49), the clock
-check at SS, TT and FF (every flop within 58.8 ps of the mean), and flat
-timing across both levels, +49.9 ps setup at SS and +4.7 ps hold at FF in
-the functional mode.
+The other own checks of the revision (``make own-checks-eco``) pass on
+run 6's netlists and parasitics: the four-state reset check of both
+netlists, the scan flush of all nine chains (4,976 or 4,977 flops, and
+49), the clock check at SS, TT and FF (every flop within 58.8 ps of the
+mean, skew 32.6 ps at SS), and flat timing across both levels, +50.6 ps
+setup at SS and +4.7 ps hold at FF in the functional mode.
 
 Static IR drop
 --------------
