@@ -80,8 +80,9 @@ partition budgets).
      - ``vlsq_slice_eco_signoff_1``
    * - ECO
      - ``vlsq_eco``
-     - Not signed off yet.
-     - ``vlsq_eco_1``
+     - SIGNOFF PASS, 30 checks. Setup +19.2 ps at SS (slice 0's credit),
+       requests +38.6 ps at 50%, hold +6.2 ps at FF.
+     - ``vlsq_eco_signoff_1``
    * - ECO
      - Both, flat
      - Every request path meets its 50% at SS, by +56.8 ps at worst
@@ -703,17 +704,17 @@ up to those pins comes on top of the figures below.
      - 1.614% at ``u_slice5`` (limit 1.7%)
      - ``vlsq_eco_1``
    * - Static drop at the top, VDD, ECO
-     - 0.93% at a repeater near slice 5 (limit 1.7%)
-     - ``vlsq_eco_1``
+     - 0.948% at a repeater near slice 5 (limit 1.7%)
+     - ``vlsq_eco_signoff_1``
    * - Static drop at the top, VSS, ECO
-     - 1.614% at ``u_slice5`` (limit 1.7%)
-     - ``vlsq_eco_1``
+     - 1.616% at ``u_slice5`` (limit 1.7%)
+     - ``vlsq_eco_signoff_1``
    * - Static drop inside a slice, VDD and VSS
      - 0.62% and 0.64% (limit 0.8%)
      - ``vlsq_slice_signoff_5``
    * - Power in the workload, at TT
-     - base 121.1 mW, ECO 122.5 mW, each slice at 13.67 mW
-     - ``vlsq_eco_1``
+     - base 121.1 mW, ECO 122.7 mW, each slice at 13.67 mW
+     - ``vlsq_eco_1``, ``vlsq_eco_signoff_1``
 
 The worst drops of both levels, both on VSS, add up to 2.25% of 0.7 V
 (15.8 mV), within the unit's limit of 2.5% (17.5 mV). The drop analysis

@@ -44,3 +44,4 @@ vlsq_route_3,vlsq,final (flow; no hold cells on the L1 request ports),0.0649,0.0
 vlsq_slice_signoff_5,vlsq_slice,signoff PASS,0.0623,0.000,0.0082,0,0,2623,01e6646
 vlsq_signoff_4,vlsq,signoff FAIL (crossings in the shift mode; stopped after DRC),0.0746,0.000,0.0062,,0,,c9a77ca
 vlsq_slice_eco_signoff_1,vlsq_slice_eco,signoff PASS,0.0623,0.000,0.0076,0,0,2623,f30dd64
+vlsq_eco_signoff_1,vlsq_eco,signoff PASS,0.0192,0.000,0.0062,,0,7685,59dcc7a

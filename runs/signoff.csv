@@ -14,6 +14,22 @@ vlsq,setup_slack_ns,0.07462
 vlsq,synth_cells,39108
 vlsq,timed_endpoints,44723
 vlsq,wire_length_um,570709
+vlsq_eco,bench_checks_per_cycle,8
+vlsq_eco,bench_id_reuse_cycles,2735
+vlsq_eco,cell_area_um2,7684.61
+vlsq_eco,core_area_um2,148724
+vlsq_eco,die_area_um2,150844
+vlsq_eco,eco_changed_share,0.026776
+vlsq_eco,excepted_endpoints,916
+vlsq_eco,exceptions,25
+vlsq_eco,hold_slack_ns,0.006195
+vlsq_eco,max_delays_ns,1.176
+vlsq_eco,period_ns,1.176
+vlsq_eco,power_mw,122.693
+vlsq_eco,setup_slack_ns,0.019164
+vlsq_eco,synth_cells,39108
+vlsq_eco,timed_endpoints,44723
+vlsq_eco,wire_length_um,785236
 vlsq_slice,bench_checks_per_cycle,8
 vlsq_slice,bench_id_reuse_cycles,2735
 vlsq_slice,cell_area_um2,2610.56

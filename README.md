@@ -20,31 +20,44 @@ integration is [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-Both levels of the base revision pass sign-off on the current RTL: the
-slice, and the top beside the slice's passing run. The ECO revision exists
-only as a trial so far, so the job as a whole is not done. The RTL was
-frozen at the tag `rtl-freeze` (commit `ab2596f`) and changed since only for the six cases of the plan's second
-review (doc/design_review.rst, R12 to R17), in commits `62d6b6c` and
-`52c5158`, each shown by a directed test that failed on the frozen RTL.
+Both revisions are built: the base from the RTL, and the ECO revision
+(`vlsq_slice_eco`, `vlsq_eco`) by a script on the base's routed databases,
+which moves the 592 L1 pins to the east end of the long leg and raises the
+writeback and L1 request budgets to 50%. Three of the four configurations
+pass sign-off in whole runs: the slice, the slice ECO and the ECO top. The
+base top's last whole run failed only the shift mode's crossings, since
+listed, and was stopped after DRC. `make signoff` has not yet been run as
+one command from a clean checkout, so the job is not done. The RTL was
+frozen at commit `ab2596f` and changed since only for the six cases of the
+plan's second review (doc/design_review.rst, R12 to R17), in commits
+`62d6b6c` and `52c5158`, each shown by a directed test that failed on the
+frozen RTL. The figures below come from the build of `vlsq_route_3` and
+the ECO of `vlsq_eco_1` (run 6).
 
 | Target (the requirements) | Measured | Run, commit |
 |---|---|---|
-| `vlsq_slice` signed off | SIGNOFF PASS, 27 checks | `vlsq_slice_signoff_4`, `87316b8` |
-| `vlsq` signed off | SIGNOFF PASS, 29 checks | `vlsq_signoff_3`, `899f92f` |
-| 850 MHz at SS with 5% OCV, slice | setup +74.0 ps, hold at FF +9.2 ps (sign-off) | `vlsq_slice_signoff_4`, `87316b8` |
-| 850 MHz at SS with 5% OCV, top | setup +90.3 ps at SS, hold +10.8 ps at FF (sign-off) | `vlsq_signoff_3`, `899f92f` |
-| Flat timing across both levels | setup +70.7 ps at SS, hold +9.9 ps at FF | `vlsq_route_2`, `52c5158` |
-| Clock skew across both levels, clk | 29.1 ps at SS over 39,812 flops | `vlsq_route_2`, `52c5158` |
-| 8 checks per cycle, unit-stride stream | 8.000 | bench `test=workload`, `87316b8` |
-| Slice utilization 48% | 50% placed (52% with the tree and repair) | `vlsq_route_2`, `52c5158` |
-| Channels at most 12 um | 11.664 um | `vlsq_route_2` |
-| SLVT at most 32% of cells | slice 2.8%, top 3.5% (placed) | `make check-slvt`, `52c5158` |
-| Static IR drop, slice share 0.8% | 0.64% (VSS), 0.62% (VDD) | `vlsq_slice_signoff_4` |
-| Static IR drop, top share 1.7% | 1.61% (VSS), 0.80% (VDD) | `vlsq_signoff_3` |
-| About 24,000 cells per slice | 12,342 after synthesis at 64 store entries, 14,416 placed | `vlsq_slice_signoff_4`, `vlsq_route_2` |
-| About 20,000 cells of the top's own | 39,116 after synthesis, 45,209 placed | `vlsq_route_2` |
-| About 212,000 placed cells | 160,537 | `vlsq_route_2` |
-| ECO: L1 path at 50% within 3% added cells | trial with the identity pins: 888 repeaters (1.7%), slice 2 misses by 5.2 ps through hold buffers of the base | `vlsq_eco_trial_2`, `52c5158` |
+| `vlsq_slice` signed off | SIGNOFF PASS, 29 checks | `vlsq_slice_signoff_5`, `01e6646` |
+| `vlsq` signed off | not at this commit: the last whole run failed crossings in the shift mode (configuration, since mended) and was stopped after DRC | `vlsq_signoff_4`, `c9a77ca` |
+| `vlsq_slice_eco` signed off | SIGNOFF PASS, 29 checks; 116 cells swapped to SLVT in place | `vlsq_slice_eco_signoff_1`, `f30dd64` |
+| `vlsq_eco` signed off | SIGNOFF PASS, 30 checks; setup +19.2 ps at SS (slice 0's credit), requests +38.6 ps at 50%, hold +6.2 ps at FF | `vlsq_eco_signoff_1`, `59dcc7a` |
+| 850 MHz at SS with 5% OCV, slice | setup +62.3 ps, hold at FF +8.2 ps (sign-off) | `vlsq_slice_signoff_5`, `01e6646` |
+| 850 MHz at SS with 5% OCV, top | setup +74.6 ps at SS, hold +6.2 ps at FF (sign-off) | `vlsq_signoff_4`, `c9a77ca` |
+| Flat timing across both levels | base: setup +50.6 ps at SS, hold +4.2 ps at FF; ECO: +50.6 ps, +4.7 ps | `vlsq_route_3`, `vlsq_eco_1` |
+| Clock skew across both levels, clk | 32.6 ps at SS over 39,812 flops, both revisions | `vlsq_route_3`, `vlsq_eco_1` |
+| scan_en within the shift period | reaches slice 7's farthest flop with 3.77 ns to spare at SS, hold +24.7 ps at FF | `vlsq_route_3` |
+| 8 checks per cycle, unit-stride stream | 8.000 | bench `test=workload`, `01e6646` |
+| Slice utilization 48% | 48.1% of the synthesized cells and taps, 50.1% placed, 52.6% final | `vlsq_route_3` |
+| Channels at most 12 um | 11.664 um | `vlsq_route_3` |
+| Slice outline 5,850 to 6,250 um², top at most 155,000 um² | 5,979 um², 150,844 um² | `vlsq_slice_signoff_5`, `vlsq_signoff_4` |
+| SLVT at most 32% of cells | slice 2.2% placed, top 1.8% after synthesis | `make check-slvt` |
+| Static IR drop, slice share 0.8% | 0.64% (VSS), 0.62% (VDD) | `vlsq_slice_signoff_5` |
+| Static IR drop, top share 1.7% | base 1.614% (VSS), 0.80% (VDD); ECO 1.616%, 0.948% | `vlsq_eco_1`, `vlsq_eco_signoff_1` |
+| About 24,000 cells per slice | 12,342 after synthesis at 64 store entries, 14,403 placed | `vlsq_slice_signoff_5` |
+| About 212,000 placed cells | 164,746 (the top's own 49,522 and 8 x 14,403) | `vlsq_eco_1`, `vlsq_slice_signoff_5` |
+| ECO: L1 pins at the east end | 592 pins, M6 and M4 alternating, y 2.0 to 45.0 um | `vlsq_eco_1` |
+| ECO: requests and writeback at 50% | every slice meets at SS, worst +56.8 ps (slice 0), slice 2 +96.8, slice 3 +113.2; writeback +216.4 ps | `vlsq_eco_1`, `59dcc7a` |
+| ECO: at most 3% of cells added, moved, resized or removed | top 1,326 of 49,530 (2.7%), slice 116 of 14,405 (0.8%) | `vlsq_eco_1` |
+| ECO: frozen clock trees, macros, placement, other pins | sign-off's frozen check passes at both levels (0 changes outside the L1 pins); clock wiring and slice clock arrivals equal to the base | `vlsq_eco_signoff_1`, `vlsq_eco_1` |
 
 Every figure marked as sign-off's rests on SRAM views that have a typical
 corner only, so it is an estimate. The run records are in `runs/`, with
@@ -52,21 +65,21 @@ the table of runs in `runs/runs.csv`.
 
 What is open:
 
-- The ECO revision itself (`vlsq_eco`, `vlsq_slice_eco`). Its trial with
-  the identity pins misses by 5.2 ps at slice 2, whose request paths carry
-  hold buffers that the ECO script must size or bypass
-  (`runs/vlsq_eco_trial_2.rst`).
-- `make signoff` as one command from a clean checkout. The passing runs
-  used its targets step by step in one build folder (the flow stages, then
-  `signoff run` of the slice and of the top, then `make own-checks`).
-- The VSS drop at the top leaves 0.09 points to its 1.7% share, at slice
-  5. Denser M9 straps are the next step if the power grows.
+- One `make signoff` from a clean checkout at one commit, with SIGNOFF
+  PASS at all four configurations and every own check, then `signoff run
+  --release` on each and the release. The passing runs so far used the
+  make targets step by step in one build folder.
+- The top's whole run at the current commit (its last one stopped after
+  DRC with the shift-mode crossings unlisted; `--only crossings` passes
+  since).
+- In the ECO revision sign-off times slice 0's L1 credit at +19.2 ps and
+  its worst request at +38.6 ps at SS, 18 to 47 ps below the flow's own
+  report on the same wires (`vlsq_eco_signoff_1`).
 - Two surviving mutants, one in each level's draw: the tracker's
   round-robin start in the slice and the reset value of one generation bit
   at the top. Neither changes anything that the interface specifies (the
   order among loads is free, and the generation bit is only compared with
-  itself), so no test at the ports can catch them. The third survivor, a
-  queued store missing from `oldest_*`, is caught since `db34227`.
+  itself), so no test at the ports can catch them.
 - Both size estimates: the slice is half and the top almost twice the
   plan's cell count (the specification's sizes section compares them).
 
