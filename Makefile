@@ -132,7 +132,7 @@ check-scan-faults: final-slice
 signoff-slice: gds-slice
 	@if pgrep -af "signoff run" | grep -v -e "--only" -e "--early" | grep -q .; then \
 	  echo "signoff-slice: another whole sign-off run is going"; exit 1; fi
-	signoff run signoff/$(SLICE).toml
+	signoff run signoff/$(SLICE).toml $(SIGNOFF_FLAGS)
 
 # Equivalence of the placed netlist with the RTL
 equiv-slice: place-slice
@@ -231,7 +231,9 @@ model:
 
 # Whole sign-off of both revisions, each level after the one it holds, and
 # the own checks of each revision. Every step runs whatever the ones before
-# gave, and the target fails if any of them failed.
+# gave, and the target fails if any of them failed. SIGNOFF_FLAGS=--release
+# runs each configuration against the release bars (nothing may be open).
+SIGNOFF_FLAGS ?=
 SIGNOFF_STEPS := signoff-slice signoff-top own-checks signoff-slice-eco signoff-eco own-checks-eco
 
 .PHONY: signoff

@@ -152,12 +152,12 @@ eco: gds-eco eco-slice-gds eco-timing
 signoff-slice-eco: eco-slice eco-slice-gds
 	@if pgrep -af "signoff run" | grep -v -e "--only" -e "--early" | grep -q .; then \
 	  echo "signoff-slice-eco: another whole sign-off run is going"; exit 1; fi
-	signoff run signoff/vlsq_slice_eco.toml
+	signoff run signoff/vlsq_slice_eco.toml $(SIGNOFF_FLAGS)
 
 signoff-eco: gds-eco
 	@if pgrep -af "signoff run" | grep -v -e "--only" -e "--early" | grep -q .; then \
 	  echo "signoff-eco: another whole sign-off run is going"; exit 1; fi
-	signoff run signoff/vlsq_eco.toml
+	signoff run signoff/vlsq_eco.toml $(SIGNOFF_FLAGS)
 
 # Own checks of the ECO revision on its netlists, parasitics and constraints,
 # and the check that its clock wiring is the base's. The RTL and the slice

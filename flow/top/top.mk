@@ -175,4 +175,4 @@ image-top: final-top
 signoff-top: gds-top slice-gds
 	@if pgrep -af "signoff run" | grep -v -e "--only" -e "--early" | grep -q .; then \
 	  echo "signoff-top: another whole sign-off run is going"; exit 1; fi
-	signoff run signoff/$(TOP).toml
+	signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS)
