@@ -17,6 +17,10 @@ Every measured figure below names the run that measured it. The base
 revision's figures are renewed with each build of the base. Look up the
 run before you rely on a figure.
 
+Release 1.0 is commit ``444aa8c``: both revisions were rebuilt from it in a
+clean checkout and signed off at both levels at the release bars, in run
+``vlsq_release_1``. Build the hand-off views from that commit.
+
 
 Revisions
 =========
@@ -60,29 +64,28 @@ partition budgets).
      - Run
    * - Base
      - ``vlsq_slice``
-     - SIGNOFF PASS, 29 checks. Setup +62.3 ps at SS, hold +8.2 ps at FF.
-     - ``vlsq_slice_signoff_5``
+     - SIGNOFF PASS at the release bars, 28 checks. Setup +62.3 ps at SS,
+       hold +8.2 ps at FF.
+     - ``vlsq_release_1``
    * - Base
      - ``vlsq``
-     - Not signed off at the current commit. Its last whole run passed
-       every check that it reached but the shift mode's crossings (a
-       configuration entry, since added); setup +74.6 ps at SS, hold +6.2
-       ps at FF.
-     - ``vlsq_signoff_4``
+     - SIGNOFF PASS at the release bars, 29 checks. Setup +74.6 ps at SS,
+       hold +6.2 ps at FF.
+     - ``vlsq_release_1``
    * - Base
      - Both, flat
      - Setup +50.6 ps at SS, hold +4.2 ps at FF, with both levels' SPEF.
-     - ``vlsq_route_3``
+     - ``vlsq_release_1``
    * - ECO
      - ``vlsq_slice_eco``
-     - SIGNOFF PASS, 29 checks. Setup +62.3 ps at SS, hold +7.6 ps at FF,
-       116 cells swapped in place (0.8%).
-     - ``vlsq_slice_eco_signoff_1``
+     - SIGNOFF PASS at the release bars, 29 checks. Setup +62.3 ps at SS,
+       hold +7.6 ps at FF, 116 cells swapped in place (0.8%).
+     - ``vlsq_release_1``
    * - ECO
      - ``vlsq_eco``
-     - SIGNOFF PASS, 30 checks. Setup +19.2 ps at SS (slice 0's credit),
-       requests +38.6 ps at 50%, hold +6.2 ps at FF.
-     - ``vlsq_eco_signoff_1``
+     - SIGNOFF PASS at the release bars, 30 checks. Setup +19.2 ps at SS
+       (slice 0's credit), requests +38.6 ps at 50%, hold +6.2 ps at FF.
+     - ``vlsq_release_1``
    * - ECO
      - Both, flat
      - Every request path meets its 50% at SS, by +56.8 ps at worst
@@ -699,22 +702,22 @@ up to those pins comes on top of the figures below.
      - Run
    * - Static drop at the top, VDD, base
      - 0.80% (limit 1.7%)
-     - ``vlsq_eco_1``
+     - ``vlsq_release_1``
    * - Static drop at the top, VSS, base
      - 1.614% at ``u_slice5`` (limit 1.7%)
-     - ``vlsq_eco_1``
+     - ``vlsq_release_1``
    * - Static drop at the top, VDD, ECO
      - 0.948% at a repeater near slice 5 (limit 1.7%)
-     - ``vlsq_eco_signoff_1``
+     - ``vlsq_release_1``
    * - Static drop at the top, VSS, ECO
      - 1.616% at ``u_slice5`` (limit 1.7%)
-     - ``vlsq_eco_signoff_1``
+     - ``vlsq_release_1``
    * - Static drop inside a slice, VDD and VSS
      - 0.62% and 0.64% (limit 0.8%)
-     - ``vlsq_slice_signoff_5``
+     - ``vlsq_release_1``
    * - Power in the workload, at TT
      - base 121.1 mW, ECO 122.7 mW, each slice at 13.67 mW
-     - ``vlsq_eco_1``, ``vlsq_eco_signoff_1``
+     - ``vlsq_release_1``
 
 The worst drops of both levels, both on VSS, add up to 2.25% of 0.7 V
 (15.8 mV), within the unit's limit of 2.5% (17.5 mV). The drop analysis

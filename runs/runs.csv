@@ -45,3 +45,7 @@ vlsq_slice_signoff_5,vlsq_slice,signoff PASS,0.0623,0.000,0.0082,0,0,2623,01e664
 vlsq_signoff_4,vlsq,signoff FAIL (crossings in the shift mode; stopped after DRC),0.0746,0.000,0.0062,,0,,c9a77ca
 vlsq_slice_eco_signoff_1,vlsq_slice_eco,signoff PASS,0.0623,0.000,0.0076,0,0,2623,f30dd64
 vlsq_eco_signoff_1,vlsq_eco,signoff PASS,0.0192,0.000,0.0062,,0,7685,59dcc7a
+vlsq_release_1,vlsq_slice,signoff PASS (release; clean make signoff),0.0623,0.000,0.0082,0,0,2623,444aa8c
+vlsq_release_1,vlsq,signoff PASS (release; clean make signoff),0.0746,0.000,0.0062,,0,7346,444aa8c
+vlsq_release_1,vlsq_slice_eco,signoff PASS (release; clean make signoff),0.0623,0.000,0.0076,0,0,2623,444aa8c
+vlsq_release_1,vlsq_eco,signoff PASS (release; clean make signoff),0.0192,0.000,0.0062,,0,7685,444aa8c

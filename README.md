@@ -20,61 +20,60 @@ integration is [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-Both revisions are built: the base from the RTL, and the ECO revision
-(`vlsq_slice_eco`, `vlsq_eco`) by a script on the base's routed databases,
-which moves the 592 L1 pins to the east end of the long leg and raises the
-writeback and L1 request budgets to 50%. Three of the four configurations
-pass sign-off in whole runs: the slice, the slice ECO and the ECO top. The
-base top's last whole run failed only the shift mode's crossings, since
-listed, and was stopped after DRC. `make signoff` has not yet been run as
-one command from a clean checkout, so the job is not done. The RTL was
-frozen at commit `ab2596f` and changed since only for the six cases of the
-plan's second review (doc/design_review.rst, R12 to R17), in commits
-`62d6b6c` and `52c5158`, each shown by a directed test that failed on the
-frozen RTL. The figures below come from the build of `vlsq_route_3` and
-the ECO of `vlsq_eco_1` (run 6).
+**Release 1.0 is commit `444aa8c`** (tag `v1.0`). Both revisions sign off
+at both levels: one `make signoff SIGNOFF_FLAGS=--release` from a fresh
+clone with an empty build folder rebuilt the base from the RTL to GDS and
+the ECO revision (`vlsq_slice_eco`, `vlsq_eco`) on it, and gave SIGNOFF
+PASS at the release bars at all four configurations (`vlsq_slice`,
+`vlsq`, `vlsq_slice_eco`, `vlsq_eco`) with the own checks of both
+revisions passing, in 3 h 26 min (`runs/vlsq_release_1.rst`). The ECO
+revision moves the 592 L1 pins to the east end of the long leg and raises
+the writeback and L1 request budgets to 50%, by a script on the base's
+routed databases. The RTL was frozen at commit `ab2596f` and changed since
+only for the six cases of the plan's second review (doc/design_review.rst,
+R12 to R17), in commits `62d6b6c` and `52c5158`, each shown by a directed
+test that failed on the frozen RTL. The sign-off figures below come from
+`vlsq_release_1` at `444aa8c`; the flow's own figures from `vlsq_route_3`
+and `vlsq_eco_1` (run 6), whose final DEF and netlists at all four levels
+are byte-equal to the release run's.
 
 | Target (the requirements) | Measured | Run, commit |
 |---|---|---|
-| `vlsq_slice` signed off | SIGNOFF PASS, 29 checks | `vlsq_slice_signoff_5`, `01e6646` |
-| `vlsq` signed off | not at this commit: the last whole run failed crossings in the shift mode (configuration, since mended) and was stopped after DRC | `vlsq_signoff_4`, `c9a77ca` |
-| `vlsq_slice_eco` signed off | SIGNOFF PASS, 29 checks; 116 cells swapped to SLVT in place | `vlsq_slice_eco_signoff_1`, `f30dd64` |
-| `vlsq_eco` signed off | SIGNOFF PASS, 30 checks; setup +19.2 ps at SS (slice 0's credit), requests +38.6 ps at 50%, hold +6.2 ps at FF | `vlsq_eco_signoff_1`, `59dcc7a` |
-| 850 MHz at SS with 5% OCV, slice | setup +62.3 ps, hold at FF +8.2 ps (sign-off) | `vlsq_slice_signoff_5`, `01e6646` |
-| 850 MHz at SS with 5% OCV, top | setup +74.6 ps at SS, hold +6.2 ps at FF (sign-off) | `vlsq_signoff_4`, `c9a77ca` |
-| Flat timing across both levels | base: setup +50.6 ps at SS, hold +4.2 ps at FF; ECO: +50.6 ps, +4.7 ps | `vlsq_route_3`, `vlsq_eco_1` |
+| `vlsq_slice` signed off | SIGNOFF PASS at the release bars, 28 checks | `vlsq_release_1`, `444aa8c` |
+| `vlsq` signed off | SIGNOFF PASS at the release bars, 29 checks | `vlsq_release_1`, `444aa8c` |
+| `vlsq_slice_eco` signed off | SIGNOFF PASS at the release bars, 29 checks; 116 cells swapped to SLVT in place | `vlsq_release_1`, `444aa8c` |
+| `vlsq_eco` signed off | SIGNOFF PASS at the release bars, 30 checks; setup +19.2 ps at SS (slice 0's credit), requests +38.6 ps at 50% (`l1_req0_data[53]`), hold +6.2 ps at FF | `vlsq_release_1`, `444aa8c` |
+| 850 MHz at SS with 5% OCV, slice | setup +62.3 ps, hold at FF +8.2 ps (sign-off) | `vlsq_release_1`, `444aa8c` |
+| 850 MHz at SS with 5% OCV, top | setup +74.6 ps at SS, hold +6.2 ps at FF (sign-off) | `vlsq_release_1`, `444aa8c` |
+| Flat timing across both levels | base: setup +50.6 ps at SS, hold +4.2 ps at FF; ECO: +50.6 ps, +4.7 ps | `vlsq_release_1`, `444aa8c` |
 | Clock skew across both levels, clk | 32.6 ps at SS over 39,812 flops, both revisions | `vlsq_route_3`, `vlsq_eco_1` |
 | scan_en within the shift period | reaches slice 7's farthest flop with 3.77 ns to spare at SS, hold +24.7 ps at FF | `vlsq_route_3` |
-| 8 checks per cycle, unit-stride stream | 8.000 | bench `test=workload`, `01e6646` |
+| 8 checks per cycle, unit-stride stream | 8.000 | sign-off bench `test=workload`, `vlsq_release_1`, `444aa8c` |
 | Slice utilization 48% | 48.1% of the synthesized cells and taps, 50.1% placed, 52.6% final | `vlsq_route_3` |
 | Channels at most 12 um | 11.664 um | `vlsq_route_3` |
-| Slice outline 5,850 to 6,250 um², top at most 155,000 um² | 5,979 um², 150,844 um² | `vlsq_slice_signoff_5`, `vlsq_signoff_4` |
+| Slice outline 5,850 to 6,250 um², top at most 155,000 um² | 5,979 um², 150,844 um² | `vlsq_release_1`, `444aa8c` |
 | SLVT at most 32% of cells | slice 2.2% placed, top 1.8% after synthesis | `make check-slvt` |
-| Static IR drop, slice share 0.8% | 0.64% (VSS), 0.62% (VDD) | `vlsq_slice_signoff_5` |
-| Static IR drop, top share 1.7% | base 1.614% (VSS), 0.80% (VDD); ECO 1.616%, 0.948% | `vlsq_eco_1`, `vlsq_eco_signoff_1` |
-| About 24,000 cells per slice | 12,342 after synthesis at 64 store entries, 14,403 placed | `vlsq_slice_signoff_5` |
-| About 212,000 placed cells | 164,746 (the top's own 49,522 and 8 x 14,403) | `vlsq_eco_1`, `vlsq_slice_signoff_5` |
+| Static IR drop, slice share 0.8% | 0.64% (VSS), 0.62% (VDD) | `vlsq_release_1`, `444aa8c` |
+| Static IR drop, top share 1.7% | base 1.614% (VSS), 0.80% (VDD); ECO 1.616%, 0.948% | `vlsq_release_1`, `444aa8c` |
+| About 24,000 cells per slice | 12,342 after synthesis at 64 store entries, 14,403 placed | `vlsq_release_1`, `444aa8c` |
+| About 212,000 placed cells | 164,746 (the top's own 49,522 and 8 x 14,403) | `vlsq_release_1`, `444aa8c` |
 | ECO: L1 pins at the east end | 592 pins, M6 and M4 alternating, y 2.0 to 45.0 um | `vlsq_eco_1` |
 | ECO: requests and writeback at 50% | every slice meets at SS, worst +56.8 ps (slice 0), slice 2 +96.8, slice 3 +113.2; writeback +216.4 ps | `vlsq_eco_1`, `59dcc7a` |
 | ECO: at most 3% of cells added, moved, resized or removed | top 1,326 of 49,530 (2.7%), slice 116 of 14,405 (0.8%) | `vlsq_eco_1` |
-| ECO: frozen clock trees, macros, placement, other pins | sign-off's frozen check passes at both levels (0 changes outside the L1 pins); clock wiring and slice clock arrivals equal to the base | `vlsq_eco_signoff_1`, `vlsq_eco_1` |
+| ECO: frozen clock trees, macros, placement, other pins | sign-off's frozen check passes at both levels (0 changes outside the L1 pins); clock wiring and slice clock arrivals equal to the base | `vlsq_release_1`, `444aa8c` |
 
 Every figure marked as sign-off's rests on SRAM views that have a typical
 corner only, so it is an estimate. The run records are in `runs/`, with
 the table of runs in `runs/runs.csv`.
 
-What is open:
+What is open (none of it blocks sign-off; each is a weakness to know):
 
-- One `make signoff` from a clean checkout at one commit, with SIGNOFF
-  PASS at all four configurations and every own check, then `signoff run
-  --release` on each and the release. The passing runs so far used the
-  make targets step by step in one build folder.
-- The top's whole run at the current commit (its last one stopped after
-  DRC with the shift-mode crossings unlisted; `--only crossings` passes
-  since).
 - In the ECO revision sign-off times slice 0's L1 credit at +19.2 ps and
   its worst request at +38.6 ps at SS, 18 to 47 ps below the flow's own
-  report on the same wires (`vlsq_eco_signoff_1`).
+  report on the same wires (`vlsq_eco_1`, `vlsq_release_1`): the thinnest
+  margin of the release.
+- Hold at the base top is +6.2 ps at FF at sign-off and +4.2 ps in flat
+  timing (a port-to-slice path, `l1_credit1`).
 - Two surviving mutants, one in each level's draw: the tracker's
   round-robin start in the slice and the reset value of one generation bit
   at the top. Neither changes anything that the interface specifies (the
@@ -82,6 +81,9 @@ What is open:
   itself), so no test at the ports can catch them.
 - Both size estimates: the slice is half and the top almost twice the
   plan's cell count (the specification's sizes section compares them).
+- The release run's clone had no locked limits beside it, so its `lock`
+  check was not applicable; `signoff lock` and a `--only lock` run of each
+  configuration in the working checkout at the same commit passed.
 
 ## Using the repository
 
