@@ -107,3 +107,16 @@ build from which ``vlsq_route_3`` and ``vlsq_eco_1`` were recorded, made at
 earlier commits with the same inputs and thread count. The GDS files differ
 only in their time stamps: KLayout's layout comparison finds the two GDS
 files of each of the four levels equal.
+
+Hand-off views
+--------------
+
+``make handoff`` in the same clone after the run rebuilt nothing of the
+layout and wrote all 36 views of both revisions and both levels with their
+manifest in 203 s. The manifest named the commit
+``444aa8cffa23092520a8e75f8ae208e01744e1f6-dirty``: the top's placement
+stage had rewritten the committed picture ``doc/images/vlsq_placed.png``
+with new time stamps (its pixels equal the committed ones). From the next
+commit on, only ``make image-placed-top`` writes that picture, and every
+picture is written without time stamps, so that a build leaves the
+checkout clean.

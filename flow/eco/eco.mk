@@ -190,4 +190,4 @@ image-eco: final-eco
 	  bash -c 'mkdir -p $(dir $(ECO_ROUTED_IMAGE)) && \
 	    QT_QPA_PLATFORM=offscreen SLICE_VIEWS=$(ECO_SLICE_VIEWS) IMAGE_DEF=$(ECO_TOP_DIR)/final.def \
 	    IMAGE_FILE=$(ECO_TOP_DIR)/routed.png IMAGE_WIDTH=2400 $(OPENROAD) -exit flow/top/picture.tcl && \
-	    test -s $(ECO_TOP_DIR)/routed.png && convert $(ECO_TOP_DIR)/routed.png -resize $(TOP_ROUTED_IMAGE_WIDTH)x $(ECO_ROUTED_IMAGE)'
+	    test -s $(ECO_TOP_DIR)/routed.png && convert $(ECO_TOP_DIR)/routed.png -strip -resize $(TOP_ROUTED_IMAGE_WIDTH)x $(ECO_ROUTED_IMAGE)'

@@ -62,7 +62,7 @@ SLICE_VIEWS_ENV = SLICE_DB=$(SLICE_VIEW_DB) SLICE_SDC=$(SLICE_SDC) VIEWS_DIR=$(S
 SLICE_VIEW_INPUTS = $(SLICE_VIEW_DB) $(SLICE_SDC) flow/top/slice_views.tcl flow/common/util.tcl $(PNR_HOOKS)
 
 .PHONY: slice-views slice-gds floorplan-top pdn-top scan-top global-top stitch-top place-top
-.PHONY: cts-top groute-top route-top final-top gds-top image-top signoff-top
+.PHONY: cts-top groute-top route-top final-top gds-top image-top image-placed-top signoff-top
 
 # Slice views, one session a corner
 slice-views: $(SLICE_VIEW_STAGE)
@@ -118,18 +118,22 @@ global-top: scan-top
 stitch-top: global-top
 	@$(call top_stage,stitch,$(TOP_BUILD)/global.odb $(SLICE_VIEWS)/vlsq_slice.lef,$(TOP_STITCH_SETTINGS),$(TOP_BUILD)/stitched.odb $(TOP_BUILD)/scan_chains.txt)
 
-# Repair and legalization, then a picture of the placement, drawn large so
-# that cells show and scaled down
+# Repair and legalization
 place-top: stitch-top
 	@$(call top_stage,place,$(TOP_BUILD)/stitched.odb $(TOP_SDC) $(TOP_VIEWS) $(SLICE_VIEWS)/vlsq_slice.cells flow/top/wires.tcl,$(TOP_PLACE_SETTINGS),$(TOP_BUILD)/placed.odb $(TOP_BUILD)/placed.def $(TOP_BUILD)/placed.v)
-	@$(STAGE) --name image-top --stamp $(TOP_BUILD)/image.sha --log $(TOP_BUILD)/image.log \
+
+# Picture of the placement, drawn large so that cells show and scaled down.
+# Only this target writes the committed picture, so that a build leaves the
+# checkout clean; -strip leaves out the time stamps.
+image-placed-top: place-top
+	@$(STAGE) --name image-placed-top --stamp $(TOP_BUILD)/image.sha --log $(TOP_BUILD)/image.log \
 	  --inputs $(TOP_BUILD)/placed.def $(SLICE_VIEWS)/vlsq_slice.lef flow/top/picture.tcl \
 	  --settings "$(TOP_IMAGE_WIDTH)" \
 	  --outputs $(TOP_IMAGE) -- \
 	  bash -c 'mkdir -p $(dir $(TOP_IMAGE)) && \
 	    QT_QPA_PLATFORM=offscreen SLICE_VIEWS=$(SLICE_VIEWS) IMAGE_DEF=$(TOP_BUILD)/placed.def \
 	    IMAGE_FILE=$(TOP_BUILD)/placed.png IMAGE_WIDTH=3600 $(OPENROAD) -exit flow/top/picture.tcl && \
-	    test -s $(TOP_BUILD)/placed.png && convert $(TOP_BUILD)/placed.png -resize $(TOP_IMAGE_WIDTH)x $(TOP_IMAGE)'
+	    test -s $(TOP_BUILD)/placed.png && convert $(TOP_BUILD)/placed.png -strip -resize $(TOP_IMAGE_WIDTH)x $(TOP_IMAGE)'
 
 # Clock trees, then repair at both corners
 cts-top: place-top
@@ -169,7 +173,7 @@ image-top: final-top
 	  bash -c 'mkdir -p $(dir $(TOP_ROUTED_IMAGE)) && \
 	    QT_QPA_PLATFORM=offscreen SLICE_VIEWS=$(SLICE_VIEWS) IMAGE_DEF=$(TOP_BUILD)/final.def \
 	    IMAGE_FILE=$(TOP_BUILD)/routed.png IMAGE_WIDTH=2400 $(OPENROAD) -exit flow/top/picture.tcl && \
-	    test -s $(TOP_BUILD)/routed.png && convert $(TOP_BUILD)/routed.png -resize $(TOP_ROUTED_IMAGE_WIDTH)x $(TOP_ROUTED_IMAGE)'
+	    test -s $(TOP_BUILD)/routed.png && convert $(TOP_BUILD)/routed.png -strip -resize $(TOP_ROUTED_IMAGE_WIDTH)x $(TOP_ROUTED_IMAGE)'
 
 # Whole sign-off of the top, one whole run at a time on this machine
 signoff-top: gds-top slice-gds
