@@ -46,16 +46,27 @@ eco-constraints:
 	    patch --quiet -d $(ECO_TOP_DIR) -p1 < eco/constraints.patch'
 
 # Slice ECO: the cells on the L1 request paths swapped to SLVT in place,
-# then the final database, netlist, extraction and GDS as for the base
+# then the final database, netlist, extraction and GDS as for the base.
+# The router dumps the base's cells and drivers, the decisions pick the
+# cells and write the router's commands, and the router applies them.
 ECO_SLICE_ENV = STAGE_DIR=$(ECO_SLICE_DIR) FLOW_SDC=$(SLICE_SDC) ECO_BASE_DB=$(SLICE_DIR)/final.odb
+ECO_SLICE_DUMP := $(ECO_SLICE_DIR)/eco_dump.txt
+ECO_SLICE_COMMANDS := $(ECO_SLICE_DIR)/eco_commands.tcl
 
 eco-slice: gds-slice
 	@mkdir -p $(ECO_SLICE_DIR)/reports
+	@$(STAGE) --name $@-dump --stamp $(ECO_SLICE_DIR)/dump.sha --log $(ECO_SLICE_DIR)/dump.log \
+	  --inputs $(SLICE_DIR)/final.odb flow/eco/slice_dump.tcl $(LAYOUT_INPUTS) --settings "$(PNR)" \
+	  --outputs $(ECO_SLICE_DUMP) -- \
+	  env $(ECO_SLICE_ENV) ECO_DUMP=$(ECO_SLICE_DUMP) $(call PNR_RUN,flow/eco/slice_dump.tcl,$(ECO_SLICE_DIR)/dump.pnr.log)
+	@$(STAGE) --name $@-decide --stamp $(ECO_SLICE_DIR)/decide.sha --log $(ECO_SLICE_DIR)/decide.log \
+	  --inputs $(ECO_SLICE_DUMP) flow/eco/slice_decide.py flow/eco/eco_decide.py --outputs $(ECO_SLICE_COMMANDS) -- \
+	  python3 flow/eco/slice_decide.py --dump $(ECO_SLICE_DUMP) --out $(ECO_SLICE_COMMANDS)
 	@$(STAGE) --name $@ --stamp $(ECO_SLICE_DIR)/eco.sha --log $(ECO_SLICE_DIR)/eco.log \
-	  --inputs $(SLICE_DIR)/final.odb flow/eco/slice_eco.tcl flow/eco/cells.tcl $(LAYOUT_INPUTS) \
+	  --inputs $(SLICE_DIR)/final.odb $(ECO_SLICE_COMMANDS) flow/eco/slice_eco.tcl flow/eco/cells.tcl $(LAYOUT_INPUTS) \
 	  --settings "$(call settings,ECO_CELL_SHARE) $(PNR)" \
 	  --outputs $(ECO_SLICE_DIR)/routed.odb $(ECO_SLICE_DIR)/reports/eco_cells.rpt -- \
-	  env $(ECO_SLICE_ENV) $(call PNR_RUN,flow/eco/slice_eco.tcl,$(ECO_SLICE_DIR)/eco.pnr.log)
+	  env $(ECO_SLICE_ENV) ECO_COMMANDS=$(ECO_SLICE_COMMANDS) $(call PNR_RUN,flow/eco/slice_eco.tcl,$(ECO_SLICE_DIR)/eco.pnr.log)
 	@$(STAGE) --name $@-final --stamp $(ECO_SLICE_DIR)/final.sha --log $(ECO_SLICE_DIR)/final.log \
 	  --inputs $(ECO_SLICE_DIR)/routed.odb $(SLICE_SDC) flow/slice/final.tcl flow/common/corners.tcl $(LAYOUT_INPUTS) \
 	  --settings "$(call settings,$(SLICE_ROUTE_SETTINGS)) $(PNR) $(PNR_EFFORT)" \
@@ -92,15 +103,33 @@ eco-slice-gds: eco-slice
 	@$(STAGE) --name $@ --stamp $(ECO_SLICE_VIEWS)/gds.sha --inputs $(ECO_SLICE_DIR)/final.gds \
 	  --outputs $(ECO_SLICE_VIEWS)/final.gds -- cp $(ECO_SLICE_DIR)/final.gds $(ECO_SLICE_VIEWS)/final.gds
 
-# Top ECO on the routed base: pins, drivers, repeaters and their routes
+# Top ECO on the routed base: pins, drivers, repeaters and their routes.
+# The router dumps the base's facts, the decisions write the router's
+# commands, and the router applies them and routes. The drivers that
+# legalization moves are known only in that session, so it runs the
+# take-back decisions itself and applies their commands before the route.
+ECO_TOP_DUMP := $(ECO_TOP_DIR)/eco_dump.txt
+ECO_TOP_COMMANDS := $(ECO_TOP_DIR)/eco_commands.tcl
+ECO_DECIDE_SETTINGS := ECO_REPEATERS ECO_REPEATER_CELL ECO_L1_LAYERS ECO_DRIVER_SLICES ECO_DRIVER_CELLS
+
 route-eco: final-top eco-constraints eco-slice-views
 	@mkdir -p $(ECO_TOP_DIR)/reports
+	@$(STAGE) --name $@-dump --stamp $(ECO_TOP_DIR)/dump.sha --log $(ECO_TOP_DIR)/dump.log \
+	  --inputs $(TOP_DIR)/final.odb $(ECO_TOP_CORNER_VIEWS) flow/eco/eco_dump.tcl $(TOP_STEP_INPUTS) \
+	  --settings "$(PNR)" --outputs $(ECO_TOP_DUMP) -- \
+	  env $(ECO_TOP_ENV) ECO_DUMP=$(ECO_TOP_DUMP) $(call PNR_RUN,flow/eco/eco_dump.tcl,$(ECO_TOP_DIR)/dump.pnr.log)
+	@$(STAGE) --name $@-decide --stamp $(ECO_TOP_DIR)/decide.sha --log $(ECO_TOP_DIR)/decide.log \
+	  --inputs $(ECO_TOP_DUMP) flow/eco/eco_decide.py --settings "$(call settings,$(ECO_DECIDE_SETTINGS))" \
+	  --outputs $(ECO_TOP_COMMANDS) -- \
+	  python3 flow/eco/eco_decide.py --dump $(ECO_TOP_DUMP) --out $(ECO_TOP_COMMANDS)
 	@$(STAGE) --name $@ --stamp $(ECO_TOP_DIR)/eco.sha --log $(ECO_TOP_DIR)/eco.log \
-	  --inputs $(TOP_DIR)/final.odb $(ECO_TOP_SDC) $(ECO_TOP_CORNER_VIEWS) flow/eco/eco.tcl flow/eco/cells.tcl flow/eco/m6_usage.tcl \
+	  --inputs $(TOP_DIR)/final.odb $(ECO_TOP_DUMP) $(ECO_TOP_COMMANDS) $(ECO_TOP_SDC) $(ECO_TOP_CORNER_VIEWS) \
+	  flow/eco/eco.tcl flow/eco/eco_takeback.py flow/eco/eco_decide.py flow/eco/cells.tcl flow/eco/m6_usage.tcl \
 	  $(TOP_STEP_INPUTS) \
 	  --settings "$(call settings,$(ECO_SETTINGS) TOP_FILL_CELLS) $(PNR) $(PNR_EFFORT)" \
-	  --outputs $(ECO_TOP_DIR)/routed.odb $(ECO_TOP_DIR)/reports/eco_cells.rpt -- \
-	  env $(ECO_TOP_ENV) $(call PNR_RUN,flow/eco/eco.tcl,$(ECO_TOP_DIR)/eco.pnr.log)
+	  --outputs $(ECO_TOP_DIR)/routed.odb $(ECO_TOP_DIR)/reports/eco_cells.rpt $(ECO_TOP_DIR)/eco_takeback.tcl -- \
+	  env $(ECO_TOP_ENV) ECO_DUMP=$(ECO_TOP_DUMP) ECO_COMMANDS=$(ECO_TOP_COMMANDS) \
+	  $(call PNR_RUN,flow/eco/eco.tcl,$(ECO_TOP_DIR)/eco.pnr.log)
 
 # Final database, netlist and extraction of the ECO revision, as for the base
 final-eco: route-eco
