@@ -10,17 +10,20 @@ set label $::env(TIMING_LABEL)
 read_db $::env(TIMING_DB)
 run_hook top
 
+# Read the extracted wires at both corners
+# They go in ahead of the constraints, because the budgets count from the
+# register nearest the mean clock arrival, which the constraints pick as
+# they are read.
+source $::env(RC_SCRIPT)
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(TIMING_SPEF)
+}
+
 # Read the ECO revision's constraints, whose budgets both databases are
 # timed against
 set ::clock_tree_built 1
 read_flow_sdc
 set_propagated_clock [all_clocks]
-
-# Read the extracted wires at both corners
-source $::env(RC_SCRIPT)
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(TIMING_SPEF)
-}
 
 # Worst slack of the paths through the given ports, in ps
 proc port_slack {ports delay corner direction} {
