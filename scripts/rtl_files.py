@@ -6,7 +6,7 @@ import json
 import os
 import sys
 
-DESIGNS = {"vlsq": "design.json", "vlsq_slice": "designs/vlsq_slice.json"}
+DESIGNS = {"vlsq": "design.json", "vlsq_slice": "designs/vlsq_slice.json", "vlsq_train": "designs/vlsq_train.json"}
 
 
 def main():
@@ -22,7 +22,8 @@ def main():
         files = ["rtl/vlsq_pkg.sv"]
         files += sorted(set(glob.glob("rtl/*.sv")) - set(files))
         files += sorted(glob.glob("rtl/slice/*.sv"))
-    missing = [name for name in files if not os.path.exists(name)]
+    # files under build/ are made by the build (the 1.1 RTL, patched from 1.0's)
+    missing = [name for name in files if not name.startswith("build/") and not os.path.exists(name)]
     if missing:
         sys.exit(f"rtl_files: missing {' '.join(missing)}")
     print(" ".join(files))
