@@ -274,6 +274,7 @@ clean-slice:
 # Top level layout
 -include flow/top/top.mk
 -include flow/eco/eco.mk
+-include flow/train/train.mk
 -include scripts/checks.mk
 -include flow/handoff.mk
 -include scripts/clock_frozen.mk
