@@ -63,3 +63,53 @@ check-clock-frozen-faults:
 	$(call clock_fault,slice,wire,wiring)
 	$(call clock_fault,top,wire,wiring)
 	$(call clock_fault,top,arrival,arrival)
+
+# Release 1.1: each revision's released top against its 1.1 top. The two
+# clock nets that the functional ECO names in its report may keep every
+# base shape and gain one branch to one new sink; every other clock net
+# stays exactly as released.
+CLOCK_TRAIN_DIR ?= build/checks_train/clock_frozen
+train_branches = $$(awk '/^clock:/ {print $$NF}' $(1)/eco/train_eco.rpt | tr '\n' ' ')
+
+# $(1) label, $(2) released top, $(3) 1.1 top, $(4) slice views, $(5) SDC,
+# $(6) folder, $(7) fault planted into the 1.1 database
+clock_compare_train = rm -f $(6)/$(1)_base.clock $(6)/$(1)_train.clock && \
+  $(call clock_session,top,$(1)-1.0,CLOCK_DB=$(2)/final.odb SLICE_VIEWS=$(4) CLOCK_SPEF=$(2)/final.spef \
+    CLOCK_SDC=$(5),$(6)/$(1)_base.clock) && \
+  $(call clock_session,top,$(1)-1.1,CLOCK_DB=$(3)/final.odb SLICE_VIEWS=$(4) CLOCK_SPEF=$(3)/final.spef \
+    CLOCK_SDC=$(5) CLOCK_BASE_RECORD=$(6)/$(1)_base.clock CLOCK_BRANCHES="$(call train_branches,$(3))" \
+    CLOCK_FAULT=$(7),$(6)/$(1)_train.clock)
+
+clock_train_base = $(call clock_compare_train,base,build/vlsq,build/vlsq_train,build/vlsq_slice/views,constraints/vlsq_func.sdc,$(1),$(2))
+clock_train_eco = $(call clock_compare_train,eco,build/vlsq_eco,build/vlsq_eco_train,build/vlsq_slice_eco/views,build/vlsq_eco/constraints/vlsq_func.sdc,$(1),$(2))
+
+.PHONY: check-clock-frozen-train check-clock-frozen-train-faults
+check-clock-frozen-train check-clock-frozen-train-faults: PNR_THREADS = 4
+
+check-clock-frozen-train:
+	@mkdir -p $(CLOCK_TRAIN_DIR)
+	@failed=""; \
+	echo "check-clock-frozen-train: base revision, build/vlsq_train against build/vlsq"; \
+	$(call clock_train_base,$(CLOCK_TRAIN_DIR),) || failed="$$failed base"; \
+	echo "check-clock-frozen-train: ECO revision, build/vlsq_eco_train against build/vlsq_eco"; \
+	$(call clock_train_eco,$(CLOCK_TRAIN_DIR),) || failed="$$failed eco"; \
+	if [ -n "$$failed" ]; then echo "check-clock-frozen-train: FAIL at the$$failed"; exit 1; fi; \
+	echo "check-clock-frozen-train: PASS"
+
+# Plant a fault into the base revision's 1.1 database and expect the wiring
+# comparison to fail: a segment of a third clock net moved (wire), or one
+# base shape of a net that gains a branch moved away (branch)
+define clock_fault_train
+	@echo "check-clock-frozen-train-faults: fault $(1)"
+	@if $(call clock_train_base,$(CLOCK_TRAIN_DIR)/faults,$(1)) > $(CLOCK_TRAIN_DIR)/faults/$(1).out 2>&1; then \
+	  echo "FAIL the check passed the 1.1 top with the fault $(1)"; exit 1; fi
+	@grep -e '^Fault:' -e '^FAIL' $(CLOCK_TRAIN_DIR)/faults/$(1).out
+	@grep -q '^FAIL clock wiring:' $(CLOCK_TRAIN_DIR)/faults/$(1).out || \
+	  { echo "FAIL the fault $(1) did not fail the clock wiring"; exit 1; }
+	@echo "PASS the fault $(1) fails the clock wiring"
+endef
+
+check-clock-frozen-train-faults:
+	@mkdir -p $(CLOCK_TRAIN_DIR)/faults
+	$(call clock_fault_train,wire)
+	$(call clock_fault_train,branch)

@@ -62,6 +62,7 @@ set db_path [need [setting CLOCK_DB]]
 set record_path [setting CLOCK_RECORD]
 set base_record [optional CLOCK_BASE_RECORD]
 set fault [optional CLOCK_FAULT]
+set branches [optional CLOCK_BRANCHES]
 switch $level {
   top { set clock_ports {clk reg_clk} }
   slice { set clock_ports {clk} }
@@ -74,12 +75,14 @@ if {$fault ne "" && $base_record eq ""} {
 # Read the base's record in the ECO session
 if {$base_record ne ""} {
   set base_wiring [dict create]
+  set base_sinks [dict create]
   set base_arrivals [dict create]
   set file [open [need $base_record]]
   while {[gets $file line] >= 0} {
     switch [lindex $line 0] {
       database { set base_db [lindex $line 1] }
       net { dict set base_wiring [lindex $line 1] [lindex $line 2] }
+      sinks { dict set base_sinks [lindex $line 1] [lindex $line 2] }
       arrival { dict set base_arrivals [lindex $line 1] [lindex $line 2] [lrange $line 3 4] }
       default { stop "unparsed line in $base_record: [string range $line 0 80]" }
     }
@@ -348,7 +351,18 @@ if {$level eq "top"} {
 # extraction stops the session after the wiring verdict.
 switch $fault {
   "" {}
-  wire { move_clock_segment [dict values $nets] }
+  wire {
+    # Move a segment of a net other than the ones that may gain a branch
+    move_clock_segment [lmap {name net} $nets {expr {$name in $branches ? [continue] : $net}}]
+  }
+  branch {
+    # Move a segment of one of the nets that may gain a branch, which
+    # removes one of its base shapes
+    if {![llength $branches]} {
+      stop "fault branch needs CLOCK_BRANCHES"
+    }
+    move_clock_segment [lmap name $branches {dict get $nets $name}]
+  }
   arrival {
     if {$level ne "top"} {
       stop "fault arrival needs the top level"
@@ -381,8 +395,45 @@ puts $file [list database $db_path]
 dict for {name shapes} $wiring {
   puts $file [list net $name $shapes]
 }
+dict for {name net} $nets {
+  puts $file [list sinks $name [llength [$net getITerms]]]
+}
 close $file
 say "$label record $record_path"
+
+# Tell whether every base-only shape is a segment that the new branch's
+# junction split into pieces: pieces on its layer, as wide as it and in
+# line with it, whose lengths cover it exactly
+proc split_only {gone come} {
+  foreach item $gone {
+    lassign $item layer x0 y0 x1 y1
+    if {$layer eq "via"} {
+      return 0
+    }
+    set vertical [expr {$x1 - $x0 < $y1 - $y0}]
+    set spans {}
+    foreach piece $come {
+      lassign $piece player px0 py0 px1 py1
+      if {$player ne $layer} continue
+      if {$vertical && $px0 == $x0 && $px1 == $x1 && $py0 >= $y0 && $py1 <= $y1} {
+        lappend spans [list $py0 $py1]
+      } elseif {!$vertical && $py0 == $y0 && $py1 == $y1 && $px0 >= $x0 && $px1 <= $x1} {
+        lappend spans [list $px0 $px1]
+      }
+    }
+    set reach [expr {$vertical ? $y0 : $x0}]
+    foreach span [lsort -integer -index 0 $spans] {
+      if {[lindex $span 0] > $reach} {
+        return 0
+      }
+      set reach [expr {max($reach, [lindex $span 1])}]
+    }
+    if {$reach < ($vertical ? $y1 : $x1) || [llength $spans] < 2} {
+      return 0
+    }
+  }
+  return 1
+}
 
 # Compare the wiring net by net, exactly
 set failures 0
@@ -390,20 +441,42 @@ if {$base_record ne ""} {
   set missing [lmap name [dict keys $base_wiring] {expr {[dict exists $wiring $name] ? [continue] : $name}}]
   set added [lmap name [dict keys $wiring] {expr {[dict exists $base_wiring $name] ? [continue] : $name}}]
   set changed {}
+  set gained {}
+  set branch_shapes 0
+  set split_shapes 0
   dict for {name shapes} $base_wiring {
-    if {[dict exists $wiring $name] && ([llength [dict get $wiring $name]] != [llength $shapes]
-        || [llength [only_in $shapes [dict get $wiring $name]]])} {
+    if {![dict exists $wiring $name]} continue
+    set now [dict get $wiring $name]
+    set kept [expr {![llength [only_in $shapes $now]]}]
+    if {!$kept && $name in $branches} {
+      set kept [split_only [only_in $shapes $now] [only_in $now $shapes]]
+    }
+    if {$kept && [llength $now] == [llength $shapes]} continue
+    # A net named to gain a branch keeps every base shape, adds shapes and
+    # has one sink more; any other difference is a change
+    if {$name in $branches && $kept && [llength $now] > [llength $shapes]
+        && [dict exists $base_sinks $name]
+        && [llength [[dict get $nets $name] getITerms]] == [dict get $base_sinks $name] + 1} {
+      lappend gained $name
+      incr branch_shapes [expr {[llength $now] - [llength $shapes]}]
+      incr split_shapes [llength [only_in $shapes $now]]
+    } else {
       lappend changed $name
     }
   }
-  if {[llength $missing] || [llength $added] || [llength $changed]} {
-    puts [format "FAIL clock wiring: %d of %d nets changed, %d missing, %d added" \
-      [llength $changed] [dict size $base_wiring] [llength $missing] [llength $added]]
+  set unbranched [lmap name $branches {expr {$name in $gained ? [continue] : $name}}]
+  if {[llength $missing] || [llength $added] || [llength $changed] || [llength $unbranched]} {
+    puts [format "FAIL clock wiring: %d of %d nets changed, %d missing, %d added, %d of %d named nets without their branch" \
+      [llength $changed] [dict size $base_wiring] [llength $missing] [llength $added] [llength $unbranched] \
+      [llength $branches]]
     foreach name [lrange $missing 0 4] {
       say "  missing in the ECO: $name"
     }
     foreach name [lrange $added 0 4] {
       say "  added in the ECO: $name"
+    }
+    foreach name [lrange $unbranched 0 4] {
+      say "  no branch added to: $name"
     }
     foreach name [lrange $changed 0 4] {
       set old [dict get $base_wiring $name]
@@ -419,6 +492,9 @@ if {$base_record ne ""} {
       }
     }
     incr failures
+  } elseif {[llength $gained]} {
+    puts "PASS clock wiring: [dict size $wiring] nets as in the base, but for [llength $gained] nets that keep every\
+ base shape ($split_shapes split in line where a branch joins) and gain $branch_shapes shapes to one new sink each: $gained"
   } else {
     puts "PASS clock wiring: [dict size $wiring] nets and $shape_count shapes as in the base"
   }
