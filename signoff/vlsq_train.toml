@@ -1,0 +1,107 @@
+# vlsq top level, release 1.1 on the base revision: implementation
+
+include = ["signoff/vlsq_train.limits.toml", "signoff/vlsq.limits.toml"]
+design = "designs/vlsq_train.json"
+
+# layout stages that the layout checks read: final, or placed before routing
+[vars]
+layout = "final"
+build = "build/vlsq_train"
+base = "build/vlsq"
+slice_views = "build/vlsq_slice/views"
+
+[files]
+synth = "$build/synth.v"
+def = "$build/$layout.def"
+gds = "$build/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["$build/constraints/vlsq_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["$build/constraints/vlsq_shift.sdc"]
+
+# hardened bank slice, eight copies, unchanged from release 1.0 with its own run
+[[macro]]
+name = "vlsq_slice"
+report = "build/signoff/vlsq_slice/report.json"
+lef = "$slice_views/vlsq_slice.lef"
+gds = "$slice_views/final.gds"
+lib = { slow = "$slice_views/vlsq_slice_slow.lib", typical = "$slice_views/vlsq_slice_typical.lib", fast = "$slice_views/vlsq_slice_fast.lib" }
+
+# SRAMs inside the slices, with the project's own models
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["tb/models/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["tb/models/fakeregfile_32x46.sv"]
+
+# raw resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "reg_rst_n"]
+modes = ["func"]
+reason = "asserted asynchronously by the system; each has a two-flop synchronizer in its own domain"
+
+# raw resets in the shift mode, where scan_en is timed and the scan muxes
+# leave the synchronizers' reset paths in the analysis
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "reg_rst_n"]
+modes = ["shift"]
+reason = "the shift mode no longer holds scan_en, so each raw reset reaches its two-flop synchronizer through the scan mux as in the functional mode; the system asserts it asynchronously and releases it before shifting starts"
+
+# register-port handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.request_level", "u_regs.core_ack"]
+reason = "four-phase request and acknowledge levels, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.command_write", "u_regs.command_addr", "u_regs.command_enable", "u_regs.command_freeze", "u_regs.read_data"]
+reason = "the command (with the freeze bit of release 1.1) and the read data are held stable while the synchronized request or acknowledge level selects them"
+
+# Scan muxes and chain wiring come after synthesis, so scan_out is tied low in the RTL.
+[[inserted]]
+hold = { scan_en = 0, "vlsq_slice/scan_in" = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are inserted in the layout, and the top's own scan flops now drive each slice's first chain input; functional mode holds scan_en low, so no scan input reaches a register"
+
+# inputs that the function never reads
+[[allow]]
+what = "unread_input"
+names = ["disp_op[14]", "disp_op[31]", "reg_wdata[2]", "reg_wdata[3]", "reg_wdata[4]", "reg_wdata[5]", "reg_wdata[6]", "reg_wdata[7]", "reg_wdata[8]", "reg_wdata[9]", "reg_wdata[10]", "reg_wdata[11]", "reg_wdata[12]", "reg_wdata[13]", "reg_wdata[14]", "reg_wdata[15]", "reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]", "wb0_data[49]", "wb0_data[50]", "wb0_data[51]", "wb0_data[52]", "wb0_data[53]", "wb0_data[54]", "wb0_data[55]", "wb0_data[56]", "wb0_data[57]", "wb0_data[58]", "wb0_data[59]", "wb0_data[60]", "wb0_data[61]", "wb0_data[62]", "wb0_data[63]", "wb1_data[49]", "wb1_data[50]", "wb1_data[51]", "wb1_data[52]", "wb1_data[53]", "wb1_data[54]", "wb1_data[55]", "wb1_data[56]", "wb1_data[57]", "wb1_data[58]", "wb1_data[59]", "wb1_data[60]", "wb1_data[61]", "wb1_data[62]", "wb1_data[63]"]
+reason = "reserved op-descriptor bits 14 and 31; register writes use bits 0 and 1 alone (CTRL has two bits and a counter clears on any write); writeback bits 49 to 63 cannot change a 48-bit address or a stride, which is taken as its low 49 bits with bit 48 as its sign"
+
+# The functional ECO adds the freeze bit's two flops and their gates to the
+# released top. The clock trees (but for the two new sinks), the macros,
+# every cell's place, the pins and the outline stay as release 1.0 has
+# them, and the M8 and M9 grid keeps its shapes.
+[frozen]
+start = "$base/final.def"
+keep = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
+layers = ["M8", "M9", "V8"]
+except = ["u_regs.freeze$_SDFFE_PP0P_", "u_regs.command_freeze$_DFFE_PP_"]
+reason = "release 1.1 adds the freeze bit: u_regs.command_freeze holds it in the reg_clk command register and u_regs.freeze in the clk domain, each a new sink of the ungated leaf clock net of its 1.0 neighbour (command_enable, predict_enable)"
+
+# The freeze command bit is a crossing like the other command bits: without
+# its entry the crossings check must fail
+[[fault]]
+patch = "tests/faults/train_crossing.patch"
+fails = "crossings"
+
+# Judged against release 1.0's RTL or its netlist of record, the 1.1
+# netlist must fail: the freeze bit is the difference
+[[fault]]
+patch = "tests/faults/vlsq_train_rtl_1_0.patch"
+fails = "rtl"
+
+[[fault]]
+patch = "tests/faults/vlsq_train_synth_1_0.patch"
+fails = "equiv"
