@@ -20,16 +20,26 @@ HANDOFF_ECO_SLICE_SHIFT_SDC ?= $(HANDOFF_BASE_SLICE_SHIFT_SDC)
 HANDOFF_ECO_TOP_FUNC_SDC ?= $(HANDOFF_BASE_TOP_FUNC_SDC)
 HANDOFF_ECO_TOP_SHIFT_SDC ?= $(HANDOFF_BASE_TOP_SHIFT_SDC)
 
+# release 1.1 tops of both revisions, each over its revision's slice
+HANDOFF_TRAIN_TOP ?= build/vlsq_train
+HANDOFF_ECO_TRAIN_TOP ?= build/vlsq_eco_train
+HANDOFF_TRAIN_TOP_FUNC_SDC ?= $(HANDOFF_TRAIN_TOP)/constraints/$(TOP)_func.sdc
+HANDOFF_TRAIN_TOP_SHIFT_SDC ?= $(HANDOFF_TRAIN_TOP)/constraints/$(TOP)_shift.sdc
+HANDOFF_ECO_TRAIN_TOP_FUNC_SDC ?= $(HANDOFF_ECO_TRAIN_TOP)/constraints/$(TOP)_func.sdc
+HANDOFF_ECO_TRAIN_TOP_SHIFT_SDC ?= $(HANDOFF_ECO_TRAIN_TOP)/constraints/$(TOP)_shift.sdc
+
 # Stages that make each revision's build folders. Both are empty by
 # default, so that the views never start a layout run of their own.
 HANDOFF_BASE_DEPS ?=
 HANDOFF_ECO_DEPS ?=
+HANDOFF_TRAIN_DEPS ?=
 
 HANDOFF_SCRIPTS := flow/common/handoff.tcl flow/common/util.tcl $(PNR_HOOKS)
 HANDOFF_MANIFEST := $(HANDOFF_DIR)/MANIFEST.txt
 
 .PHONY: handoff handoff-base handoff-inputs-base handoff-inputs-eco check-handoff-faults
-.PHONY: handoff-base-slice handoff-base-top handoff-eco-slice handoff-eco-top
+.PHONY: handoff-base-slice handoff-base-top handoff-eco-slice handoff-eco-top handoff-inputs-train
+.PHONY: handoff-train-top handoff-eco_train-top
 
 # Settings of each level's target: $(1) revision, $(2) level, $(3) design,
 # $(4) variable of the build folder, $(5) functional and $(6) shift
@@ -48,6 +58,8 @@ $(eval $(call handoff_level,base,slice,$(SLICE),HANDOFF_BASE_SLICE,$(HANDOFF_BAS
 $(eval $(call handoff_level,base,top,$(TOP),HANDOFF_BASE_TOP,$(HANDOFF_BASE_TOP_FUNC_SDC),$(HANDOFF_BASE_TOP_SHIFT_SDC),$(HANDOFF_DIR)/base/$(SLICE)))
 $(eval $(call handoff_level,eco,slice,$(SLICE),HANDOFF_ECO_SLICE,$(HANDOFF_ECO_SLICE_FUNC_SDC),$(HANDOFF_ECO_SLICE_SHIFT_SDC),))
 $(eval $(call handoff_level,eco,top,$(TOP),HANDOFF_ECO_TOP,$(HANDOFF_ECO_TOP_FUNC_SDC),$(HANDOFF_ECO_TOP_SHIFT_SDC),$(HANDOFF_DIR)/eco/$(SLICE)))
+$(eval $(call handoff_level,train,top,$(TOP),HANDOFF_TRAIN_TOP,$(HANDOFF_TRAIN_TOP_FUNC_SDC),$(HANDOFF_TRAIN_TOP_SHIFT_SDC),$(HANDOFF_DIR)/base/$(SLICE)))
+$(eval $(call handoff_level,eco_train,top,$(TOP),HANDOFF_ECO_TRAIN_TOP,$(HANDOFF_ECO_TRAIN_TOP_FUNC_SDC),$(HANDOFF_ECO_TRAIN_TOP_SHIFT_SDC),$(HANDOFF_DIR)/eco/$(SLICE)))
 
 HANDOFF_OUT = $(HANDOFF_DIR)/$(HANDOFF_REVISION)/$(HANDOFF_LEVEL)
 HANDOFF_WORK = $(HANDOFF_DIR)/work/$(HANDOFF_REVISION)/$(HANDOFF_LEVEL)
@@ -94,12 +106,18 @@ handoff_sdc_check = \
   fi; \
   echo "handoff: $(1) stands alone"
 
+handoff-inputs-train: $(HANDOFF_TRAIN_DEPS)
+	@$(call handoff_inputs,release 1.1 tops,HANDOFF_TRAIN_TOP=$(HANDOFF_TRAIN_TOP) HANDOFF_ECO_TRAIN_TOP=$(HANDOFF_ECO_TRAIN_TOP), \
+	  $(HANDOFF_TRAIN_TOP_FUNC_SDC) $(HANDOFF_TRAIN_TOP_SHIFT_SDC) $(HANDOFF_ECO_TRAIN_TOP_FUNC_SDC) $(HANDOFF_ECO_TRAIN_TOP_SHIFT_SDC))
+
 handoff-base-slice: $(HANDOFF_BASE_DEPS)
 handoff-base-top: handoff-base-slice
 handoff-eco-slice: $(HANDOFF_ECO_DEPS)
 handoff-eco-top: handoff-eco-slice
+handoff-train-top: handoff-base-slice $(HANDOFF_TRAIN_DEPS)
+handoff-eco_train-top: handoff-eco-slice $(HANDOFF_TRAIN_DEPS)
 
-handoff-base-slice handoff-base-top handoff-eco-slice handoff-eco-top:
+handoff-base-slice handoff-base-top handoff-eco-slice handoff-eco-top handoff-train-top handoff-eco_train-top:
 	@$(call handoff_inputs,$(HANDOFF_REVISION) $(HANDOFF_LEVEL),$(HANDOFF_FOLDER_VARIABLE)=$(HANDOFF_BUILD), \
 	  $(HANDOFF_FUNC_SDC) $(HANDOFF_SHIFT_SDC))
 	@mkdir -p $(HANDOFF_OUT) $(HANDOFF_WORK)
@@ -147,8 +165,9 @@ HANDOFF_MANIFEST_RUN = scripts/handoff_manifest.py --root $(HANDOFF_DIR) --level
 handoff-base: handoff-inputs-base handoff-base-top
 	@$(HANDOFF_MANIFEST_RUN) --revisions base
 
-handoff: handoff-inputs-base handoff-inputs-eco handoff-base-top handoff-eco-top
-	@$(HANDOFF_MANIFEST_RUN) --revisions base eco
+handoff: handoff-inputs-base handoff-inputs-eco handoff-inputs-train handoff-base-top handoff-eco-top \
+  handoff-train-top handoff-eco_train-top
+	@$(HANDOFF_MANIFEST_RUN) --revisions base eco train:$(TOP) eco_train:$(TOP)
 
 # Show that a missing build folder stops the views, and that the check of
 # the written constraints fails on an SDC that sources a file

@@ -28,7 +28,8 @@ def expected_files(level, corners, modes):
 def main():
     parser = argparse.ArgumentParser(description="Write the manifest of the hand-off views.")
     parser.add_argument("--root", required=True, help="hand-off folder")
-    parser.add_argument("--revisions", nargs="+", required=True)
+    parser.add_argument("--revisions", nargs="+", required=True,
+                        help="revisions, each as NAME or NAME:LEVEL,... when it has only some levels of its own")
     parser.add_argument("--levels", nargs="+", required=True)
     parser.add_argument("--corners", nargs="+", required=True)
     parser.add_argument("--modes", nargs="+", required=True)
@@ -40,8 +41,14 @@ def main():
     errors = []
 
     # Collect every view, and stop on a missing, empty or unknown file
-    for revision in args.revisions:
-        for level in args.levels:
+    for entry in args.revisions:
+        revision, _, own = entry.partition(":")
+        levels = own.split(",") if own else args.levels
+        unknown = [level for level in levels if level not in args.levels]
+        if unknown:
+            errors.append(f"revision {revision} names unknown levels {' '.join(unknown)}")
+            continue
+        for level in levels:
             folder = os.path.join(args.root, revision, level)
             files = expected_files(level, args.corners, args.modes)
             for name, corner, mode in files:
@@ -67,7 +74,7 @@ def main():
         for row in [header] + rows:
             cells = [cell.ljust(width) for cell, width in zip(row, widths)] + [row[-1]]
             manifest.write("  ".join(cells) + "\n")
-    print(f"handoff_manifest: wrote {args.out}, {len(rows)} files of {' and '.join(args.revisions)} at {commit}")
+    print(f"handoff_manifest: wrote {args.out}, {len(rows)} files of {', '.join(entry.partition(':')[0] for entry in args.revisions)} at {commit}")
     return 0
 
 
