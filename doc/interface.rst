@@ -99,7 +99,8 @@ domain is out of reset.
 
 A reset of the core domain alone (``rst_n`` asserted, ``reg_rst_n`` not)
 clears every op, every store and load element, the load-wait table, the L1
-credit counters, ``CTRL`` and every counter. Op ids start again at 0. The
+credit counters, ``CTRL`` and every counter. ``CTRL`` returns to 0x1, with
+``predict`` at 1 and ``freeze`` at 0. Op ids start again at 0. The
 sequencer, the core's op count and the L1 banks must be reset with
 ``rst_n``. The register side keeps its state, and a register request made
 while the core domain is in reset is held (see `Register port`_).
@@ -107,7 +108,9 @@ while the core domain is in reset is held (see `Register port`_).
 A reset of the register domain alone (``reg_rst_n`` asserted, ``rst_n``
 not) resets only the register-port side. ``reg_ack`` goes to 0 and a request
 in progress is dropped. The registers, the counters and all traffic in the
-core domain are unaffected.
+core domain are unaffected. Both bits of ``CTRL`` keep their values, so a
+``freeze`` written as 1 stays 1 until you write it again or reset the core
+domain.
 
 
 Port summary
@@ -853,7 +856,15 @@ falls.
      - read, write
      - 0x1
      - Bit 0 ``predict``: 1 lets the load-wait table send loads ahead of
-       stores with unknown ranges, 0 makes them wait. Other bits read 0.
+       stores with unknown ranges, 0 makes them wait.
+
+       Bit 1 ``freeze`` (release 1.1), reset 0: 1 stops the training of
+       the load-wait table, so that neither a squash nor a retirement
+       changes any counter, while loads are still predicted from the
+       counters as they stand. 0 trains the table as in release 1.0.
+
+       Other bits read 0. A write sets both bits and a read returns both.
+       In release 1.0 bit 1 is reserved and reads 0.
    * - 0x01
      - ``SQUASHES``
      - read, write clears
@@ -898,8 +909,16 @@ verdict is counted 4 cycles after it leaves its slice, which for a load
 sent to L1 at once is 4 cycles after its L1 request. A read returns the
 value of a counter in some core cycle between the request's arrival and the
 acknowledge, so events in that window may or may not be included. A write
-of ``CTRL`` applies to every load that issues after ``reg_ack`` rises.
-Loads that are waiting at that time may see either value.
+of ``CTRL.predict`` applies to every load that issues after ``reg_ack``
+rises. Loads that are waiting at that time may see either value. A change
+of ``CTRL.freeze`` applies to the training requests that reach the table
+after ``reg_ack`` rises. A request already registered in the table's input
+stage may still update a counter, so a squash or a retirement in the last
+core cycles before the acknowledge can still train the table.
+
+A host written for release 1.0 writes ``CTRL`` with bit 1 at 0 (0x0 or
+0x1), so on release 1.1 it leaves ``freeze`` at 0 and the table keeps
+training, as before.
 
 Resets and the register port meet as follows.
 

@@ -472,6 +472,21 @@ unknown range, or if it waited for such stores and none of them turned out
 to overlap it. With ``CTRL.predict`` at 0 the table is not consulted and
 every load waits, but the table is still trained.
 
+Release 1.1 adds ``CTRL.freeze`` (bit 1), which stops the training. With
+``freeze`` at 1 neither a squash nor a retirement changes any counter, and
+lookups still predict from the counters as they stand. The top gates the table's two
+training valids ahead of its input registers (the squash's increment with
+``squash_valid`` and the retirement's decrement with the op queue's
+``train_down_valid``). A request already registered there when ``freeze``
+changes still updates its counter. The register port captures
+``reg_wdata[1]`` in its ``reg_clk`` command register beside the ``predict``
+bit, and ``freeze`` itself is a core-domain flop beside ``predict``, set by
+the same ``CTRL`` write and read back as bit 1. Only the core reset
+``rst_n`` clears it, to 0, so a register-port reset leaves it as it is. A
+host that writes ``CTRL`` as for release 1.0 (bit 1 at 0) keeps the table
+training. In release 1.0 bit 1 of ``CTRL`` is reserved and reads 0, and the
+table always trains.
+
 
 Clocks, resets and modes
 ========================

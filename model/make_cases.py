@@ -16,7 +16,8 @@ NONE = 0xFFFF
 MEMORY = 0x5000_0000
 FIELDS = ("group", "case", "op", "base_delay", "stride_delay", "index_delay", "commit_delay", "flush_after", "gap",
           "flags", "squashes", "hold_bank", "hold_cycles", "latency", "elements", "replay_delay", "store_entries")
-FLAG_SAME_TAG, FLAG_WRONG_PATH, FLAG_DECOY, FLAG_OFFER_THROUGH_KILL = 6, 7, 8, 9
+FLAG_FREEZE = 2
+FLAG_SAME_TAG, FLAG_WRONG_PATH, FLAG_DECOY, FLAG_OFFER_THROUGH_KILL, FLAG_REGISTER_RESET = 6, 7, 8, 9, 10
 
 # Model addresses 0 and 2 fall into bank 0 and address 1 into bank 1, as in slices 0 and 1 of the ordering models.
 SPOTS = (0x00, 0x08, 0x40)
@@ -133,11 +134,13 @@ def store_entries():
 class Case:
     """One directed case: ops in program order with their delays, and the reference model's outcome."""
 
-    def __init__(self, group, title, predict=True, offer_through_kill=False):
+    def __init__(self, group, title, predict=True, offer_through_kill=False, freeze=False, register_reset=False):
         self.group = group
         self.title = title
         self.predict = predict
         self.offer_through_kill = offer_through_kill
+        self.freeze = freeze
+        self.register_reset = register_reset
         self.entries = []
 
     def add(self, op, base_delay=0, stride_delay=0, index_delay=0, commit_delay=1, flush_after=None, gap=0,
@@ -167,6 +170,7 @@ class Case:
                    for entry in self.entries]
         flushes = {number: entry["flush_after"] for number, entry in enumerate(self.entries)
                    if entry["flush_after"] is not None}
+        table.frozen = self.freeze
         unit = reference.Unit(program, predict=self.predict, table=table, flushes=flushes)
         squashes = unit.run()
         self.waits = [number in unit.waited and number not in unit.ambiguous for number in range(len(program))]
@@ -649,6 +653,62 @@ def group_five():
     return cases
 
 
+def squash_case(group, title, pc, start, freeze=False, register_reset=False):
+    """A load to the bytes of a late store: it goes ahead and is squashed, or waits if its counter says so."""
+    case = Case(group, title, freeze=freeze, register_reset=register_reset)
+    case.add(unit(True, 3, 8, start), base_delay=40, commit_delay=2)
+    case.add(unit(False, 3, 1, start + 8, pc))
+    return case
+
+
+def clear_case(group, title, pc, start, freeze=False):
+    """A load behind a late store that it does not overlap: it waits or goes ahead, and retires unsquashed."""
+    case = Case(group, title, freeze=freeze)
+    case.add(unit(True, 3, 8, start), base_delay=40, commit_delay=2)
+    case.add(unit(False, 3, 1, start + 0x200, pc))
+    return case
+
+
+def group_six():
+    """CTRL.freeze of release 1.1: training after a release 1.0 host's writes, counters held under freeze, training
+    resumed. The bench writes CTRL 0x0 and then 0x1 before the first case."""
+    pcs = Pcs()
+    trained, squashed, passed = pcs.load(), pcs.load(), pcs.load()
+    base = MEMORY + 0x800_0000
+    regions = iter(range(base, base + 0x10_0000, 0x1000))
+    return [
+        squash_case(6, "freeze 0 after writes of 0x0 and 0x1: a squash trains the counter", trained, next(regions)),
+        squash_case(6, "freeze 0: the squashed load now waits", trained, next(regions)),
+        clear_case(6, "freeze 1: a waiting load retires without overlap", trained, next(regions), freeze=True),
+        clear_case(6, "freeze 1: it still waits", trained, next(regions), freeze=True),
+        squash_case(6, "freeze 1: a load goes ahead and is squashed", squashed, next(regions), freeze=True),
+        squash_case(6, "freeze 1: it goes ahead again and is squashed again", squashed, next(regions), freeze=True),
+        clear_case(6, "freeze 1: a load goes ahead and retires", passed, next(regions), freeze=True),
+        clear_case(6, "freeze 0 again: the waiting load retires without overlap", trained, next(regions)),
+        clear_case(6, "freeze 0: it now goes ahead", trained, next(regions)),
+        squash_case(6, "freeze 0: the load squashed under freeze is squashed once more", squashed, next(regions)),
+        squash_case(6, "freeze 0: it now waits", squashed, next(regions)),
+        squash_case(6, "freeze 0: the load that retired under freeze is squashed", passed, next(regions)),
+        squash_case(6, "freeze 0: one squash made it wait", passed, next(regions)),
+    ]
+
+
+def group_seven():
+    """CTRL.freeze across resets. The bench writes CTRL 0x3 and resets the core domain before the first case."""
+    pcs = Pcs()
+    after_core, after_register = pcs.load(), pcs.load()
+    base = MEMORY + 0x900_0000
+    regions = iter(range(base, base + 0x10_0000, 0x1000))
+    return [
+        squash_case(7, "after a core reset: a squash trains the counter", after_core, next(regions)),
+        squash_case(7, "after a core reset: the squashed load now waits", after_core, next(regions)),
+        squash_case(7, "freeze 1, then a register-port reset: a load is squashed", after_register, next(regions),
+                    freeze=True, register_reset=True),
+        squash_case(7, "freeze kept through the register-port reset: squashed again", after_register, next(regions),
+                    freeze=True),
+    ]
+
+
 def hex_word(value, bits):
     return f"{value & ((1 << bits) - 1):0{bits // 4}x}"
 
@@ -679,7 +739,8 @@ def write(cases, folder):
                           store_entries=entries)
             fields["flags"] |= (int(entry["same_tag"]) << FLAG_SAME_TAG | int(entry["wrong_path"]) << FLAG_WRONG_PATH
                                 | int(entry["decoy"]) << FLAG_DECOY
-                                | int(case.offer_through_kill) << FLAG_OFFER_THROUGH_KILL)
+                                | int(case.offer_through_kill) << FLAG_OFFER_THROUGH_KILL
+                                | int(case.freeze) << FLAG_FREEZE | int(case.register_reset) << FLAG_REGISTER_RESET)
             packed = op.vector()
             packed |= op.descriptor() << 1024
             packed |= (op.base & reference.ADDRESS_MASK) << 1088
@@ -694,8 +755,11 @@ def write(cases, folder):
             record += 1
         squashed = [index for index, count in enumerate(expected) if count not in (0, NONE)]
         unsure = [index for index, count in enumerate(expected) if count == NONE]
+        waits = [index for index, flag in enumerate(case.waits) if flag]
+        ahead = [index for index, flag in enumerate(case.ahead) if flag]
         print(f"case {number:3d} group {case.group}: {case.title}: {len(case.entries)} ops, squashes {squashed}"
-              + (f", ambiguous {unsure}" if unsure else ""))
+              + (f", ambiguous {unsure}" if unsure else "") + (f", waits {waits}" if waits else "")
+              + (f", ahead {ahead}" if ahead else ""))
     assert record <= 4096 and len(element_lines) - 1 <= 32768
     with open(os.path.join(folder, "vlsq_cases_ops.hex"), "w") as handle:
         handle.write("\n".join(op_lines) + "\n")
@@ -709,7 +773,8 @@ def main():
     parser.add_argument("--out", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases"))
     arguments = parser.parse_args()
     os.makedirs(arguments.out, exist_ok=True)
-    write(group_one() + group_two() + group_three() + group_four() + group_five(), arguments.out)
+    write(group_one() + group_two() + group_three() + group_four() + group_five() + group_six() + group_seven(),
+          arguments.out)
     return 0
 
 

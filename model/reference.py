@@ -171,19 +171,26 @@ def squash_victim(ops, store, went_ahead, killed=()):
 
 
 class LoadWaitTable:
-    """256 two-bit saturating counters; the upper bit predicts a wait."""
+    """256 two-bit saturating counters; the upper bit predicts a wait.
+
+    frozen stands for CTRL.freeze (release 1.1): squashes and retirements leave every counter as it is, and
+    lookups still predict from the counters.
+    """
 
     def __init__(self):
         self.counters = [1] * 256
+        self.frozen = False
 
     def predicts_wait(self, pc):
         return self.counters[table_index(pc)] >= 2
 
     def squashed(self, pc):
-        self.counters[table_index(pc)] = min(3, self.counters[table_index(pc)] + 1)
+        if not self.frozen:
+            self.counters[table_index(pc)] = min(3, self.counters[table_index(pc)] + 1)
 
     def passed(self, pc):
-        self.counters[table_index(pc)] = max(0, self.counters[table_index(pc)] - 1)
+        if not self.frozen:
+            self.counters[table_index(pc)] = max(0, self.counters[table_index(pc)] - 1)
 
 
 @dataclasses.dataclass
@@ -403,7 +410,24 @@ def self_test(count=300, seed=1):
     assert late == [0, 1], late
     assert Unit([(store, 0, 0, 40), (load, 30)], flushes={0: 10}).run() == [0, 1], "a replay's own delay applies"
     assert Unit([(store, 40), (load, 0)], predict=False).run() == [0, 0]
-    print(f"reference self-test: {2 * count} random ops, split elements, ranges and the ordering rules passed")
+
+    # freeze: squashes and retirements leave the counters, lookups still use them
+    table = LoadWaitTable()
+    near = Op(UNIT, False, 3, 1, pc=0x100, base=0x1000)
+    table.frozen = True
+    assert Unit([(store, 40), (near, 0)], table=table).run() == [0, 1]
+    assert Unit([(store, 40), (near, 0)], table=table).run() == [0, 1], "a frozen counter must not learn a squash"
+    table.frozen = False
+    assert Unit([(store, 40), (near, 0)], table=table).run() == [0, 1]
+    assert Unit([(store, 40), (near, 0)], table=table).run() == [0, 0], "a squashed load must wait next time"
+    distant = Op(UNIT, False, 3, 1, pc=near.pc, base=0x2000)
+    table.frozen = True
+    assert Unit([(store, 40), (distant, 0)], table=table).run() == [0, 0]
+    assert table.predicts_wait(distant.pc), "a frozen counter must not learn a retirement"
+    table.frozen = False
+    assert Unit([(store, 40), (distant, 0)], table=table).run() == [0, 0]
+    assert not table.predicts_wait(distant.pc)
+    print(f"reference self-test: {2 * count} random ops, split elements, ranges, the ordering rules and the load-wait freeze passed")
 
 
 def main():

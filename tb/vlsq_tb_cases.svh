@@ -26,6 +26,7 @@
 
   // flag bits
   localparam int FLAG_PREDICT = 1;
+  localparam int FLAG_FREEZE = 2;
   localparam int FLAG_ILLEGAL = 3;
   localparam int FLAG_WAIT = 4;
   localparam int FLAG_AHEAD = 5;
@@ -33,6 +34,7 @@
   localparam int FLAG_WRONG_PATH = 7;
   localparam int FLAG_DECOY = 8;
   localparam int FLAG_OFFER_THROUGH_KILL = 9;
+  localparam int FLAG_REGISTER_RESET = 10;
 
   function automatic bit case_flag(input int record, input int bit_number);
     return ((case_field(record, FIELD_FLAGS) >> bit_number) & 1) == 1;
@@ -325,6 +327,17 @@
     dispatch_paused = 1'b0;
   endtask
 
+  // read the cases and compare their elements with the bench's
+  task automatic load_cases();
+    for (int e = 0; e < CASE_ELEMENTS_MAX; e++)
+      case_elements[e] = '0;
+    for (int r = 0; r < CASE_OPS_MAX; r++)
+      case_ops[r] = '0;
+    $readmemh("tests/cases/vlsq_cases_ops.hex", case_ops);
+    $readmemh("tests/cases/vlsq_cases_elements.hex", case_elements);
+    $display("cases: %0d elements agree with the reference model", check_case_elements());
+  endtask
+
   // every group named in the plusarg, comma separated, in one run
   task automatic test_case_groups(input string groups);
     int number;
@@ -338,13 +351,7 @@
         number = number * 10 + int'(groups[i]) - 48;
       else
         fail($sformatf("bad group list %s", groups));
-    for (int e = 0; e < CASE_ELEMENTS_MAX; e++)
-      case_elements[e] = '0;
-    for (int r = 0; r < CASE_OPS_MAX; r++)
-      case_ops[r] = '0;
-    $readmemh("tests/cases/vlsq_cases_ops.hex", case_ops);
-    $readmemh("tests/cases/vlsq_cases_elements.hex", case_elements);
-    $display("cases: %0d elements agree with the reference model", check_case_elements());
+    load_cases();
     latency_min = 3;
     latency_max = 6;
     start();
@@ -375,7 +382,9 @@
       if (group == 4 && cases % 64 == 0)
         $display("case %0d: cycle %0d", number, cycle);
       quiesce();
-      set_ctrl(32'(case_flag(record, FLAG_PREDICT)));
+      set_ctrl({30'd0, case_flag(record, FLAG_FREEZE), case_flag(record, FLAG_PREDICT)});
+      if (case_flag(record, FLAG_REGISTER_RESET))
+        reg_reset_pulse(0);
       offer_through_kill = case_flag(record, FLAG_OFFER_THROUGH_KILL);
       if (group != 4)
         $display("case %0d: starts at cycle %0d", number, cycle);
@@ -456,4 +465,34 @@
     if (cases == 0)
       fail($sformatf("no directed case in group %0d", group));
     $display("cases: %0d cases of group %0d dispatched", cases, group);
+  endtask
+
+  // CTRL.freeze of release 1.1, with the load-wait counters seen through the cases of groups 6 and 7
+  task automatic test_freeze();
+    load_cases();
+    latency_min = 3;
+    latency_max = 6;
+    start();
+    reg_expect(8'h00, 32'd1, "CTRL after the power-on reset");
+
+    // A release 1.0 host turns prediction off and on again; training must stay on.
+    $display("freeze: the release 1.0 sequence, CTRL 0x0 then 0x1");
+    set_ctrl(32'd0);
+    set_ctrl(32'd1);
+    test_cases(6);
+
+    // freeze at 1 when the core domain is reset
+    set_ctrl(32'd3);
+    $display("freeze: core reset with CTRL at 0x3");
+    next_group();
+    test_cases(7);
+
+    // bits 31:2 are ignored, bit 1 is taken
+    quiesce();
+    reg_write_value(8'h00, 32'hffff_fffe);
+    reg_expect(8'h00, 32'd2, "CTRL");
+    reg_write_value(8'h00, 32'hffff_fffd);
+    reg_expect(8'h00, 32'd1, "CTRL");
+    ctrl_value = 32'd1;
+    dispatch_paused = 1'b0;
   endtask

@@ -139,11 +139,13 @@
     last_progress = cycle;
   endtask
 
+  // CTRL holds predict (bit 0) and, from release 1.1, freeze (bit 1)
   task automatic set_ctrl(input logic [31:0] value);
     if (value == ctrl_value)
       return;
+    $display("CTRL: writing 0x%0h at cycle %0d", value, cycle);
     reg_write_value(8'h00, value);
-    reg_expect(8'h00, value & 32'h1, "CTRL");
+    reg_expect(8'h00, value & 32'h3, "CTRL");
     ctrl_value = value;
   endtask
 
@@ -341,7 +343,7 @@
     #(1.7);
     reg_rst_n = 1'b1;
     @(negedge reg_clk);
-    reg_expect(8'h00, 32'd0, "CTRL after a register-port reset");
+    reg_expect(8'h00, ctrl_value & 32'h3, "CTRL after a register-port reset");
   endtask
 
   // a squash, a flush, a protocol error and a load that waits behind a store
@@ -404,9 +406,10 @@
     flush_count = 0;
     illegal_count = 0;
     expected_checks_high = 0;
-    reg_write_value(8'h00, 32'hffff_fffe);
+    // Bit 1 is freeze in release 1.1 and is left at 0 here, so that this run means the same on release 1.0.
+    reg_write_value(8'h00, 32'hffff_fffc);
     reg_expect(8'h00, 32'd0, "CTRL");
-    reg_write_value(8'h00, 32'hffff_ffff);
+    reg_write_value(8'h00, 32'hffff_fffd);
     reg_expect(8'h00, 32'd1, "CTRL");
     reg_write_value(8'h06, 32'h1234_5678);
     reg_expect(8'h06, 32'd0, "an unused register");
@@ -452,6 +455,7 @@
       "reg_reset": test_reg_reset();
       "random": test_random();
       "cases": test_case_groups(groups);
+      "freeze": test_freeze();
       default: begin
         fail($sformatf("unknown test %s", name));
         start();
