@@ -250,13 +250,17 @@ signoff:
 CI_DIR := build/ci
 CI_CHECKS := lock,design,bench,coverage,mutants
 
-.PHONY: ci-signoff-slice ci-signoff-top ci-layout early-top
+.PHONY: ci-signoff-slice ci-signoff-top ci-signoff-train ci-layout early-top
 
 ci-signoff-slice:
 	signoff run signoff/vlsq_slice.toml --only $(CI_CHECKS) --out $(CI_DIR)/vlsq_slice
 
 ci-signoff-top:
 	signoff run signoff/vlsq.toml --only $(CI_CHECKS) --out $(CI_DIR)/vlsq
+
+# Release 1.1's RTL, patched from 1.0's, through the same checks
+ci-signoff-train: rtl-train
+	signoff run signoff/vlsq_train.toml --only $(CI_CHECKS) --out $(CI_DIR)/vlsq_train
 
 # The top's early run has no slice views in a clean checkout, so paths
 # through the slices are left to the whole run.
@@ -266,7 +270,7 @@ early-top: synth-top
 ci-layout: ci-flow early-slice early-top
 
 test:
-	$(MAKE) -j 3 --output-sync=target ci-signoff-top ci-signoff-slice ci-layout
+	$(MAKE) -j 3 --output-sync=target ci-signoff-top ci-signoff-slice ci-signoff-train ci-layout
 
 clean-slice:
 	rm -rf $(SLICE_DIR)

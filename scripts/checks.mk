@@ -13,6 +13,7 @@ CHECK_TIMING_CORNERS := SS FF
 CHECK_MODES := func shift
 CHECK_SDC_DIR ?= constraints
 CHECK_TOP_SDC ?= $(TOP_SDC)
+CHECK_TOP_RTL ?= $(TOP_RTL)
 
 .PHONY: own-checks check-own-faults reset-check reset-check-rtl reset-check-netlist scan-flush-top
 .PHONY: clock-check flat-timing
@@ -34,7 +35,7 @@ RESET_CHECK_SLICE = scripts/reset_check.py --top $(SLICE) --outputs $(SLICE_CONT
 
 reset-check-rtl:
 	@echo "reset-check-rtl: $(TOP)"
-	@$(RESET_CHECK_TOP) --files $(TOP_RTL) $(CELL_MODELS) $(MACRO_MODELS) --work $(CHECKS_DIR)/reset_rtl_top
+	@$(RESET_CHECK_TOP) --files $(CHECK_TOP_RTL) $(CELL_MODELS) $(MACRO_MODELS) --work $(CHECKS_DIR)/reset_rtl_top
 	@echo "reset-check-rtl: $(SLICE)"
 	@$(RESET_CHECK_SLICE) --files $(SLICE_RTL) $(CELL_MODELS) $(MACRO_MODELS) --work $(CHECKS_DIR)/reset_rtl_slice
 

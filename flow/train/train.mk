@@ -192,7 +192,7 @@ OWN_CHECKS_TRAIN := reset-check-rtl reset-check-netlist scan-flush-top clock-che
 
 own-checks-train: train-base
 	@$(MAKE) --no-print-directory own-checks OWN_CHECKS="$(OWN_CHECKS_TRAIN)" CHECK_LAYOUT=train-final-base \
-	  CHECKS_DIR=build/checks_train/base TOP_RTL="$(TRAIN_RTL)" \
+	  CHECKS_DIR=build/checks_train/base CHECK_TOP_RTL="$(TRAIN_RTL)" \
 	  CHECK_TOP_SDC=$(TRAIN_DIR)/constraints/vlsq_func.sdc CHECK_SDC_DIR=$(TRAIN_DIR)/constraints \
 	  CHECK_TOP_NETLIST=$(TRAIN_DIR)/final.v CHECK_TOP_SPEF=$(TRAIN_DIR)/final.spef \
 	  CHECK_TOP_CHAINS=$(TRAIN_DIR)/scan_chains.txt
