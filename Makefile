@@ -259,7 +259,7 @@ ci-signoff-top:
 	signoff run signoff/vlsq.toml --only $(CI_CHECKS) --out $(CI_DIR)/vlsq
 
 # Release 1.1's RTL, patched from 1.0's, through the same checks
-ci-signoff-train: rtl-train
+ci-signoff-train: rtl-train train-constraints
 	signoff run signoff/vlsq_train.toml --only $(CI_CHECKS) --out $(CI_DIR)/vlsq_train
 
 # The top's early run has no slice views in a clean checkout, so paths

@@ -99,4 +99,5 @@ fails = "rtl"
 
 [[fault]]
 patch = "tests/faults/vlsq_eco_train_synth_1_0.patch"
+needs = ["build/vlsq_eco/synth.v"]
 fails = "equiv"

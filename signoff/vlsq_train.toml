@@ -104,4 +104,5 @@ fails = "rtl"
 
 [[fault]]
 patch = "tests/faults/vlsq_train_synth_1_0.patch"
+needs = ["build/vlsq/synth.v"]
 fails = "equiv"
