@@ -428,6 +428,101 @@ group 5 of the testbench.
        revision in ``make own-checks-eco``.
 
 
+Release 1.1 review
+==================
+
+The plan for release 1.1 (``CTRL.freeze``, carried into both revisions'
+released tops by a functional ECO) was reviewed against the released RTL,
+constraints, sign-off configurations and ECO records, looking for what
+fails at limits, on errors and at mode changes. T1 changed the register
+bit itself, T2 to T5 the way the ECO is made and judged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - With bit 1 as ``train``, reset 1 and loaded by every ``CTRL``
+       write, a host that writes 0x0 and then 0x1 (the only 1.0 way to
+       turn prediction off and on) leaves training off until a core reset:
+       the counters never move again and a load at counter 01 is squashed
+       on every later instance.
+     - high
+     - Bit 1 is ``freeze``, reset 0, and 1 stops training. ``CTRL`` still
+       resets to 0x1, and a 1.0 write leaves training on.
+     - ``+test=freeze``, cases 880 to 896 (``runs/vlsq_train_bench_1.rst``):
+       the 1.0 sequence 0x0, 0x1 followed by a load still trained by a
+       squash; ``freeze`` at 1 holding every counter through squashes and
+       retirements; ``freeze`` back to 0; ``freeze`` across a core reset
+       and a register-port reset. The run fails on the 1.0 RTL where it
+       should (15 errors) and passes on 1.1.
+   * - T2
+     - The L1 ECO makes all 400 clock nets special while the router runs,
+       so the branch to a new clock pin is never routed; releasing the
+       leaf nets instead fails the clock-frozen check and frozen
+       ``clock_tree``. A leaf behind a clock gate would clock the new flop
+       only when that gate opens.
+     - high
+     - The ``clk`` flop hangs on the ungated leaf net of
+       ``predict_enable``, the ``reg_clk`` flop on that of
+       ``command_enable``. Only those two nets are released to the router;
+       every other clock net stays special.
+     - ``make check-clock-frozen-train``: both nets keep every base shape
+       and gain one sink, every other clock net is equal, slice clock
+       arrivals within 0.014 ps; its fault target (a third net's segment
+       moved, one base shape of a branch net moved) fails it twice.
+       Sign-off's frozen ``clock_tree`` with the two sinks excepted, and
+       routing, LVS and equivalence in the whole runs.
+   * - T3
+     - The new ``reg_clk`` command bit feeds the ``clk`` flop, but the
+       command bound and the qualified crossing name only the three 1.0
+       command registers: crossings fails, and the path is timed
+       synchronously between edges 8 ps apart.
+     - high
+     - ``u_regs.command_freeze`` joins the command bound in the 1.1
+       constraints of both modes and both revisions
+       (``eco/train_constraints.patch``) and the qualified crossing of
+       both 1.1 configurations.
+     - The crossings and slack checks of both 1.1 whole runs, and the
+       fault ``tests/faults/train_crossing.patch`` in ``vlsq_train``: the
+       configuration without the entry must fail crossings.
+   * - T4
+     - Frozen ``logic`` rejects the new registers, ``equiv`` would read a
+       ``synth.v`` copied from 1.0, the scan flush would expect 1.0's chain
+       lengths, and taking ``reg_wdata[1]`` off the 1.0 allow list fails
+       the 1.0 configurations.
+     - high
+     - Each 1.1 top has its own configuration (``vlsq_train``,
+       ``vlsq_eco_train``) with the level's locked limits, a frozen table
+       from that revision's 1.0 final DEF without ``logic``, a netlist of
+       record synthesized from the 1.1 RTL, its own allow list and
+       crossings, and the chain record that the ECO writes. The 1.0
+       configurations are unchanged.
+     - ``equiv`` and ``rtl`` of each 1.1 netlist against the 1.1 RTL;
+       faults in both configurations that judge the netlist against the
+       1.0 RTL and the 1.0 netlist of record, which must fail ``rtl`` and
+       ``equiv``; the scan flush of 1.1 (chain 0 of 4,977 flops, chain 8
+       of 50).
+   * - T5
+     - ``reg_wdata[1]`` reaches the new ``reg_clk`` flop through one
+       multiplexer with a minimum input delay of 0, and each new scan link
+       joins flops a few microns apart; the L1 ECO's form has no timing
+       repair.
+     - medium
+     - After placing the new cells the ECO times every new or changed
+       endpoint at SS and FF in both modes and adds delay cells where
+       hold misses the top's 10 ps margin.
+     - ``make train-timing-base`` and ``train-timing-eco``: setup at SS
+       and hold at FF of the nine endpoints in both modes on the extracted
+       result, where a negative slack fails; hold at FF in the whole runs
+       and flat timing.
+
+
 Gaps
 ====
 
