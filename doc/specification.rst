@@ -1123,9 +1123,17 @@ ECO revision
 The ECO revision moves the L1 request and credit pins to the east end of
 the long leg and raises the writeback input budget and the L1 request
 output budget to 50%. It is a script on the routed databases of both
-levels (``make eco``): ``flow/eco/slice_eco.tcl`` for the slice and
-``flow/eco/eco.tcl`` for the top, with the constraints of the revision
-patched from the base's by ``eco/constraints.patch``. The clock trees of
+levels (``make eco``), with the constraints of the revision patched from
+the base's by ``eco/constraints.patch``. At each level a plain router stage
+dumps what the decisions read of the base (``flow/eco/slice_dump.tcl``,
+``flow/eco/eco_dump.tcl``), a Python script decides and writes the
+router's commands (``flow/eco/slice_decide.py``,
+``flow/eco/eco_decide.py``), and the ECO stage applies them
+(``flow/eco/slice_eco.tcl``, ``flow/eco/eco.tcl``). The sized drivers that
+legalization moves are known only inside that stage, so it runs
+``flow/eco/eco_takeback.py`` itself and applies its commands before the
+route. The Python form gives final DEFs and netlists byte-equal to those
+of release 1.0, whose ECO was written in Tcl (``runs/vlsq_eco_python_1.rst``). The clock trees of
 both levels, the macros, the slice placement and all other pins are
 frozen, and the result must stay equivalent to the frozen RTL.
 
@@ -1158,6 +1166,52 @@ sign-off workload before the base's grid was frozen: VSS stays at 1.614%
 at slice 5, VDD rises from 0.80% to 0.93% at a repeater near slice 5, and
 the power from 121.1 to 122.5 mW (``runs/vlsq_eco_1.rst``). Both stay
 within the top's 1.7% share, so the grid is unchanged.
+
+
+Release 1.1
+===========
+
+Release 1.1 adds ``CTRL.freeze`` (see Load-wait table) and carries it into
+the routed tops of both revisions by a functional ECO, with the slices
+untouched. The 1.1 RTL is the frozen 1.0 RTL with ``eco/train.patch``
+applied (``make rtl-train`` writes the two changed files to
+``build/train/rtl``), so the 1.0 layouts keep building from ``rtl/``. The
+1.1 design is ``designs/vlsq_train.json`` and its netlist of record is
+synthesized from the 1.1 RTL as the 1.0 top is (``make synth-train``).
+
+The ECO (``make train``) adds two scan flops and ten gates in the short
+leg, and changes nothing else. For each revision a plain router stage
+dumps the released top (``flow/train/dump.tcl``), and
+``flow/train/train_eco.py`` reads the dump, the routed netlist and the
+netlist of record. It takes the new registers' names from the netlist of
+record, finds every existing net that the new logic reads by its
+function over the registers, which it checks over all values of their
+outputs, and places each new cell on the free site nearest its anchor. The
+``clk`` flop hangs on the ungated leaf net that clocks ``predict_enable``
+and the ``reg_clk`` flop on that of ``command_enable``. Each flop joins its
+domain's chain after the chain flop nearest to it, and the script writes
+the new chain record: chain 0 has 4,977 flops and chain 8 has 50. The
+router places the cells, and the new or changed endpoints (the two new
+flops' ``D`` and ``SI``, ``read_data[1]``, the table's ``up_q`` and
+``down_q``, and the ``SI`` pins after the new flops) are timed at SS and
+FF in both modes; ``flow/train/train_hold.py`` puts delay cells in front
+of any whose hold misses the top's 10 ps margin. The route stage holds
+every other clock net special, so that only the two leaf nets gain a
+branch, and routes the changed nets incrementally.
+
+Each 1.1 top has its own sign-off configuration, ``vlsq_train`` and
+``vlsq_eco_train``. Its frozen table starts from the revision's 1.0 final
+DEF and keeps everything but the logic, with the two new flops excepted
+from ``clock_tree``; its goals allow no cell of release 1.0 to move,
+change size or go away, and at most 16 cells to be added. The freeze
+command bit joins the command bound of the constraints
+(``eco/train_constraints.patch``) and the qualified crossing of the
+register port. Sign-off judges each 1.1 netlist against the 1.1 RTL, and
+its faults show that the same netlist fails ``rtl`` against the 1.0 RTL
+and ``equiv`` against the 1.0 netlist of record.
+``make check-clock-frozen-train`` holds every clock net to release 1.0's
+wiring but the two leaf nets, which must keep every base shape and gain
+one sink each.
 
 
 Ordering models
