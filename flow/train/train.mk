@@ -223,3 +223,9 @@ signoff-1.1:
 
 # Hand-off views of the 1.1 tops come from their own builds
 HANDOFF_TRAIN_DEPS := train-gds-base train-gds-eco
+
+# SLVT share of the final netlist of every configuration of both releases
+.PHONY: check-slvt-final
+check-slvt-final: final-slice final-top eco-slice final-eco train-final-base train-final-eco
+	@scripts/check_slvt.py $(SLICE_DIR)/final.v $(TOP_DIR)/final.v $(ECO_SLICE_DIR)/final.v $(ECO_TOP_DIR)/final.v \
+	  $(TRAIN_DIR)/final.v $(ECO_TRAIN_DIR)/final.v
