@@ -59,3 +59,19 @@ vlsq_slice_eco,setup_slack_ns,0.062329
 vlsq_slice_eco,synth_cells,12342
 vlsq_slice_eco,timed_endpoints,20429
 vlsq_slice_eco,wire_length_um,87994.6
+vlsq_train,bench_checks_per_cycle,8
+vlsq_train,bench_id_reuse_cycles,2735
+vlsq_train,cell_area_um2,7347.45
+vlsq_train,core_area_um2,148724
+vlsq_train,die_area_um2,150844
+vlsq_train,excepted_endpoints,920
+vlsq_train,exceptions,25
+vlsq_train,hold_slack_ns,0.006196
+vlsq_train,max_delays_ns,1.176
+vlsq_train,period_ns,1.176
+vlsq_train,power_mw,121.144
+vlsq_train,release_cells_changed,0
+vlsq_train,setup_slack_ns,0.074259
+vlsq_train,synth_cells,39546
+vlsq_train,timed_endpoints,44733
+vlsq_train,wire_length_um,570923
