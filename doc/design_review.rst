@@ -541,6 +541,16 @@ finding suggests:
   once the buffer fills. The flush and commit sweeps run every second cycle
   of the indexed store, not every cycle.
 * The trace ``R3-messages.txt`` has no directed case of its own (R9).
+* The freeze run writes ``CTRL`` only with the unit drained (T1). A
+  training request already registered at the table when ``freeze``
+  changes, which the interface allows to update its counter, and a
+  register-port reset in the middle of a ``CTRL`` write are not exercised.
+* Sign-off's mutant draw has no mutant on a line of 1.1's change (T1). Five
+  hand mutants of the new logic each fail the freeze run, outside the
+  draw.
+* No delay cell of the ECO's hold repair has been placed and routed in a
+  real run (T5), since no new endpoint came near the margin; the endpoint
+  check was seen to fail only on constraints with added hold uncertainty.
 * The bench compares ``CHECKS`` exactly only in a run with no squash and no
   flush (R16). The group 5 run has both, so there ``CHECKS`` is held only
   to at most the elements dispatched, and the second chunks are not

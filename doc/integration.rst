@@ -19,7 +19,10 @@ run before you rely on a figure.
 
 Release 1.0 is commit ``444aa8c``: both revisions were rebuilt from it in a
 clean checkout and signed off at both levels at the release bars, in run
-``vlsq_release_1``. Build the hand-off views from that commit.
+``vlsq_release_1``. Build the hand-off views of release 1.0 from that
+commit. Release 1.1 (see `Release 1.1`_) is signed off in whole runs at
+commit ``300034d`` but has no release run from a clean checkout
+yet.
 
 
 Revisions
@@ -91,6 +94,60 @@ partition budgets).
      - Every request path meets its 50% at SS, by +56.8 ps at worst
        (slice 0), on the ECO's extracted wires.
      - ``vlsq_eco_1``
+
+Release 1.1
+-----------
+
+Release 1.1 adds ``CTRL.freeze`` (bit 1, reset 0), which stops the
+training of the load-wait table while prediction goes on from the counters
+as they stand. A host written for release 1.0 writes bit 1 at 0 and sees
+no change. Both revisions are carried to 1.1 by a functional ECO on their
+released tops, so a 1.1 top is its 1.0 top with two scan flops and ten
+gates added in the short leg and nothing else moved:
+
+* ``vlsq_train`` is the base revision's 1.1 top and ``vlsq_eco_train`` the
+  ECO revision's. Each sits over the unchanged slice of its revision
+  (``vlsq_slice`` or ``vlsq_slice_eco``), whose 1.0 views serve.
+* The outline, every pin, the power grid, the slices' places and the
+  clock trees are release 1.0's. Two leaf clock nets of the top each gain
+  a branch to one new flop; no clock arrival at a slice pin moves by more
+  than 0.014 ps.
+* ``reg_wdata[1]`` is now read: it has a setup and hold check against
+  ``reg_clk`` in the top's Liberty model, with the other
+  ``reg_wdata`` bits' budget.
+* Chain 0 is one flop longer (4,977) and chain 8 one flop longer (50). Take
+  the chain order from the 1.1 top's chain record, not from 1.0's.
+* The hand-off views of the 1.1 tops are in ``build/handoff/train/vlsq``
+  and ``build/handoff/eco_train/vlsq``; take the slice's views from
+  ``base`` or ``eco`` of the same build.
+
+.. list-table:: State of each 1.1 top
+   :header-rows: 1
+   :widths: 12 14 46 28
+
+   * - Revision
+     - Level
+     - State
+     - Run
+   * - Base, 1.1
+     - ``vlsq_train``
+     - SIGNOFF PASS, 31 checks, in a whole run in the working build (not
+       yet at the release bars from a clean checkout). Setup +74.3 ps at
+       SS, hold +6.2 ps at FF, static drop 1.614%.
+     - ``vlsq_train_signoff_1``
+   * - ECO, 1.1
+     - ``vlsq_eco_train``
+     - SIGNOFF PASS, 31 checks, in a whole run in the working build (not
+       yet at the release bars from a clean checkout). Setup +19.2 ps at
+       SS (slice 0's credit, as in 1.0), hold +6.2 ps at FF, static drop
+       1.616%.
+     - ``vlsq_train_signoff_1``
+   * - Both, 1.1
+     - Both, flat
+     - Base revision: setup +50.6 ps at SS, hold +4.1 ps at FF; ECO
+       revision: +50.6 ps, +4.7 ps; with both levels' SPEF.
+     - ``vlsq_train_1``
+
 
 Outline
 =======
@@ -623,7 +680,9 @@ inside chain *i*.
      - 49 flops
 
 The lengths are those of the build of ``vlsq_route_3``, and the ECO
-revision keeps every chain. The stitch cuts the top's ``clk`` flops into
+revision keeps every chain. Release 1.1 adds ``freeze`` to chain 0, which
+then has 4,977 flops, and the freeze command bit to chain 8, which then
+has 50, in both revisions (``vlsq_train_1``). The stitch cuts the top's ``clk`` flops into
 eight bands of equal count, so chains 0 to 7 differ by one flop at most,
 and a load takes about 50 us at 100 MHz. The stitch writes every chain's
 order with each build (``scan_chains.txt`` in the level's build folder).
@@ -730,7 +789,9 @@ Views
 
 ``make handoff`` builds the views of both revisions and both levels into
 ``build/handoff/<revision>/<level>/``, where the revision is ``base`` or
-``eco`` and the level ``vlsq_slice`` or ``vlsq``. Nothing of it is
+``eco`` and the level ``vlsq_slice`` or ``vlsq``, and the views of both
+release 1.1 tops into ``build/handoff/train/vlsq`` and
+``build/handoff/eco_train/vlsq``. Nothing of it is
 committed. The make run also writes a manifest,
 ``build/handoff/MANIFEST.txt``, with one line for each file giving its
 path, revision, level, corner, mode and the commit it was built from,

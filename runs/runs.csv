@@ -49,3 +49,7 @@ vlsq_release_1,vlsq_slice,signoff PASS (release; clean make signoff),0.0623,0.00
 vlsq_release_1,vlsq,signoff PASS (release; clean make signoff),0.0746,0.000,0.0062,,0,7346,444aa8c
 vlsq_release_1,vlsq_slice_eco,signoff PASS (release; clean make signoff),0.0623,0.000,0.0076,0,0,2623,444aa8c
 vlsq_release_1,vlsq_eco,signoff PASS (release; clean make signoff),0.0192,0.000,0.0062,,0,7685,444aa8c
+vlsq_train_1,vlsq_train,final (functional ECO of 1.1),0.0649,0.000,0.0047,,0,,cd38973
+vlsq_train_1,vlsq_eco_train,final (functional ECO of 1.1),0.0568,0.000,0.0047,,0,,cd38973
+vlsq_train_signoff_1,vlsq_train,signoff PASS (whole run with --record),0.0743,0.000,0.0062,,0,7347,3d99488
+vlsq_train_signoff_1,vlsq_eco_train,signoff PASS (whole run with --record),0.0192,0.000,0.0062,,0,7686,300034d

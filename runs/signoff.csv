@@ -30,6 +30,23 @@ vlsq_eco,setup_slack_ns,0.019164
 vlsq_eco,synth_cells,39108
 vlsq_eco,timed_endpoints,44723
 vlsq_eco,wire_length_um,785236
+vlsq_eco_train,bench_checks_per_cycle,8
+vlsq_eco_train,bench_id_reuse_cycles,2735
+vlsq_eco_train,cell_area_um2,7686.21
+vlsq_eco_train,core_area_um2,148724
+vlsq_eco_train,die_area_um2,150844
+vlsq_eco_train,eco_changed_share,0.000236327
+vlsq_eco_train,excepted_endpoints,920
+vlsq_eco_train,exceptions,25
+vlsq_eco_train,hold_slack_ns,0.006195
+vlsq_eco_train,max_delays_ns,1.176
+vlsq_eco_train,period_ns,1.176
+vlsq_eco_train,power_mw,122.695
+vlsq_eco_train,release_cells_changed,0
+vlsq_eco_train,setup_slack_ns,0.019209
+vlsq_eco_train,synth_cells,39546
+vlsq_eco_train,timed_endpoints,44733
+vlsq_eco_train,wire_length_um,785447
 vlsq_slice,bench_checks_per_cycle,8
 vlsq_slice,bench_id_reuse_cycles,2735
 vlsq_slice,cell_area_um2,2610.56

@@ -112,8 +112,9 @@ Own checks of 1.1 (``make own-checks-train``, ``own-checks-eco-train``):
 the reset check of the 1.1 RTL and of both netlists passes; the scan flush
 passes on all nine chains (chain 0 now 4,977 flops through slice 0, chain 8
 50 flops); clock insertion across both levels is within 58.8 ps of the mean
-at every corner; flat timing of the base revision's 1.1 top gives setup
-+50.6 ps at SS and hold +4.1 ps at FF (1.0: +50.6 ps, +4.2 ps).
+at every corner; flat timing gives setup +50.6 ps at SS and hold +4.1 ps
+at FF on the base revision's 1.1 top (1.0: +50.6 ps, +4.2 ps) and +50.6 ps,
++4.7 ps on the ECO revision's (1.0: +50.6 ps, +4.7 ps).
 
 Partial sign-off runs in the working build (``--only``, both 1.1
 configurations): ``structure``, ``equiv``, ``crossings``, ``rtl`` and

@@ -20,22 +20,38 @@ integration is [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-**Release 1.0 is commit `444aa8c`** (tag `v1.0`). Both revisions sign off
-at both levels: one `make signoff SIGNOFF_FLAGS=--release` from a fresh
-clone with an empty build folder rebuilt the base from the RTL to GDS and
-the ECO revision (`vlsq_slice_eco`, `vlsq_eco`) on it, and gave SIGNOFF
-PASS at the release bars at all four configurations (`vlsq_slice`,
-`vlsq`, `vlsq_slice_eco`, `vlsq_eco`) with the own checks of both
-revisions passing, in 3 h 26 min (`runs/vlsq_release_1.rst`). The ECO
-revision moves the 592 L1 pins to the east end of the long leg and raises
-the writeback and L1 request budgets to 50%, by a script on the base's
-routed databases. The RTL was frozen at commit `ab2596f` and changed since
-only for the six cases of the plan's second review (doc/design_review.rst,
-R12 to R17), in commits `62d6b6c` and `52c5158`, each shown by a directed
-test that failed on the frozen RTL. The sign-off figures below come from
+**Release 1.0 is commit `444aa8c`.** Both revisions sign off at both
+levels: one `make signoff SIGNOFF_FLAGS=--release` from a fresh clone with
+an empty build folder rebuilt the base from the RTL to GDS and the ECO
+revision (`vlsq_slice_eco`, `vlsq_eco`) on it, and gave SIGNOFF PASS at the
+release bars at all four configurations (`vlsq_slice`, `vlsq`,
+`vlsq_slice_eco`, `vlsq_eco`) with the own checks of both revisions
+passing, in 3 h 26 min (`runs/vlsq_release_1.rst`). The ECO revision moves
+the 592 L1 pins to the east end of the long leg and raises the writeback
+and L1 request budgets to 50%, by a script on the base's routed databases.
+The RTL was frozen at commit `ab2596f` and changed since only for the six
+cases of the plan's second review (doc/design_review.rst, R12 to R17), in
+commits `62d6b6c` and `52c5158`, each shown by a directed test that failed
+on the frozen RTL. The sign-off figures of release 1.0 below come from
 `vlsq_release_1` at `444aa8c`; the flow's own figures from `vlsq_route_3`
-and `vlsq_eco_1` (run 6), whose final DEF and netlists at all four levels
-are byte-equal to the release run's.
+and `vlsq_eco_1` (run 6). At the current commit the final DEF, netlist,
+netlist of record and chain record of all four 1.0 configurations are
+byte-equal to the release run's, the L1 ECO now deciding in Python
+(`runs/vlsq_eco_python_1.rst`).
+
+**Release 1.1 (`CTRL.freeze`) is built and signed off at commit
+`300034d`, but not yet released.** Bit 1 of `CTRL` stops the
+training of the load-wait table; its RTL is release 1.0's with
+`eco/train.patch`, and a functional ECO carries it into the released tops
+of both revisions (`vlsq_train`, `vlsq_eco_train`), adding two scan flops
+and ten gates and changing no cell of release 1.0 (`runs/vlsq_train_1.rst`).
+Both 1.1 tops give SIGNOFF PASS in whole runs in the working build with
+the locked limits judged, `vlsq_train` at `3d99488` and `vlsq_eco_train`
+at `300034d`, which differs from it only in the recorded figures of
+`vlsq_train` (`runs/vlsq_train_signoff_1.rst`). The release
+run of 1.1 from a fresh clone at the release bars (`make signoff-1.1
+SIGNOFF_FLAGS=--release`) has not been made: the new configurations had
+no recorded figures, and sign-off records only outside a release run.
 
 | Target (the requirements) | Measured | Run, commit |
 |---|---|---|
@@ -52,7 +68,7 @@ are byte-equal to the release run's.
 | Slice utilization 48% | 48.1% of the synthesized cells and taps, 50.1% placed, 52.6% final | `vlsq_route_3` |
 | Channels at most 12 um | 11.664 um | `vlsq_route_3` |
 | Slice outline 5,850 to 6,250 um², top at most 155,000 um² | 5,979 um², 150,844 um² | `vlsq_release_1`, `444aa8c` |
-| SLVT at most 32% of cells | slice 2.2% placed, top 1.8% after synthesis | `make check-slvt` |
+| SLVT at most 32% of cells | on the final netlist: `vlsq_slice` 2.0%, `vlsq` 3.3%, `vlsq_slice_eco` 2.8%, `vlsq_eco` 3.3%, `vlsq_train` 3.3%, `vlsq_eco_train` 3.3% | `make check-slvt-final`, `3d99488` |
 | Static IR drop, slice share 0.8% | 0.64% (VSS), 0.62% (VDD) | `vlsq_release_1`, `444aa8c` |
 | Static IR drop, top share 1.7% | base 1.614% (VSS), 0.80% (VDD); ECO 1.616%, 0.948% | `vlsq_release_1`, `444aa8c` |
 | About 24,000 cells per slice | 12,342 after synthesis at 64 store entries, 14,403 placed | `vlsq_release_1`, `444aa8c` |
@@ -61,27 +77,53 @@ are byte-equal to the release run's.
 | ECO: requests and writeback at 50% | every slice meets at SS, worst +56.8 ps (slice 0), slice 2 +96.8, slice 3 +113.2; writeback +216.4 ps | `vlsq_eco_1`, `59dcc7a` |
 | ECO: at most 3% of cells added, moved, resized or removed | top 1,326 of 49,530 (2.7%), slice 116 of 14,405 (0.8%) | `vlsq_eco_1` |
 | ECO: frozen clock trees, macros, placement, other pins | sign-off's frozen check passes at both levels (0 changes outside the L1 pins); clock wiring and slice clock arrivals equal to the base | `vlsq_release_1`, `444aa8c` |
+| 1.1: `CTRL.freeze` | the freeze run (T1's 1.0 write sequence, counters held through squashes and retirements, freeze back to 0, across both resets) passes on the 1.1 RTL and fails on 1.0's with 15 errors; sign-off bench 16 of 16 on 1.1 | `vlsq_train_bench_1`, `fd3b20c`; `vlsq_train_signoff_1` |
+| 1.1: `vlsq_train` signed off | SIGNOFF PASS, 31 checks, `lock` judged; setup +74.3 ps at SS, hold +6.2 ps at FF, static drop 1.614%, 121.14 mW | `vlsq_train_signoff_1`, `3d99488` |
+| 1.1: `vlsq_eco_train` signed off | SIGNOFF PASS, 31 checks, `lock` judged; setup +19.2 ps at SS (slice 0's credit, as in 1.0), hold +6.2 ps at FF, static drop 1.616%, 122.69 mW | `vlsq_train_signoff_1`, `300034d` |
+| 1.1: cells changed by the functional ECO | 12 added on each top (2 scan flops, 10 gates, no delay cell needed); none of release 1.0 moved, resized or removed (goal `release_cells_changed` 0) | `vlsq_train_1`, `vlsq_train_signoff_1` |
+| 1.1: frozen against release 1.0 | sign-off's frozen table from each revision's 1.0 final DEF (ports, clock tree with the two new sinks excepted, placement, pins, pin order, outline, M8/M9 grid) passes; clock wiring: every clock net equal but two leaf nets that keep every base shape and gain one sink each, slice clock arrivals within 0.014 ps | `vlsq_train_signoff_1`; `make check-clock-frozen-train` (`vlsq_train_1`) |
+| 1.1: equivalence | `equiv` and `rtl` pass on both 1.1 netlists against the 1.1 RTL; the faults that judge them against the 1.0 RTL and the 1.0 netlist of record fail `rtl` and `equiv` (three registers' next states differ, two registers have no partner) | `vlsq_train_signoff_1` |
+| Flow against sign-off on the ECO's L1 wires | not within 10 ps: flow +69.5 ps (credit 0) and +55.8 ps (requests of slice 0) against sign-off's +19.2 and +38.6 ps; with the same parasitics the two timers agree within 0.2 ps, and the gap comes from sign-off's extraction (each straight wire one resistor, its coupling at the far node) and its output budgets counted from the reference register's late arrival | `vlsq_eco_correlation_1`, `0269c92` |
 
 Every figure marked as sign-off's rests on SRAM views that have a typical
 corner only, so it is an estimate. The run records are in `runs/`, with
 the table of runs in `runs/runs.csv`.
 
-What is open (none of it blocks sign-off; each is a weakness to know):
+What is open:
 
-- In the ECO revision sign-off times slice 0's L1 credit at +19.2 ps and
-  its worst request at +38.6 ps at SS, 18 to 47 ps below the flow's own
-  report on the same wires (`vlsq_eco_1`, `vlsq_release_1`): the thinnest
-  margin of the release.
-- Hold at the base top is +6.2 ps at FF at sign-off and +4.2 ps in flat
-  timing (a port-to-slice path, `l1_credit1`).
+- Release 1.1 has no release run yet: `make signoff-1.1
+  SIGNOFF_FLAGS=--release` from a fresh clone with the locked limits beside
+  it, now that `runs/signoff.csv` holds the two 1.1 configurations' rows.
+  The 1.1 whole runs were made in the working build, without `--release`,
+  over the slices' release 1.0 runs.
+- The four 1.0 configurations were not run whole again at the current
+  commit. Their final DEF, netlists, netlist of record and chain record
+  are byte-equal to release 1.0's, and CI runs their bench, coverage and
+  mutants on the changed bench.
+- The flow's timing of the ECO's L1 wires is 37 to 50 ps more optimistic
+  than sign-off's on slice 0 (`vlsq_eco_correlation_1`); the cause is
+  recorded, the gap is not closed. Slice 0's credit, +19.2 ps at sign-off,
+  is the thinnest margin of the ECO revision, and any change of the L1
+  wires of slices 0 to 2 must be judged on sign-off's slack. The top's
+  final report (`flow/top/final.tcl`) still reads the constraints before
+  the parasitics, which moves its port paths by about 3 ps.
+- Hold at the base top is +6.2 ps at FF at sign-off and +4.1 to +4.2 ps in
+  flat timing (a port-to-slice path, `l1_credit1`), in 1.0 and 1.1 alike.
 - Two surviving mutants, one in each level's draw: the tracker's
   round-robin start in the slice and the reset value of one generation bit
   at the top. Neither changes anything that the interface specifies (the
   order among loads is free, and the generation bit is only compared with
-  itself), so no test at the ports can catch them.
+  itself), so no test at the ports can catch them. Sign-off's draw puts no
+  mutant on 1.1's new lines; five hand mutants of them each fail the
+  freeze run (`vlsq_train_bench_1`).
+- The freeze run changes `CTRL` only with the unit drained, so a training
+  request already in the table's input stage when `freeze` changes, and a
+  register-port reset in the middle of a `CTRL` write, are not exercised.
+  The 1.0 `reg_reset` run no longer writes bit 1, so on release 1.0 only
+  the freeze run would show that bit 1 reads 0.
 - Both size estimates: the slice is half and the top almost twice the
   plan's cell count (the specification's sizes section compares them).
-- The release run's clone had no locked limits beside it, so its `lock`
+- Release 1.0's run had no locked limits beside its clone, so its `lock`
   check was not applicable; `signoff lock` and a `--only lock` run of each
   configuration in the working checkout at the same commit passed.
 
@@ -100,14 +142,18 @@ The tools this project needs:
 
 | Command | What it does |
 |---|---|
-| `make test` | What CI runs: sign-off's lock, design and bench checks at both levels, the slice's flow through placement with its checks, equivalence of the placed netlist with the RTL, early sign-off of both levels, and the floorplan and scan target check |
-| `make sim` | Every bench run in the simulator |
+| `make test` | What CI runs: sign-off's lock, design, bench, coverage and mutant checks at both levels and on release 1.1's RTL, the slice's flow through placement with its checks, equivalence of the placed netlist with the RTL, early sign-off of both levels, and the floorplan and scan target check |
+| `make sim`, `make sim-train` | Every bench run in the simulator, on release 1.0's RTL or on 1.1's |
 | `make place-slice`, `make final-slice`, `make gds-slice` | The slice through placement, routing and GDS |
-| `make handoff`, `make handoff-base` | The hand-off views (GDS, netlist, LEF, Liberty at SS, TT and FF, SPEF and the SDC of each mode) of both levels, for both revisions or for the base alone, in `build/handoff/` with a manifest |
+| `make handoff`, `make handoff-base` | The hand-off views (GDS, netlist, LEF, Liberty at SS, TT and FF, SPEF and the SDC of each mode) of both levels of both revisions and of both 1.1 tops, or of the base alone, in `build/handoff/` with a manifest |
 | `make place-top` and the other top targets in `flow/top/top.mk` | The top level |
 | `make eco` | The ECO revision on the routed base: the slice's and the top's ECO scripts, their final databases and GDS, and the request paths of every slice at the revised budgets (`make eco-timing`) |
 | `make signoff` | Rebuilds every level of both revisions from the checkout to GDS, runs the four whole sign-off runs (slice, top, slice ECO, top ECO) and the own checks of both revisions (`make own-checks`, `make own-checks-eco`: four-state reset, scan flush, clock skew and insertion across levels, flat timing, and for the ECO the clock wiring against the base); every step runs, and it fails when any of them fails; `make signoff SIGNOFF_FLAGS=--release` holds each run to the release bars |
 | `make signoff-slice`, `make signoff-top`, `make signoff-slice-eco`, `make signoff-eco` | A whole sign-off run of one level of one revision |
+| `make train` | Release 1.1: the 1.1 RTL (`make rtl-train`, release 1.0's with `eco/train.patch`), its netlist of record, and the functional ECO on the released tops of both revisions (`vlsq_train`, `vlsq_eco_train`), with the timing of every new endpoint |
+| `make signoff-1.1` | Rebuilds what release 1.1 needs from the checkout (both 1.0 revisions and both functional ECOs), runs the whole sign-off of both slices and both 1.1 tops, the own checks of 1.1 on both revisions and the clock wiring against 1.0 (`make check-clock-frozen-train`); it fails when any step fails; `SIGNOFF_FLAGS=--release` as above |
+| `make signoff-top-train`, `make signoff-eco-train` | A whole sign-off run of one 1.1 top |
+| `make check-slvt-final` | The SLVT share of the final netlist of all six configurations |
 | `make model` | The two ordering models |
 
 Every build output goes under `build/`, which is never committed. Each
@@ -121,10 +167,12 @@ again only when the content of its inputs changed.
 | `rtl/` | The RTL, one module per file; `rtl/slice/` holds the slice's own units |
 | `tb/` | The self-checking testbench and the SRAM models |
 | `tests/cases/` | Directed cases, generated by `model/make_cases.py` |
+| `tests/faults/` | Deliberate faults that sign-off plants in a copy of the project |
 | `model/` | The reference model and the two ordering models |
 | `constraints/` | The SDC files of both levels by mode |
-| `flow/` | The layout scripts by level and stage, and their settings; `flow/eco/` holds the ECO scripts |
-| `eco/` | The ECO revision's patch of the constraints, which make applies to a copy |
+| `flow/` | The layout scripts by level and stage, and their settings; `flow/eco/` holds the ECO revision's dumps, decisions and router stages, `flow/train/` those of release 1.1's functional ECO |
+| `eco/` | The patches that make applies to copies: the ECO revision's constraints, and release 1.1's RTL and constraints |
+| `designs/` | The design descriptions of the slice and of release 1.1 |
 | `tools/` | Everything that names the synthesis, layout, simulation and equivalence tools |
 | `scripts/` | The project's own checks |
 | `signoff/` | The sign-off configurations and the locked limits; a `pending` list holds any open check |
