@@ -188,10 +188,13 @@ changes.
 
 ``flow/top/final.tcl`` reads the constraints before its extraction in the
 same way, so ``final_setup.rpt`` and ``final_slices.rpt`` rest on a
-register picked without wires. Moving its ``extract_parasitics``,
-``write_spef`` and ``read_spef`` ahead of ``read_flow_sdc`` would correct
-them without changing ``final.odb``, ``final.def`` or ``final.v``, which
-are written before either. It builds layouts and was left as it is.
+register picked without wires. Its ``extract_parasitics``, ``write_spef``
+and ``read_spef`` now come ahead of ``read_flow_sdc`` as well. Rerun on
+all four tops (``vlsq``, ``vlsq_eco``, ``vlsq_train``,
+``vlsq_eco_train``), the final DEF, netlist and SPEF of each stayed
+byte-equal, and the ECO top's final report moved from +56.8 ps to
++55.8 ps at SS (FF +206.0 to +204.4 ps); the base top's stayed at
++64.9 ps.
 
 The flow can't be brought within 10 ps of sign-off on both paths without
 copying the two behaviours above. The router's own extraction with a

@@ -23,9 +23,6 @@ foreach lib [[ord::get_db] getLibs] {
 }
 write_verilog -remove_cells $physical $out/final.v
 
-set ::clock_tree_built 1
-read_flow_sdc
-set_propagated_clock [all_clocks]
 source $::env(RC_SCRIPT)
 source flow/top/wires.tcl
 
@@ -35,6 +32,13 @@ write_spef $out/final.spef
 foreach corner {slow fast} {
   read_spef -corner $corner $out/final.spef
 }
+
+# Read the constraints once the extracted wires are in, because the port
+# budgets count from the register nearest the mean clock arrival, which
+# the constraints pick as they are read
+set ::clock_tree_built 1
+read_flow_sdc
+set_propagated_clock [all_clocks]
 
 # Report the slices' registers against the top's
 source flow/top/slice_clock.tcl

@@ -104,9 +104,7 @@ What is open:
   than sign-off's on slice 0 (`vlsq_eco_correlation_1`); the cause is
   recorded, the gap is not closed. Slice 0's credit, +19.2 ps at sign-off,
   is the thinnest margin of the ECO revision, and any change of the L1
-  wires of slices 0 to 2 must be judged on sign-off's slack. The top's
-  final report (`flow/top/final.tcl`) still reads the constraints before
-  the parasitics, which moves its port paths by about 3 ps.
+  wires of slices 0 to 2 must be judged on sign-off's slack.
 - Hold at the base top is +6.2 ps at FF at sign-off and +4.1 to +4.2 ps in
   flat timing (a port-to-slice path, `l1_credit1`), in 1.0 and 1.1 alike.
 - Two surviving mutants, one in each level's draw: the tracker's
