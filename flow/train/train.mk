@@ -63,11 +63,14 @@ train-dump-eco: final-eco
 
 # Delay cell and margin of the ECO's hold repair: the base's hold cell, the
 # top's hold margin, and what one cell is counted to add at the fast corner
-# (least) and to cost at the slow one (most)
+# (least) and to cost at the slow one (most). A trial may raise the margin
+# on make's command line, with TRAIN_DIR and ECO_TRAIN_DIR in a folder of
+# its own, to make the repair add cells.
+TRAIN_HOLD_MARGIN := $(TOP_HOLD_MARGIN)
 TRAIN_HOLD_CELL := BUFx2_ASAP7_75t_R
 TRAIN_HOLD_CELL_FF_PS := 6
 TRAIN_HOLD_CELL_SS_PS := 30
-TRAIN_SETTINGS := TRAIN_HOLD_CELL TRAIN_HOLD_CELL_FF_PS TRAIN_HOLD_CELL_SS_PS TOP_HOLD_MARGIN ECO_CELL_SHARE
+TRAIN_SETTINGS := TRAIN_HOLD_CELL TRAIN_HOLD_CELL_FF_PS TRAIN_HOLD_CELL_SS_PS TRAIN_HOLD_MARGIN ECO_CELL_SHARE
 
 # The functional ECO of one revision: $(1) name, $(2) its folder, $(3) the
 # released top's folder, $(4) its slice views, $(5) the dump stage, $(6) the
@@ -114,7 +117,7 @@ train-hold-$(1): train-place-$(1)
 	  $(2)/dump/insts.tsv flow/train/train_hold.py flow/train/train_eco.py \
 	  --settings "$$(call settings,$$(TRAIN_SETTINGS))" --outputs $(2)/eco/hold.tcl -- \
 	  python3 flow/train/train_hold.py --reports $(2)/eco/endpoints_placed_func.tsv $(2)/eco/endpoints_placed_shift.tsv \
-	  --dump $(2)/dump --decisions $(2)/eco/train_eco.rpt --margin-ps $$(TOP_HOLD_MARGIN) --cell $$(TRAIN_HOLD_CELL) \
+	  --dump $(2)/dump --decisions $(2)/eco/train_eco.rpt --margin-ps $$(TRAIN_HOLD_MARGIN) --cell $$(TRAIN_HOLD_CELL) \
 	  --cell-ps $$(TRAIN_HOLD_CELL_FF_PS) --cell-setup-ps $$(TRAIN_HOLD_CELL_SS_PS) --out $(2)/eco/hold.tcl
 
 # Apply both command files to the released top and route incrementally
