@@ -520,7 +520,7 @@ bit itself, T2 to T5 the way the ECO is made and judged.
      - ``make train-timing-base`` and ``train-timing-eco``: setup at SS
        and hold at FF of the nine endpoints in both modes on the extracted
        result, where a negative slack fails; hold at FF in the whole runs
-       and flat timing.
+       and flat timing; the repair branch in ``vlsq_train_hold_trial_1``.
 
 
 Gaps
@@ -549,8 +549,13 @@ finding suggests:
   hand mutants of the new logic each fail the freeze run, outside the
   draw.
 * No delay cell of the ECO's hold repair has been placed and routed in a
-  real run (T5), since no new endpoint came near the margin; the endpoint
-  check was seen to fail only on constraints with added hold uncertainty.
+  run of record (T5), since no new endpoint came near the margin. A trial
+  with the margin raised to 40 ps (``vlsq_train_hold_trial_1``, base
+  revision only) placed and routed 7 delay cells with no violation, kept
+  every base cell in place, and passed sign-off's ``frozen``, ``lvs``,
+  ``electrical`` and ``slack`` and the scan flush; each cell gave twice the
+  hold that the repair counts, so a real repair over-provisions. No whole
+  run was made on the trial.
 * The bench compares ``CHECKS`` exactly only in a run with no squash and no
   flush (R16). The group 5 run has both, so there ``CHECKS`` is held only
   to at most the elements dispatched, and the second chunks are not

@@ -53,3 +53,4 @@ vlsq_train_1,vlsq_train,final (functional ECO of 1.1),0.0649,0.000,0.0047,,0,,cd
 vlsq_train_1,vlsq_eco_train,final (functional ECO of 1.1),0.0568,0.000,0.0047,,0,,cd38973
 vlsq_train_signoff_1,vlsq_train,signoff PASS (whole run with --record),0.0743,0.000,0.0062,,0,7347,3d99488
 vlsq_train_signoff_1,vlsq_eco_train,signoff PASS (whole run with --record),0.0192,0.000,0.0062,,0,7686,300034d
+vlsq_train_hold_trial_1,vlsq_train,hold repair trial (margin 40 ps; sign-off partial),0.0743,0.000,0.0062,,0,,802e8f0
