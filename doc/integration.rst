@@ -20,9 +20,11 @@ run before you rely on a figure.
 Release 1.0 is commit ``444aa8c``: both revisions were rebuilt from it in a
 clean checkout and signed off at both levels at the release bars, in run
 ``vlsq_release_1``. Build the hand-off views of release 1.0 from that
-commit. Release 1.1 (see `Release 1.1`_) is signed off in whole runs at
-commit ``300034d`` but has no release run from a clean checkout
-yet.
+commit. Release 1.1 (see `Release 1.1`_) is commit ``250996b``: both 1.0
+revisions and both functional ECOs were rebuilt from it in a clean
+checkout, and both slices and both 1.1 tops signed off at the release bars,
+in run ``vlsq_release_2``. Build the hand-off views of release 1.1 from
+that commit.
 
 
 Revisions
@@ -131,22 +133,21 @@ gates added in the short leg and nothing else moved:
      - Run
    * - Base, 1.1
      - ``vlsq_train``
-     - SIGNOFF PASS, 31 checks, in a whole run in the working build (not
-       yet at the release bars from a clean checkout). Setup +74.3 ps at
-       SS, hold +6.2 ps at FF, static drop 1.614%.
-     - ``vlsq_train_signoff_1``
+     - SIGNOFF PASS at the release bars, 32 checks, from a clean
+       checkout. Setup +74.3 ps at SS, hold +6.2 ps at FF, static drop
+       1.614%.
+     - ``vlsq_release_2``
    * - ECO, 1.1
      - ``vlsq_eco_train``
-     - SIGNOFF PASS, 31 checks, in a whole run in the working build (not
-       yet at the release bars from a clean checkout). Setup +19.2 ps at
-       SS (slice 0's credit, as in 1.0), hold +6.2 ps at FF, static drop
-       1.616%.
-     - ``vlsq_train_signoff_1``
+     - SIGNOFF PASS at the release bars, 32 checks, from a clean
+       checkout. Setup +19.2 ps at SS (slice 0's credit, as in 1.0), hold
+       +6.2 ps at FF, static drop 1.616%.
+     - ``vlsq_release_2``
    * - Both, 1.1
      - Both, flat
      - Base revision: setup +50.6 ps at SS, hold +4.1 ps at FF; ECO
        revision: +50.6 ps, +4.7 ps; with both levels' SPEF.
-     - ``vlsq_train_1``
+     - ``vlsq_release_2``
 
 
 Outline

@@ -54,3 +54,7 @@ vlsq_train_1,vlsq_eco_train,final (functional ECO of 1.1),0.0568,0.000,0.0047,,0
 vlsq_train_signoff_1,vlsq_train,signoff PASS (whole run with --record),0.0743,0.000,0.0062,,0,7347,3d99488
 vlsq_train_signoff_1,vlsq_eco_train,signoff PASS (whole run with --record),0.0192,0.000,0.0062,,0,7686,300034d
 vlsq_train_hold_trial_1,vlsq_train,hold repair trial (margin 40 ps; sign-off partial),0.0743,0.000,0.0062,,0,,802e8f0
+vlsq_release_2,vlsq_slice,signoff PASS (release; clean make signoff-1.1),0.0623,0.000,0.0082,,0,2623,250996b
+vlsq_release_2,vlsq_train,signoff PASS (release; clean make signoff-1.1),0.0743,0.000,0.0062,,0,7347,250996b
+vlsq_release_2,vlsq_slice_eco,signoff PASS (release; clean make signoff-1.1),0.0623,0.000,0.0076,,0,2623,250996b
+vlsq_release_2,vlsq_eco_train,signoff PASS (release; clean make signoff-1.1),0.0192,0.000,0.0062,,0,7686,250996b

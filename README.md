@@ -37,31 +37,34 @@ on the frozen RTL. The sign-off figures of release 1.0 below come from
 and `vlsq_eco_1` (run 6). At the current commit the final DEF, netlist,
 netlist of record and chain record of all four 1.0 configurations are
 byte-equal to the release run's, the L1 ECO now deciding in Python
-(`runs/vlsq_eco_python_1.rst`).
+(`runs/vlsq_eco_python_1.rst`), and both slices signed off again at the
+release bars in the 1.1 release run at `250996b`.
 
-**Release 1.1 (`CTRL.freeze`) is built and signed off at commit
-`300034d`, but not yet released.** Bit 1 of `CTRL` stops the
-training of the load-wait table; its RTL is release 1.0's with
+**Release 1.1 (`CTRL.freeze`) is commit `250996b`.** Bit 1 of `CTRL`
+stops the training of the load-wait table; its RTL is release 1.0's with
 `eco/train.patch`, and a functional ECO carries it into the released tops
 of both revisions (`vlsq_train`, `vlsq_eco_train`), adding two scan flops
 and ten gates and changing no cell of release 1.0 (`runs/vlsq_train_1.rst`).
-Both 1.1 tops give SIGNOFF PASS in whole runs in the working build with
-the locked limits judged, `vlsq_train` at `3d99488` and `vlsq_eco_train`
-at `300034d`, which differs from it only in the recorded figures of
-`vlsq_train` (`runs/vlsq_train_signoff_1.rst`). The release
-run of 1.1 from a fresh clone at the release bars (`make signoff-1.1
-SIGNOFF_FLAGS=--release`) has not been made: the new configurations had
-no recorded figures, and sign-off records only outside a release run.
+One `make signoff-1.1 SIGNOFF_FLAGS=--release` from a fresh clone with an
+empty build folder and the locked limits beside it rebuilt both 1.0
+revisions, both functional ECOs and the 1.1 netlist of record, and gave
+SIGNOFF PASS at the release bars, with `lock` and `record` judged, at
+`vlsq_slice`, `vlsq_train`, `vlsq_slice_eco` and `vlsq_eco_train`, with the
+own checks of 1.1 and the clock wiring check passing, in 4 h 13 min
+(`runs/vlsq_release_2.rst`). The 1.1 figures below come from that run;
+the first whole runs of the 1.1 tops, in the working build, gave the same
+(`runs/vlsq_train_signoff_1.rst`). Commits after `250996b` change no RTL,
+constraint or layout result (see the run records they add).
 
 | Target (the requirements) | Measured | Run, commit |
 |---|---|---|
-| `vlsq_slice` signed off | SIGNOFF PASS at the release bars, 28 checks | `vlsq_release_1`, `444aa8c` |
+| `vlsq_slice` signed off | SIGNOFF PASS at the release bars, 28 checks; again in the 1.1 release run, 29 checks with `lock` judged | `vlsq_release_1`, `444aa8c`; `vlsq_release_2`, `250996b` |
 | `vlsq` signed off | SIGNOFF PASS at the release bars, 29 checks | `vlsq_release_1`, `444aa8c` |
-| `vlsq_slice_eco` signed off | SIGNOFF PASS at the release bars, 29 checks; 116 cells swapped to SLVT in place | `vlsq_release_1`, `444aa8c` |
+| `vlsq_slice_eco` signed off | SIGNOFF PASS at the release bars, 29 checks; 116 cells swapped to SLVT in place; again in the 1.1 release run, 30 checks with `lock` judged | `vlsq_release_1`, `444aa8c`; `vlsq_release_2`, `250996b` |
 | `vlsq_eco` signed off | SIGNOFF PASS at the release bars, 30 checks; setup +19.2 ps at SS (slice 0's credit), requests +38.6 ps at 50% (`l1_req0_data[53]`), hold +6.2 ps at FF | `vlsq_release_1`, `444aa8c` |
 | 850 MHz at SS with 5% OCV, slice | setup +62.3 ps, hold at FF +8.2 ps (sign-off) | `vlsq_release_1`, `444aa8c` |
 | 850 MHz at SS with 5% OCV, top | setup +74.6 ps at SS, hold +6.2 ps at FF (sign-off) | `vlsq_release_1`, `444aa8c` |
-| Flat timing across both levels | base: setup +50.6 ps at SS, hold +4.2 ps at FF; ECO: +50.6 ps, +4.7 ps | `vlsq_release_1`, `444aa8c` |
+| Flat timing across both levels | base: setup +50.6 ps at SS, hold +4.2 ps at FF; ECO: +50.6 ps, +4.7 ps; 1.1 base +50.6 ps, +4.1 ps, 1.1 ECO +50.6 ps, +4.7 ps | `vlsq_release_1`, `444aa8c`; `vlsq_release_2`, `250996b` |
 | Clock skew across both levels, clk | 32.6 ps at SS over 39,812 flops, both revisions | `vlsq_route_3`, `vlsq_eco_1` |
 | scan_en within the shift period | reaches slice 7's farthest flop with 3.77 ns to spare at SS, hold +24.7 ps at FF | `vlsq_route_3` |
 | 8 checks per cycle, unit-stride stream | 8.000 | sign-off bench `test=workload`, `vlsq_release_1`, `444aa8c` |
@@ -77,12 +80,12 @@ no recorded figures, and sign-off records only outside a release run.
 | ECO: requests and writeback at 50% | every slice meets at SS, worst +56.8 ps (slice 0), slice 2 +96.8, slice 3 +113.2; writeback +216.4 ps | `vlsq_eco_1`, `59dcc7a` |
 | ECO: at most 3% of cells added, moved, resized or removed | top 1,326 of 49,530 (2.7%), slice 116 of 14,405 (0.8%) | `vlsq_eco_1` |
 | ECO: frozen clock trees, macros, placement, other pins | sign-off's frozen check passes at both levels (0 changes outside the L1 pins); clock wiring and slice clock arrivals equal to the base | `vlsq_release_1`, `444aa8c` |
-| 1.1: `CTRL.freeze` | the freeze run (T1's 1.0 write sequence, counters held through squashes and retirements, freeze back to 0, across both resets) passes on the 1.1 RTL and fails on 1.0's with 15 errors; sign-off bench 16 of 16 on 1.1 | `vlsq_train_bench_1`, `fd3b20c`; `vlsq_train_signoff_1` |
-| 1.1: `vlsq_train` signed off | SIGNOFF PASS, 31 checks, `lock` judged; setup +74.3 ps at SS, hold +6.2 ps at FF, static drop 1.614%, 121.14 mW | `vlsq_train_signoff_1`, `3d99488` |
-| 1.1: `vlsq_eco_train` signed off | SIGNOFF PASS, 31 checks, `lock` judged; setup +19.2 ps at SS (slice 0's credit, as in 1.0), hold +6.2 ps at FF, static drop 1.616%, 122.69 mW | `vlsq_train_signoff_1`, `300034d` |
-| 1.1: cells changed by the functional ECO | 12 added on each top (2 scan flops, 10 gates, no delay cell needed); none of release 1.0 moved, resized or removed (goal `release_cells_changed` 0) | `vlsq_train_1`, `vlsq_train_signoff_1` |
-| 1.1: frozen against release 1.0 | sign-off's frozen table from each revision's 1.0 final DEF (ports, clock tree with the two new sinks excepted, placement, pins, pin order, outline, M8/M9 grid) passes; clock wiring: every clock net equal but two leaf nets that keep every base shape and gain one sink each, slice clock arrivals within 0.014 ps | `vlsq_train_signoff_1`; `make check-clock-frozen-train` (`vlsq_train_1`) |
-| 1.1: equivalence | `equiv` and `rtl` pass on both 1.1 netlists against the 1.1 RTL; the faults that judge them against the 1.0 RTL and the 1.0 netlist of record fail `rtl` and `equiv` (three registers' next states differ, two registers have no partner) | `vlsq_train_signoff_1` |
+| 1.1: `CTRL.freeze` | the freeze run (T1's 1.0 write sequence, counters held through squashes and retirements, freeze back to 0, across both resets) passes on the 1.1 RTL and fails on 1.0's with 15 errors; sign-off bench 16 of 16 on 1.1 | `vlsq_train_bench_1`, `fd3b20c`; `vlsq_release_2`, `250996b` |
+| 1.1: `vlsq_train` signed off | SIGNOFF PASS at the release bars, 32 checks, `lock` and `record` judged; setup +74.3 ps at SS, hold +6.2 ps at FF, static drop 1.614%, 121.14 mW | `vlsq_release_2`, `250996b` |
+| 1.1: `vlsq_eco_train` signed off | SIGNOFF PASS at the release bars, 32 checks, `lock` and `record` judged; setup +19.2 ps at SS (slice 0's credit, as in 1.0), hold +6.2 ps at FF, static drop 1.616%, 122.69 mW | `vlsq_release_2`, `250996b` |
+| 1.1: cells changed by the functional ECO | 12 added on each top (2 scan flops, 10 gates, no delay cell needed); none of release 1.0 moved, resized or removed (goal `release_cells_changed` 0); a trial with the hold margin raised to 40 ps placed and routed 7 delay cells clean | `vlsq_train_1`, `vlsq_release_2`; trial `vlsq_train_hold_trial_1`, `802e8f0` |
+| 1.1: frozen against release 1.0 | sign-off's frozen table from each revision's 1.0 final DEF (ports, clock tree with the two new sinks excepted, placement, pins, pin order, outline, M8/M9 grid) passes; clock wiring: every clock net equal but two leaf nets that keep every base shape and gain one sink each, slice clock arrivals within 0.014 ps | `vlsq_release_2`, `250996b` (sign-off's `frozen` and `make check-clock-frozen-train`) |
+| 1.1: equivalence | `equiv` and `rtl` pass on both 1.1 netlists against the 1.1 RTL; the faults that judge them against the 1.0 RTL and the 1.0 netlist of record fail `rtl` and `equiv` (three registers' next states differ, two registers have no partner) | `vlsq_release_2`, `250996b` |
 | Flow against sign-off on the ECO's L1 wires | not within 10 ps: flow +69.5 ps (credit 0) and +55.8 ps (requests of slice 0) against sign-off's +19.2 and +38.6 ps; with the same parasitics the two timers agree within 0.2 ps, and the gap comes from sign-off's extraction (each straight wire one resistor, its coupling at the far node) and its output budgets counted from the reference register's late arrival | `vlsq_eco_correlation_1`, `0269c92` |
 
 Every figure marked as sign-off's rests on SRAM views that have a typical
@@ -91,15 +94,15 @@ the table of runs in `runs/runs.csv`.
 
 What is open:
 
-- Release 1.1 has no release run yet: `make signoff-1.1
-  SIGNOFF_FLAGS=--release` from a fresh clone with the locked limits beside
-  it, now that `runs/signoff.csv` holds the two 1.1 configurations' rows.
-  The 1.1 whole runs were made in the working build, without `--release`,
-  over the slices' release 1.0 runs.
-- The four 1.0 configurations were not run whole again at the current
-  commit. Their final DEF, netlists, netlist of record and chain record
-  are byte-equal to release 1.0's, and CI runs their bench, coverage and
-  mutants on the changed bench.
+- The two 1.0 tops, `vlsq` and `vlsq_eco`, were not run whole at the
+  release bars at `250996b`: `make signoff-1.1` builds them but signs off
+  only the slices and the 1.1 tops, and a clean `make signoff` of all
+  four 1.0 configurations (about 3 h 30 min) did not fit beside it. Their
+  final DEF, netlists, netlist of record and chain record are byte-equal
+  to release 1.0's, both slices passed again in `vlsq_release_2`, and CI
+  runs their bench, coverage and mutants.
+- The 1.1 release run had the machine's `HOME`, not an empty one as the
+  1.0 release run had.
 - The flow's timing of the ECO's L1 wires is 37 to 50 ps more optimistic
   than sign-off's on slice 0 (`vlsq_eco_correlation_1`); the cause is
   recorded, the gap is not closed. Slice 0's credit, +19.2 ps at sign-off,
