@@ -11,8 +11,10 @@ Layout ran with eight threads.
 
 The target rebuilt from the RTL both 1.0 revisions at both levels (the
 base, the L1 ECO stages on it), the 1.1 RTL from ``eco/train.patch``, its
-netlist of record, both functional ECOs on the released tops, and then ran,
-each held to the release bars (``--release``: nothing may be open):
+netlist of record and both functional ECOs on the released tops, as each
+step needed them, and ran four whole sign-off runs, each held to the
+release bars (``--release``: nothing may be open), with the own checks of
+1.1 after each revision's top and the clock wiring check last.
 
 Verdict lines, in the order of the run::
 
