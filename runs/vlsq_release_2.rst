@@ -121,11 +121,33 @@ tops, with the manifest naming commit
 ``250996b5a4baccde7600851627a56b89d757c403`` (no ``-dirty``: the run left
 the checkout clean), in 10 min 23 s while another sign-off run was going.
 
+The 1.0 ECO top at the release bars
+-----------------------------------
+
+After the run, in the same clone and build, ``make signoff-eco
+own-checks-eco SIGNOFF_FLAGS=--release`` (09:25 to 10:51) rebuilt nothing
+and signed off release 1.0's ECO top at this commit, with ``lock`` judged::
+
+   SIGNOFF PASS vlsq_eco: 31 passed; not applicable: antenna, rebuilt, faults
+   own-checks: PASS
+
+Setup +19.2 ps at SS (slice 0's credit), hold +6.2 ps at FF, static drop
+1.616%, 122.69 mW, 50,777 placed cells: the figures of ``vlsq_release_1``.
+Its whole run took 80 minutes, while ``make handoff`` and a CI rehearsal
+ran beside it. The own checks of the ECO revision passed as in
+``vlsq_release_1``: flat timing setup +50.6 ps at SS and hold +4.7 ps at
+FF in both modes, the clock wiring of the slice ECO (346 nets, 30,967
+shapes) and of the ECO top (400 nets, 73,219 shapes) equal to the base's,
+and every slice pin's clock arrival the base's (worst difference
+0.000 ps).
+
 What this run does not cover
 ----------------------------
 
-The two 1.0 tops, ``vlsq`` and ``vlsq_eco``, were built in this run (the
-1.1 tops are made from them) but their own whole runs are not part of
-``make signoff-1.1``. Their final DEF and netlists were byte-equal to
-release 1.0's in the working build at this commit; a whole run of them at
-the release bars at this commit is recorded separately, where it was made.
+The base revision's 1.0 top, ``vlsq``, was built in this run (``vlsq_train``
+is made from it) but not run whole at the release bars at this commit:
+its final DEF and netlist were byte-equal to release 1.0's in the working
+build at this commit, and its last whole run at the release bars is
+``vlsq_release_1`` at ``444aa8c``. So three of the four 1.0 configurations
+signed off at ``250996b`` (``vlsq_slice``, ``vlsq_slice_eco``,
+``vlsq_eco``), not by one ``make signoff``.

@@ -61,7 +61,7 @@ constraint or layout result (see the run records they add).
 | `vlsq_slice` signed off | SIGNOFF PASS at the release bars, 28 checks; again in the 1.1 release run, 29 checks with `lock` judged | `vlsq_release_1`, `444aa8c`; `vlsq_release_2`, `250996b` |
 | `vlsq` signed off | SIGNOFF PASS at the release bars, 29 checks | `vlsq_release_1`, `444aa8c` |
 | `vlsq_slice_eco` signed off | SIGNOFF PASS at the release bars, 29 checks; 116 cells swapped to SLVT in place; again in the 1.1 release run, 30 checks with `lock` judged | `vlsq_release_1`, `444aa8c`; `vlsq_release_2`, `250996b` |
-| `vlsq_eco` signed off | SIGNOFF PASS at the release bars, 30 checks; setup +19.2 ps at SS (slice 0's credit), requests +38.6 ps at 50% (`l1_req0_data[53]`), hold +6.2 ps at FF | `vlsq_release_1`, `444aa8c` |
+| `vlsq_eco` signed off | SIGNOFF PASS at the release bars, 30 checks; setup +19.2 ps at SS (slice 0's credit), requests +38.6 ps at 50% (`l1_req0_data[53]`), hold +6.2 ps at FF; again at the release bars after the 1.1 release run, 31 checks with `lock` judged, same figures | `vlsq_release_1`, `444aa8c`; `vlsq_release_2`, `250996b` |
 | 850 MHz at SS with 5% OCV, slice | setup +62.3 ps, hold at FF +8.2 ps (sign-off) | `vlsq_release_1`, `444aa8c` |
 | 850 MHz at SS with 5% OCV, top | setup +74.6 ps at SS, hold +6.2 ps at FF (sign-off) | `vlsq_release_1`, `444aa8c` |
 | Flat timing across both levels | base: setup +50.6 ps at SS, hold +4.2 ps at FF; ECO: +50.6 ps, +4.7 ps; 1.1 base +50.6 ps, +4.1 ps, 1.1 ECO +50.6 ps, +4.7 ps | `vlsq_release_1`, `444aa8c`; `vlsq_release_2`, `250996b` |
@@ -94,13 +94,14 @@ the table of runs in `runs/runs.csv`.
 
 What is open:
 
-- The two 1.0 tops, `vlsq` and `vlsq_eco`, were not run whole at the
-  release bars at `250996b`: `make signoff-1.1` builds them but signs off
-  only the slices and the 1.1 tops, and a clean `make signoff` of all
-  four 1.0 configurations (about 3 h 30 min) did not fit beside it. Their
-  final DEF, netlists, netlist of record and chain record are byte-equal
-  to release 1.0's, both slices passed again in `vlsq_release_2`, and CI
-  runs their bench, coverage and mutants.
+- Release 1.0's base top, `vlsq`, was not run whole at the release bars
+  at `250996b`: `make signoff-1.1` builds it but signs off only the slices
+  and the 1.1 tops, and after that run only `vlsq_eco` fitted (SIGNOFF
+  PASS, 31 checks, `lock` judged, `vlsq_release_2`). So three of the four
+  1.0 configurations signed off at `250996b`, not by one clean `make
+  signoff`. `vlsq`'s final DEF, netlist, netlist of record and chain
+  record are byte-equal to release 1.0's, and CI runs its bench, coverage
+  and mutants.
 - The 1.1 release run had the machine's `HOME`, not an empty one as the
   1.0 release run had.
 - The flow's timing of the ECO's L1 wires is 37 to 50 ps more optimistic
