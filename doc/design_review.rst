@@ -460,7 +460,9 @@ bit itself, T2 to T5 the way the ECO is made and judged.
        squash; ``freeze`` at 1 holding every counter through squashes and
        retirements; ``freeze`` back to 0; ``freeze`` across a core reset
        and a register-port reset. The run fails on the 1.0 RTL where it
-       should (15 errors) and passes on 1.1.
+       should (15 errors) and passes on 1.1. Groups 8 and 9 of the same run
+       (``runs/vlsq_train_bench_2.rst``) cut a write of 0x3 with a
+       register-port reset and make it across squashes and retirements.
    * - T2
      - The L1 ECO makes all 400 clock nets special while the router runs,
        so the branch to a new clock pin is never routed; releasing the
@@ -541,10 +543,14 @@ finding suggests:
   once the buffer fills. The flush and commit sweeps run every second cycle
   of the indexed store, not every cycle.
 * The trace ``R3-messages.txt`` has no directed case of its own (R9).
-* The freeze run writes ``CTRL`` only with the unit drained (T1). A
-  training request already registered at the table when ``freeze``
-  changes, which the interface allows to update its counter, and a
-  register-port reset in the middle of a ``CTRL`` write are not exercised.
+* The freeze run sweeps a write of ``CTRL`` from 0x1 to 0x3 across a
+  register-port reset and across squashes and retirements
+  (``runs/vlsq_train_bench_2.rst``), but a write that clears ``freeze``
+  while the table trains and a core reset in the middle of a ``CTRL``
+  write are not exercised. ``freeze`` takes effect 8.5 to 12.8 core cycles
+  before ``reg_ack`` rises, so a gate that acts up to that late still
+  passes at the ports. The host's check for an acknowledge without a
+  request rests while ``reg_rst_n`` is 0.
 * Sign-off's mutant draw has no mutant on a line of 1.1's change (T1). Five
   hand mutants of the new logic each fail the freeze run, outside the
   draw.

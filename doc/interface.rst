@@ -914,7 +914,13 @@ rises. Loads that are waiting at that time may see either value. A change
 of ``CTRL.freeze`` applies to the training requests that reach the table
 after ``reg_ack`` rises. A request already registered in the table's input
 stage may still update a counter, so a squash or a retirement in the last
-core cycles before the acknowledge can still train the table.
+core cycles before the acknowledge can still train the table. A squash is
+registered there at the rising edge of ``clk`` that ends its
+``squash_valid`` cycle, so a squash that you see in a cycle that ends after
+``reg_ack`` rises never trains the table. A retirement is registered at the
+edge that ends the cycle in which the load leaves the op queue, which for a
+load that waited for a store comes after the store's range resolves and
+before the load's first L1 request.
 
 A host written for release 1.0 writes ``CTRL`` with bit 1 at 0 (0x0 or
 0x1), so on release 1.1 it leaves ``freeze`` at 0 and the table keeps

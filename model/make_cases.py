@@ -18,6 +18,9 @@ FIELDS = ("group", "case", "op", "base_delay", "stride_delay", "index_delay", "c
           "flags", "squashes", "hold_bank", "hold_cycles", "latency", "elements", "replay_delay", "store_entries")
 FLAG_FREEZE = 2
 FLAG_SAME_TAG, FLAG_WRONG_PATH, FLAG_DECOY, FLAG_OFFER_THROUGH_KILL, FLAG_REGISTER_RESET = 6, 7, 8, 9, 10
+FLAG_CUT_WRITE, FLAG_WRITE_DURING, FLAG_IF_TRAINING, FLAG_IF_FROZEN = 11, 12, 13, 14
+CTRL_WRITES = {None: 0, "cut": 1 << FLAG_CUT_WRITE, "during": 1 << FLAG_WRITE_DURING}
+BRANCHES = {None: 0, "training": 1 << FLAG_IF_TRAINING, "frozen": 1 << FLAG_IF_FROZEN}
 
 # Model addresses 0 and 2 fall into bank 0 and address 1 into bank 1, as in slices 0 and 1 of the ordering models.
 SPOTS = (0x00, 0x08, 0x40)
@@ -134,13 +137,21 @@ def store_entries():
 class Case:
     """One directed case: ops in program order with their delays, and the reference model's outcome."""
 
-    def __init__(self, group, title, predict=True, offer_through_kill=False, freeze=False, register_reset=False):
+    def __init__(self, group, title, predict=True, offer_through_kill=False, freeze=False, register_reset=False,
+                 ctrl_write=None, branch=None, counters=None):
+        """ctrl_write is "cut" for a write of CTRL 0x3 that a register-port reset cuts before the case, or "during"
+        for one made while the case runs. A case of a branch runs only when the bench has found training on
+        ("training") or frozen ("frozen") after that write, and counters gives the load-wait counters by pc that
+        the branch assumes."""
         self.group = group
         self.title = title
         self.predict = predict
         self.offer_through_kill = offer_through_kill
         self.freeze = freeze
         self.register_reset = register_reset
+        self.ctrl_write = ctrl_write
+        self.branch = branch
+        self.counters = dict(counters or {})
         self.entries = []
 
     def add(self, op, base_delay=0, stride_delay=0, index_delay=0, commit_delay=1, flush_after=None, gap=0,
@@ -653,17 +664,17 @@ def group_five():
     return cases
 
 
-def squash_case(group, title, pc, start, freeze=False, register_reset=False):
+def squash_case(group, title, pc, start, freeze=False, register_reset=False, **options):
     """A load to the bytes of a late store: it goes ahead and is squashed, or waits if its counter says so."""
-    case = Case(group, title, freeze=freeze, register_reset=register_reset)
+    case = Case(group, title, freeze=freeze, register_reset=register_reset, **options)
     case.add(unit(True, 3, 8, start), base_delay=40, commit_delay=2)
     case.add(unit(False, 3, 1, start + 8, pc))
     return case
 
 
-def clear_case(group, title, pc, start, freeze=False):
+def clear_case(group, title, pc, start, freeze=False, **options):
     """A load behind a late store that it does not overlap: it waits or goes ahead, and retires unsquashed."""
-    case = Case(group, title, freeze=freeze)
+    case = Case(group, title, freeze=freeze, **options)
     case.add(unit(True, 3, 8, start), base_delay=40, commit_delay=2)
     case.add(unit(False, 3, 1, start + 0x200, pc))
     return case
@@ -709,6 +720,59 @@ def group_seven():
     ]
 
 
+# sweep steps of groups 8 and 9, timed by the bench
+CUT_STEPS = 32
+SQUASH_STEPS = 31
+RETIREMENT_STEPS = 25
+
+
+def group_eight():
+    """A register-port reset cuts a write of CTRL from 0x1 to 0x3, at a swept offset. The bench reads CTRL back and
+    runs the branch that matches: a second squash case on a fresh load waits when training is on, and goes ahead
+    and is squashed again when the table is frozen."""
+    pcs = Pcs()
+    base = MEMORY + 0xA00_0000
+    regions = iter(range(base, base + 0x10_0000, 0x1000))
+    cases = []
+    for step in range(CUT_STEPS):
+        pc = pcs.load()
+        cases.append(squash_case(8, f"cut write {step}: a fresh load is squashed", pc, next(regions),
+                                 ctrl_write="cut"))
+        cases.append(squash_case(8, f"cut write {step}, CTRL 0x1: the load now waits", pc, next(regions),
+                                 branch="training", counters={pc: 2}))
+        cases.append(squash_case(8, f"cut write {step}, CTRL 0x3: the load is squashed again", pc, next(regions),
+                                 freeze=True, branch="frozen", counters={pc: 1}))
+    return cases
+
+
+def group_nine():
+    """CTRL 0x3 is written while a squash, or the retirement of a load that waited, trains a fresh counter, with
+    the acknowledge at a swept offset. The probe of each step runs frozen in the branch that the bench picks from
+    the timing at the ports."""
+    pcs = Pcs()
+    base = MEMORY + 0xB00_0000
+    regions = iter(range(base, base + 0x10_0000, 0x1000))
+    cases = []
+    for step in range(SQUASH_STEPS):
+        pc = pcs.load()
+        cases.append(squash_case(9, f"squash {step} around the write: a fresh load is squashed (1 to 2)", pc,
+                                 next(regions), ctrl_write="during"))
+        cases.append(squash_case(9, f"squash {step} trained: the load waits", pc, next(regions), freeze=True,
+                                 branch="training", counters={pc: 2}))
+        cases.append(squash_case(9, f"squash {step} frozen: the load goes ahead and is squashed", pc, next(regions),
+                                 freeze=True, branch="frozen", counters={pc: 1}))
+    for step in range(RETIREMENT_STEPS):
+        pc = pcs.load()
+        cases.append(squash_case(9, f"retirement {step}: a squash sets the counter to 2", pc, next(regions)))
+        cases.append(clear_case(9, f"retirement {step} around the write: the load waits and retires (2 to 1)", pc,
+                                next(regions), ctrl_write="during"))
+        cases.append(squash_case(9, f"retirement {step} trained: the load goes ahead and is squashed", pc,
+                                 next(regions), freeze=True, branch="training", counters={pc: 1}))
+        cases.append(squash_case(9, f"retirement {step} frozen: the load waits", pc, next(regions), freeze=True,
+                                 branch="frozen", counters={pc: 2}))
+    return cases
+
+
 def hex_word(value, bits):
     return f"{value & ((1 << bits) - 1):0{bits // 4}x}"
 
@@ -721,6 +785,8 @@ def write(cases, folder):
     entries = store_entries()
     for number, case in enumerate(cases):
         table = tables.setdefault(case.group, reference.LoadWaitTable())
+        for pc, value in case.counters.items():
+            table.counters[reference.table_index(pc)] = value
         expected = case.outcome(table)
         for index, entry in enumerate(case.entries):
             op = entry["op"]
@@ -740,7 +806,8 @@ def write(cases, folder):
             fields["flags"] |= (int(entry["same_tag"]) << FLAG_SAME_TAG | int(entry["wrong_path"]) << FLAG_WRONG_PATH
                                 | int(entry["decoy"]) << FLAG_DECOY
                                 | int(case.offer_through_kill) << FLAG_OFFER_THROUGH_KILL
-                                | int(case.freeze) << FLAG_FREEZE | int(case.register_reset) << FLAG_REGISTER_RESET)
+                                | int(case.freeze) << FLAG_FREEZE | int(case.register_reset) << FLAG_REGISTER_RESET
+                                | CTRL_WRITES[case.ctrl_write] | BRANCHES[case.branch])
             packed = op.vector()
             packed |= op.descriptor() << 1024
             packed |= (op.base & reference.ADDRESS_MASK) << 1088
@@ -773,8 +840,8 @@ def main():
     parser.add_argument("--out", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases"))
     arguments = parser.parse_args()
     os.makedirs(arguments.out, exist_ok=True)
-    write(group_one() + group_two() + group_three() + group_four() + group_five() + group_six() + group_seven(),
-          arguments.out)
+    write(group_one() + group_two() + group_three() + group_four() + group_five() + group_six() + group_seven()
+          + group_eight() + group_nine(), arguments.out)
     return 0
 
 

@@ -300,6 +300,7 @@ module vlsq_tb;
   logic [31:0] ctrl_value;
   int trace_from;
   int trace_to;
+  int last_squash_cycle;
 
   // directed cases from the reference model
   logic [CASE_RECORD_BITS-1:0] case_ops [CASE_OPS_MAX];
@@ -871,6 +872,7 @@ module vlsq_tb;
     bit cause;
     id = int'(victim);
     squash_count++;
+    last_squash_cycle = cycle;
     if (!id_valid[id]) begin
       fail($sformatf("squash_id %0d names no dispatched op", id));
       return;
@@ -1434,6 +1436,27 @@ module vlsq_tb;
       $finish;
     end
 
+  // the core cycles in which reg_req and reg_ack were last seen rising
+  int request_rise_cycle;
+  int ack_rise_cycle;
+  logic request_before;
+  logic ack_before;
+  initial begin
+    request_rise_cycle = -1;
+    ack_rise_cycle = -1;
+    request_before = 1'b0;
+    ack_before = 1'b0;
+  end
+
+  always @(negedge clk) begin
+    if (reg_req === 1'b1 && request_before !== 1'b1)
+      request_rise_cycle = cycle;
+    if (reg_ack === 1'b1 && ack_before !== 1'b1)
+      ack_rise_cycle = cycle;
+    request_before = reg_req;
+    ack_before = reg_ack;
+  end
+
   // register access helpers
   task automatic reg_read(input logic [7:0] address, output logic [31:0] value);
     logic done;
@@ -1558,6 +1581,7 @@ module vlsq_tb;
     decoys_sent = 0;
     forced_flush_cycle = -1;
     forced_flush_id = -1;
+    last_squash_cycle = -1;
   endfunction
 
   // reset both domains at the start

@@ -35,9 +35,43 @@
   localparam int FLAG_DECOY = 8;
   localparam int FLAG_OFFER_THROUGH_KILL = 9;
   localparam int FLAG_REGISTER_RESET = 10;
+  localparam int FLAG_CUT_WRITE = 11;
+  localparam int FLAG_WRITE_DURING = 12;
+  localparam int FLAG_IF_TRAINING = 13;
+  localparam int FLAG_IF_FROZEN = 14;
 
   function automatic bit case_flag(input int record, input int bit_number);
     return ((case_field(record, FIELD_FLAGS) >> bit_number) & 1) == 1;
+  endfunction
+
+  // add the ops of the case that starts at record to the program; returns the record after the case
+  function automatic int queue_case(input int record);
+    int group;
+    int number;
+    group = case_field(record, FIELD_GROUP);
+    number = case_field(record, FIELD_CASE);
+    while (record < CASE_OPS_MAX && case_field(record, FIELD_GROUP) == group && case_field(record, FIELD_CASE) == number) begin
+      int p;
+      p = add_op(case_ops[record][1087:1024], case_ops[record][1135:1088], case_ops[record][1215:1152],
+                 case_ops[record][1023:0], case_field(record, FIELD_BASE_DELAY), case_field(record, FIELD_STRIDE_DELAY),
+                 case_field(record, FIELD_INDEX_DELAY));
+      prog_case[p] = number;
+      prog_commit_delay[p] = case_field(record, FIELD_COMMIT_DELAY);
+      prog_flush_after[p] = case_field(record, FIELD_FLUSH_AFTER) == NONE ? -1 : case_field(record, FIELD_FLUSH_AFTER);
+      prog_gap[p] = case_field(record, FIELD_GAP);
+      prog_expect_squash[p] = case_field(record, FIELD_SQUASHES) == NONE ? -1 : case_field(record, FIELD_SQUASHES);
+      prog_hold_bank[p] = case_field(record, FIELD_HOLD_BANK) == NONE ? -1 : case_field(record, FIELD_HOLD_BANK);
+      prog_hold_cycles[p] = case_field(record, FIELD_HOLD_CYCLES);
+      prog_latency_limit[p] = case_field(record, FIELD_LATENCY);
+      prog_replay_delay[p] = case_field(record, FIELD_REPLAY_DELAY) == NONE ? -1 : case_field(record, FIELD_REPLAY_DELAY);
+      prog_expect_wait[p] = case_flag(record, FLAG_WAIT);
+      prog_expect_ahead[p] = case_flag(record, FLAG_AHEAD);
+      prog_same_tag[p] = case_flag(record, FLAG_SAME_TAG);
+      prog_wrong_path[p] = case_flag(record, FLAG_WRONG_PATH);
+      prog_decoy[p] = case_flag(record, FLAG_DECOY);
+      record++;
+    end
+    return record;
   endfunction
 
   // compare the bench's element list of every case op with the reference model's
@@ -388,27 +422,7 @@
       offer_through_kill = case_flag(record, FLAG_OFFER_THROUGH_KILL);
       if (group != 4)
         $display("case %0d: starts at cycle %0d", number, cycle);
-      while (record < CASE_OPS_MAX && case_field(record, FIELD_GROUP) == group && case_field(record, FIELD_CASE) == number) begin
-        int p;
-        p = add_op(case_ops[record][1087:1024], case_ops[record][1135:1088], case_ops[record][1215:1152],
-                   case_ops[record][1023:0], case_field(record, FIELD_BASE_DELAY), case_field(record, FIELD_STRIDE_DELAY),
-                   case_field(record, FIELD_INDEX_DELAY));
-        prog_case[p] = number;
-        prog_commit_delay[p] = case_field(record, FIELD_COMMIT_DELAY);
-        prog_flush_after[p] = case_field(record, FIELD_FLUSH_AFTER) == NONE ? -1 : case_field(record, FIELD_FLUSH_AFTER);
-        prog_gap[p] = case_field(record, FIELD_GAP);
-        prog_expect_squash[p] = case_field(record, FIELD_SQUASHES) == NONE ? -1 : case_field(record, FIELD_SQUASHES);
-        prog_hold_bank[p] = case_field(record, FIELD_HOLD_BANK) == NONE ? -1 : case_field(record, FIELD_HOLD_BANK);
-        prog_hold_cycles[p] = case_field(record, FIELD_HOLD_CYCLES);
-        prog_latency_limit[p] = case_field(record, FIELD_LATENCY);
-        prog_replay_delay[p] = case_field(record, FIELD_REPLAY_DELAY) == NONE ? -1 : case_field(record, FIELD_REPLAY_DELAY);
-        prog_expect_wait[p] = case_flag(record, FLAG_WAIT);
-        prog_expect_ahead[p] = case_flag(record, FLAG_AHEAD);
-        prog_same_tag[p] = case_flag(record, FLAG_SAME_TAG);
-        prog_wrong_path[p] = case_flag(record, FLAG_WRONG_PATH);
-        prog_decoy[p] = case_flag(record, FLAG_DECOY);
-        record++;
-      end
+      record = queue_case(record);
       dispatch_paused = 1'b0;
       while (next_prog < prog_count)
         @(negedge clk);
@@ -467,7 +481,7 @@
     $display("cases: %0d cases of group %0d dispatched", cases, group);
   endtask
 
-  // CTRL.freeze of release 1.1, with the load-wait counters seen through the cases of groups 6 and 7
+  // CTRL.freeze of release 1.1, with the load-wait counters seen through the cases of groups 6 to 9
   task automatic test_freeze();
     load_cases();
     latency_min = 3;
@@ -494,5 +508,279 @@
     reg_write_value(8'h00, 32'hffff_fffd);
     reg_expect(8'h00, 32'd1, "CTRL");
     ctrl_value = 32'd1;
+
+    // CTRL writes of 0x3 cut by a register-port reset, then made across squashes and retirements
+    $display("freeze: register-port resets across a CTRL write of 0x3");
+    next_group();
+    handshake_cases(8);
+    $display("freeze: squashes and retirements across a CTRL write of 0x3");
+    next_group();
+    handshake_cases(9);
+    set_ctrl(32'd1);
     dispatch_paused = 1'b0;
+  endtask
+
+  // Release 1.1: CTRL writes cut by a register-port reset (group 8) and made while the table trains (group 9)
+  localparam int BRANCH_TRAINING = 0;
+  localparam int BRANCH_FROZEN = 1;
+  localparam int BRANCH_EITHER = 2;
+
+  // squashes that the reference model expects of the case that starts at record
+  function automatic int case_squashes(input int record);
+    int total;
+    int number;
+    total = 0;
+    number = case_field(record, FIELD_CASE);
+    while (record < CASE_OPS_MAX && case_field(record, FIELD_CASE) == number) begin
+      if (case_field(record, FIELD_SQUASHES) != NONE)
+        total += case_field(record, FIELD_SQUASHES);
+      record++;
+    end
+    return total;
+  endfunction
+
+  // the last op id that program op p was dispatched under, or -1
+  function automatic int last_id(input int p);
+    int found;
+    found = -1;
+    for (int id = 0; id < IDS; id++)
+      if (id_valid[id] && id_prog[id] == p && (found < 0 || id_accept[id] > id_accept[found]))
+        found = id;
+    return found;
+  endfunction
+
+  // A register-port reset falls at a swept offset from the rise of reg_req of a CTRL write of 0x3, from 19.8 ns
+  // before it to 48.4 ns after it, past the fall of reg_ack. The request rises 0.5 ns after a falling edge of
+  // reg_clk and the offsets miss every edge of reg_clk, so that no step races the host or the reset synchronizer.
+  task automatic cut_write(input int step, output int branch, output bit ignored_write, output bit ended_write);
+    real offset;
+    real reset_time;
+    real done_time;
+    logic [31:0] value;
+    logic [31:0] unused;
+    logic done;
+    bit request_in_reset;
+    string status;
+    offset = -19.83 + 2.2 * step;
+    done_time = -1.0;
+    @(negedge reg_clk);
+    fork
+      begin
+        #(4 * reg_period_ns + 0.5);
+        request_in_reset = u_host.in_reset();
+        u_host.access(1'b1, 8'h00, 32'd3, unused, done);
+        done_time = $realtime;
+      end
+      begin
+        #(4 * reg_period_ns + 0.5 + offset);
+        reset_time = $realtime;
+        reg_rst_n = 1'b0;
+        repeat (4) @(negedge reg_clk);
+        #(1.7);
+        reg_rst_n = 1'b1;
+      end
+    join
+    repeat (3) @(negedge reg_clk);
+    reg_read(8'h00, value);
+    ignored_write = request_in_reset && !done;
+    ended_write = done && done_time < reset_time;
+    if (ignored_write)
+      status = "request made and dropped in reset";
+    else if (request_in_reset)
+      status = "request made in reset and held past it";
+    else if (!done)
+      status = "handshake cut before reg_ack";
+    else if (ended_write)
+      status = "handshake ended before the reset";
+    else
+      status = "handshake cut after reg_ack";
+    $display("cut write %0d: reg_rst_n falls %0.2f ns from reg_req, %s, CTRL reads 0x%0h", step, offset, status, value);
+
+    // both bits or neither, and the ends of the sweep as the resets table gives them
+    if (value !== 32'd1 && value !== 32'd3)
+      fail($sformatf("CTRL reads 0x%0h after a register-port reset cut a write of 0x3 over 0x1, expected 0x1 or 0x3",
+                     value));
+    else if (ignored_write && value !== 32'd1)
+      fail("CTRL reads 0x3 although its write was requested and dropped while the register port was in reset");
+    else if (ended_write && value !== 32'd3)
+      fail("CTRL reads 0x1 although the handshake of its write of 0x3 had ended before the register-port reset");
+    ctrl_value = value;
+    branch = value[1] === 1'b1 ? BRANCH_FROZEN : BRANCH_TRAINING;
+  endtask
+
+  // CTRL 0x3 is written start cycles into the case that starts at record, and the case's training event is then
+  // placed against the handshake: a squash by its squash_valid cycle, a retirement of a load that waited between
+  // its store's base writeback plus 5 cycles and the load's first L1 request.
+  task automatic write_during_case(input int record, input int start, input string kind, output int branch);
+    int first;
+    int request;
+    int ack;
+    int early;
+    int late;
+    first = prog_count;
+    void'(queue_case(record));
+    last_squash_cycle = -1;
+    dispatch_paused = 1'b0;
+    fork
+      begin
+        repeat (start) @(negedge clk);
+        reg_write_value(8'h00, 32'd3);
+        request = request_rise_cycle;
+        ack = ack_rise_cycle;
+      end
+      while (next_prog < prog_count)
+        @(negedge clk);
+    join
+    quiesce();
+    reg_expect(8'h00, 32'd3, "CTRL");
+    ctrl_value = 32'd3;
+
+    // the first and last cycle in which the event can have happened
+    if (kind == "squash") begin
+      early = last_squash_cycle;
+      late = last_squash_cycle;
+    end else begin
+      int store_id;
+      int load_id;
+      store_id = last_id(first);
+      load_id = last_id(prog_count - 1);
+      early = store_id < 0 || id_base_wb[store_id] < 0 ? -1 : id_base_wb[store_id] + 5;
+      late = load_id < 0 ? -1 : id_first_request[load_id] - 1;
+    end
+    if (early < 0 || late < 0) begin
+      fail($sformatf("case %0d: no %s to place against the CTRL write", case_field(record, FIELD_CASE), kind));
+      branch = BRANCH_EITHER;
+      return;
+    end
+
+    // trained if registered before reg_req rose, frozen if after reg_ack rose
+    if (late <= request - 2)
+      branch = BRANCH_TRAINING;
+    else if (early >= ack)
+      branch = BRANCH_FROZEN;
+    else
+      branch = BRANCH_EITHER;
+    $display("%s at cycles %0d to %0d, reg_req at %0d, reg_ack at %0d (%0d from reg_ack): %s", kind, early, late,
+             request, ack, late - ack, branch == BRANCH_TRAINING ? "must train" : branch == BRANCH_FROZEN ?
+             "must not train" : "either way");
+  endtask
+
+  task automatic handshake_cases(input int group);
+    int record;
+    int branch;
+    int cut_steps;
+    int ignored_steps;
+    int ended_steps;
+    int squash_steps;
+    int retirement_steps;
+    int squash_branches [3];
+    int retirement_branches [3];
+    int either_trained;
+    record = 0;
+    branch = BRANCH_EITHER;
+    cut_steps = 0;
+    ignored_steps = 0;
+    ended_steps = 0;
+    squash_steps = 0;
+    retirement_steps = 0;
+    squash_branches = '{0, 0, 0};
+    retirement_branches = '{0, 0, 0};
+    either_trained = 0;
+    while (record < CASE_OPS_MAX && case_field(record, FIELD_GROUP) != 0) begin
+      int number;
+      int next;
+      int first;
+      bit neutral;
+      number = case_field(record, FIELD_CASE);
+      next = record;
+      while (next < CASE_OPS_MAX && case_field(next, FIELD_CASE) == number)
+        next++;
+      if (case_field(record, FIELD_GROUP) != group
+          || (case_flag(record, FLAG_IF_TRAINING) && branch == BRANCH_FROZEN)
+          || (case_flag(record, FLAG_IF_FROZEN) && branch != BRANCH_FROZEN)) begin
+        record = next;
+        continue;
+      end
+      quiesce();
+      if (!case_flag(record, FLAG_IF_TRAINING) && !case_flag(record, FLAG_IF_FROZEN))
+        set_ctrl({30'd0, case_flag(record, FLAG_FREEZE), case_flag(record, FLAG_PREDICT)});
+
+      // the write cut by a reset, and the branch that its read-back picks
+      if (case_flag(record, FLAG_CUT_WRITE)) begin
+        bit ignored_write;
+        bit ended_write;
+        cut_write(cut_steps, branch, ignored_write, ended_write);
+        cut_steps++;
+        ignored_steps += int'(ignored_write);
+        ended_steps += int'(ended_write);
+      end
+      $display("case %0d: starts at cycle %0d", number, cycle);
+
+      // a write during the case, timed from the case's start
+      if (case_flag(record, FLAG_WRITE_DURING)) begin
+        if (case_squashes(record) > 0) begin
+          write_during_case(record, 2 * squash_steps, "squash", branch);
+          squash_steps++;
+          squash_branches[branch]++;
+        end else begin
+          write_during_case(record, 3 * retirement_steps, "retirement", branch);
+          retirement_steps++;
+          retirement_branches[branch]++;
+        end
+        record = next;
+        continue;
+      end
+
+      // Either outcome is allowed, so the probe runs without expectations and must match one branch.
+      neutral = case_flag(record, FLAG_IF_TRAINING) && branch == BRANCH_EITHER;
+      first = prog_count;
+      void'(queue_case(record));
+      if (neutral)
+        for (int p = first; p < prog_count; p++) begin
+          prog_expect_wait[p] = 1'b0;
+          prog_expect_ahead[p] = 1'b0;
+          prog_expect_squash[p] = -1;
+        end
+      dispatch_paused = 1'b0;
+      while (next_prog < prog_count)
+        @(negedge clk);
+      if (neutral) begin
+        int squashes;
+        quiesce();
+        squashes = 0;
+        for (int p = first; p < prog_count; p++)
+          squashes += prog_squashes[p];
+        if (squashes == case_squashes(record)) begin
+          either_trained++;
+          $display("case %0d: the counter was trained", number);
+        end else if (squashes == case_squashes(next))
+          $display("case %0d: the counter was held", number);
+        else
+          fail($sformatf("case %0d: %0d squashes, neither the %0d of a trained counter nor the %0d of a held one",
+                         number, squashes, case_squashes(record), case_squashes(next)));
+      end
+      record = next;
+    end
+    quiesce();
+
+    // Each sweep must reach both ends, or its checks would prove nothing.
+    if (cut_steps > 0) begin
+      $display("cases: %0d writes cut by a register-port reset, %0d dropped in reset, %0d ended before it",
+               cut_steps, ignored_steps, ended_steps);
+      if (ignored_steps == 0 || ended_steps == 0)
+        fail("the register-port reset sweep missed an end of the CTRL handshake");
+    end
+    if (squash_steps + retirement_steps > 0) begin
+      $display("cases: %0d squashes around the CTRL write, %0d must train, %0d must not, %0d either way",
+               squash_steps, squash_branches[BRANCH_TRAINING], squash_branches[BRANCH_FROZEN],
+               squash_branches[BRANCH_EITHER]);
+      $display("cases: %0d retirements around the CTRL write, %0d must train, %0d must not, %0d either way",
+               retirement_steps, retirement_branches[BRANCH_TRAINING], retirement_branches[BRANCH_FROZEN],
+               retirement_branches[BRANCH_EITHER]);
+      $display("cases: %0d of the events that could go either way trained the table", either_trained);
+      if (squash_branches[BRANCH_TRAINING] == 0 || squash_branches[BRANCH_FROZEN] == 0
+          || retirement_branches[BRANCH_TRAINING] == 0 || retirement_branches[BRANCH_FROZEN] == 0)
+        fail("a sweep of training events missed an end of the CTRL handshake");
+    end
+    $display("cases: group %0d done", group);
   endtask

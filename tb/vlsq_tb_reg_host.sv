@@ -138,7 +138,8 @@ module vlsq_tb_reg_host (
     busy = 1'b0;
   endtask
 
-  // watch for an acknowledge without a request
+  // Watch for an acknowledge without a request. A request that a reset cuts is dropped at once, and the unit can
+  // still acknowledge it while the reset passes its synchronizer, so the check rests while reg_rst_n is 0.
   logic request_seen;
   initial request_seen = 1'b0;
   always @(negedge reg_clk) begin
@@ -146,7 +147,7 @@ module vlsq_tb_reg_host (
       request_seen <= 1'b1;
     else if (reg_ack !== 1'b1)
       request_seen <= 1'b0;
-    if (reset_seen && reg_ack === 1'b1 && !reg_req && !request_seen)
+    if (reset_seen && reg_rst_n && reg_ack === 1'b1 && !reg_req && !request_seen)
       fail("reg_ack rose without reg_req");
   end
 
