@@ -543,13 +543,17 @@ finding suggests:
   once the buffer fills. The flush and commit sweeps run every second cycle
   of the indexed store, not every cycle.
 * The trace ``R3-messages.txt`` has no directed case of its own (R9).
-* The freeze run sweeps a write of ``CTRL`` from 0x1 to 0x3 across a
-  register-port reset and across squashes and retirements
-  (``runs/vlsq_train_bench_2.rst``), but a write that clears ``freeze``
-  while the table trains and a core reset in the middle of a ``CTRL``
-  write are not exercised. ``freeze`` takes effect 8.5 to 12.8 core cycles
-  before ``reg_ack`` rises, so a gate that acts up to that late still
-  passes at the ports. The host's check for an acknowledge without a
+* The freeze run sweeps writes of ``CTRL`` across a register-port reset,
+  across squashes and retirements that set or clear ``freeze``, and across
+  a core reset (``runs/vlsq_train_bench_2.rst``). The core reset sweep
+  fails in 4 of its 32 steps: a core reset that comes after the write is
+  performed and before ``reg_ack`` rises returns ``CTRL`` to 0x1 while the
+  host still gets its acknowledge, where the interface gives the write as
+  performed after the reset. The register port's logic is release 1.0's,
+  so 1.0 has the same fault, read from the RTL. The run stays in and is
+  open in both 1.1 configurations. ``freeze`` takes effect 8.5 to 12.8
+  core cycles before ``reg_ack`` rises, so a gate that acts up to that late
+  still passes at the ports. The host's check for an acknowledge without a
   request rests while ``reg_rst_n`` is 0.
 * Sign-off's mutant draw has no mutant on a line of 1.1's change (T1). Five
   hand mutants of the new logic each fail the freeze run, outside the

@@ -149,6 +149,28 @@ gates added in the short leg and nothing else moved:
        revision: +50.6 ps, +4.7 ps; with both levels' SPEF.
      - ``vlsq_release_2``
 
+Known issue: a core reset during a register write
+--------------------------------------------------
+
+A core-domain reset that begins in a window of a few nanoseconds after a
+register write has been performed, but before ``reg_ack`` rises, loses the
+write. The core reset returns the register to its reset value, while the
+acknowledge of the write is already on its way to ``reg_clk``, so
+``reg_ack`` rises and the host takes the write as done. The vlsq interface
+gives such an access as performed after the reset. With a 10-cycle reset
+the window is ``rst_n`` falling about 10 to 13 ns after ``reg_req``, and it
+widens with longer resets. The bench finds it for a ``CTRL`` write of 0x3
+on release 1.1 (``vlsq_train_bench_2``, group 11). The register port's
+logic is release 1.0's, so a ``CTRL`` write on release 1.0 is lost the same
+way. That follows from the RTL and was not shown by a run of release 1.0.
+By the same cause a read in the window returns the value from before the
+reset, where the interface gives one counted from the reset on. No run
+shows the read case.
+
+To avoid it, write ``CTRL`` again after every core reset, once ``rst_n``
+has been released, and read it back. A counter clear that is lost this way
+needs nothing, because the core reset clears every counter.
+
 
 Outline
 =======

@@ -18,8 +18,8 @@ FIELDS = ("group", "case", "op", "base_delay", "stride_delay", "index_delay", "c
           "flags", "squashes", "hold_bank", "hold_cycles", "latency", "elements", "replay_delay", "store_entries")
 FLAG_FREEZE = 2
 FLAG_SAME_TAG, FLAG_WRONG_PATH, FLAG_DECOY, FLAG_OFFER_THROUGH_KILL, FLAG_REGISTER_RESET = 6, 7, 8, 9, 10
-FLAG_CUT_WRITE, FLAG_WRITE_DURING, FLAG_IF_TRAINING, FLAG_IF_FROZEN = 11, 12, 13, 14
-CTRL_WRITES = {None: 0, "cut": 1 << FLAG_CUT_WRITE, "during": 1 << FLAG_WRITE_DURING}
+FLAG_CUT_WRITE, FLAG_WRITE_DURING, FLAG_IF_TRAINING, FLAG_IF_FROZEN, FLAG_RESET_WRITE = 11, 12, 13, 14, 15
+CTRL_WRITES = {None: 0, "cut": 1 << FLAG_CUT_WRITE, "during": 1 << FLAG_WRITE_DURING, "reset": 1 << FLAG_RESET_WRITE}
 BRANCHES = {None: 0, "training": 1 << FLAG_IF_TRAINING, "frozen": 1 << FLAG_IF_FROZEN}
 
 # Model addresses 0 and 2 fall into bank 0 and address 1 into bank 1, as in slices 0 and 1 of the ordering models.
@@ -139,10 +139,11 @@ class Case:
 
     def __init__(self, group, title, predict=True, offer_through_kill=False, freeze=False, register_reset=False,
                  ctrl_write=None, branch=None, counters=None):
-        """ctrl_write is "cut" for a write of CTRL 0x3 that a register-port reset cuts before the case, or "during"
-        for one made while the case runs. A case of a branch runs only when the bench has found training on
-        ("training") or frozen ("frozen") after that write, and counters gives the load-wait counters by pc that
-        the branch assumes."""
+        """ctrl_write is "cut" for a write of CTRL 0x3 that a register-port reset cuts before the case, "reset" for
+        one that a core reset meets before the case, or "during" for one made while the case runs, which writes
+        0x3 when freeze is 0 and 0x1 when it is 1. A case of a branch runs only when the bench has found training
+        on ("training") or the counter held ("frozen") after that write, and counters gives the load-wait counters
+        by pc that the branch assumes."""
         self.group = group
         self.title = title
         self.predict = predict
@@ -773,6 +774,58 @@ def group_nine():
     return cases
 
 
+# sweep steps of groups 10 and 11, timed by the bench
+CLEAR_SQUASH_STEPS = 13
+CLEAR_RETIREMENT_STEPS = 12
+RESET_STEPS = 32
+
+
+def group_ten():
+    """Group 9 the other way round: CTRL 0x1 is written over 0x3 while a squash, or the retirement of a load that
+    waited, would train a fresh counter. Events well before the request must leave the counter held, and events
+    from the acknowledge on must train it."""
+    pcs = Pcs()
+    base = MEMORY + 0xC00_0000
+    regions = iter(range(base, base + 0x10_0000, 0x1000))
+    cases = []
+    for step in range(CLEAR_SQUASH_STEPS):
+        pc = pcs.load()
+        cases.append(squash_case(10, f"squash {step} around the clear: a fresh load is squashed (1 to 2)", pc,
+                                 next(regions), freeze=True, ctrl_write="during"))
+        cases.append(squash_case(10, f"squash {step} trained: the load waits", pc, next(regions),
+                                 branch="training", counters={pc: 2}))
+        cases.append(squash_case(10, f"squash {step} held: the load goes ahead and is squashed", pc, next(regions),
+                                 branch="frozen", counters={pc: 1}))
+    for step in range(CLEAR_RETIREMENT_STEPS):
+        pc = pcs.load()
+        cases.append(squash_case(10, f"retirement {step}: a squash sets the counter to 2", pc, next(regions)))
+        cases.append(clear_case(10, f"retirement {step} around the clear: the load waits and retires (2 to 1)", pc,
+                                next(regions), freeze=True, ctrl_write="during"))
+        cases.append(squash_case(10, f"retirement {step} trained: the load goes ahead and is squashed", pc,
+                                 next(regions), branch="training", counters={pc: 1}))
+        cases.append(squash_case(10, f"retirement {step} held: the load waits", pc, next(regions),
+                                 branch="frozen", counters={pc: 2}))
+    return cases
+
+
+def group_eleven():
+    """A core reset meets a write of CTRL from 0x1 to 0x3, at a swept offset. The probe is that of group 8 and runs
+    in the branch that the read-back picks."""
+    pcs = Pcs()
+    base = MEMORY + 0xD00_0000
+    regions = iter(range(base, base + 0x10_0000, 0x1000))
+    cases = []
+    for step in range(RESET_STEPS):
+        pc = pcs.load()
+        cases.append(squash_case(11, f"reset write {step}: a fresh load is squashed", pc, next(regions),
+                                 ctrl_write="reset"))
+        cases.append(squash_case(11, f"reset write {step}, CTRL 0x1: the load now waits", pc, next(regions),
+                                 branch="training", counters={pc: 2}))
+        cases.append(squash_case(11, f"reset write {step}, CTRL 0x3: the load is squashed again", pc, next(regions),
+                                 freeze=True, branch="frozen", counters={pc: 1}))
+    return cases
+
+
 def hex_word(value, bits):
     return f"{value & ((1 << bits) - 1):0{bits // 4}x}"
 
@@ -827,7 +880,7 @@ def write(cases, folder):
         print(f"case {number:3d} group {case.group}: {case.title}: {len(case.entries)} ops, squashes {squashed}"
               + (f", ambiguous {unsure}" if unsure else "") + (f", waits {waits}" if waits else "")
               + (f", ahead {ahead}" if ahead else ""))
-    assert record <= 4096 and len(element_lines) - 1 <= 32768
+    assert record <= 8192 and len(element_lines) - 1 <= 32768
     with open(os.path.join(folder, "vlsq_cases_ops.hex"), "w") as handle:
         handle.write("\n".join(op_lines) + "\n")
     with open(os.path.join(folder, "vlsq_cases_elements.hex"), "w") as handle:
@@ -841,7 +894,7 @@ def main():
     arguments = parser.parse_args()
     os.makedirs(arguments.out, exist_ok=True)
     write(group_one() + group_two() + group_three() + group_four() + group_five() + group_six() + group_seven()
-          + group_eight() + group_nine(), arguments.out)
+          + group_eight() + group_nine() + group_ten() + group_eleven(), arguments.out)
     return 0
 
 

@@ -10,7 +10,7 @@ module vlsq_tb;
   localparam int KILL_GRACE = 4;
   localparam int FLUSH_SQUASH_OVERLAP = 2;
   localparam int STALL_LIMIT = 3000;
-  localparam int CASE_OPS_MAX = 4096;
+  localparam int CASE_OPS_MAX = 8192;
   localparam int CASE_ELEMENTS_MAX = 32768;
   localparam int CASE_RECORD_BITS = 1024 + 5 * 64 + 17 * 16;
   localparam int ID_REUSE_BOUND = 128;

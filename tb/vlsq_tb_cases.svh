@@ -39,6 +39,7 @@
   localparam int FLAG_WRITE_DURING = 12;
   localparam int FLAG_IF_TRAINING = 13;
   localparam int FLAG_IF_FROZEN = 14;
+  localparam int FLAG_RESET_WRITE = 15;
 
   function automatic bit case_flag(input int record, input int bit_number);
     return ((case_field(record, FIELD_FLAGS) >> bit_number) & 1) == 1;
@@ -481,9 +482,10 @@
     $display("cases: %0d cases of group %0d dispatched", cases, group);
   endtask
 
-  // CTRL.freeze of release 1.1, with the load-wait counters seen through the cases of groups 6 to 9
+  // CTRL.freeze of release 1.1, with the load-wait counters seen through the cases of groups 6 to 11
   task automatic test_freeze();
     load_cases();
+    max_cycles = 80000;
     latency_min = 3;
     latency_max = 6;
     start();
@@ -516,11 +518,20 @@
     $display("freeze: squashes and retirements across a CTRL write of 0x3");
     next_group();
     handshake_cases(9);
+
+    // CTRL writes of 0x1 over 0x3 across squashes and retirements, then writes of 0x3 met by a core reset
+    $display("freeze: squashes and retirements across a CTRL write of 0x1");
+    next_group();
+    handshake_cases(10);
+    $display("freeze: core resets across a CTRL write of 0x3");
+    next_group();
+    handshake_cases(11);
     set_ctrl(32'd1);
     dispatch_paused = 1'b0;
   endtask
 
-  // Release 1.1: CTRL writes cut by a register-port reset (group 8) and made while the table trains (group 9)
+  // Release 1.1: CTRL writes cut by a register-port reset (group 8), made while the table trains (groups 9 and 10)
+  // and met by a core reset (group 11)
   localparam int BRANCH_TRAINING = 0;
   localparam int BRANCH_FROZEN = 1;
   localparam int BRANCH_EITHER = 2;
@@ -608,10 +619,85 @@
     branch = value[1] === 1'b1 ? BRANCH_FROZEN : BRANCH_TRAINING;
   endtask
 
-  // CTRL 0x3 is written start cycles into the case that starts at record, and the case's training event is then
-  // placed against the handshake: a squash by its squash_valid cycle, a retirement of a load that waited between
-  // its store's base writeback plus 5 cycles and the load's first L1 request.
-  task automatic write_during_case(input int record, input int start, input string kind, output int branch);
+  // A core reset falls at a swept offset from the rise of reg_req of a CTRL write of 0x3, from 6.6 ns before it to
+  // 45 ns after it, past the fall of reg_ack. The steps are 1.1 ns up to 18.7 ns, where the reset meets the write's
+  // perform and its acknowledge, and 3.3 ns after that. rst_n falls 0.13 ns after the first falling edge of clk at
+  // or after the offset, as the system asserts it, and is held for 10 cycles. The write must be performed after the
+  // reset when the core domain was in reset before reg_ack rose, which it is at the latest 3 cycles after rst_n
+  // falls, and a reset after the end of the handshake must leave CTRL at 0x1. A reset in between may leave
+  // either value, because the host has its acknowledge by then and drops the request.
+  task automatic reset_write(input int step, output int branch, output bit requested_in_reset,
+                             output bit ended_write);
+    real offset;
+    real request_time;
+    real fall_time;
+    real rise_time;
+    real ack_time;
+    real done_time;
+    logic [31:0] value;
+    logic [31:0] unused;
+    logic done;
+    bit before_ack;
+    string status;
+    offset = step < 24 ? -6.63 + 1.1 * step : 21.97 + 3.3 * (step - 24);
+    ack_time = -1.0;
+    @(negedge reg_clk);
+    fork
+      begin
+        #(4 * reg_period_ns + 0.5);
+        request_time = $realtime;
+        u_host.access(1'b1, 8'h00, 32'd3, unused, done);
+        done_time = $realtime;
+      end
+      begin
+        #(4 * reg_period_ns + 0.5);
+        wait (reg_ack === 1'b1);
+        ack_time = $realtime;
+      end
+      begin
+        #(4 * reg_period_ns + 0.5 + offset);
+        @(negedge clk);
+        #(0.13);
+        rst_n = 1'b0;
+        fall_time = $realtime;
+        repeat (10) @(negedge clk);
+        #(0.41);
+        rst_n = 1'b1;
+        rise_time = $realtime;
+      end
+    join
+    repeat (6) @(negedge clk);
+    reg_read(8'h00, value);
+    requested_in_reset = fall_time + 3 * period_ns < request_time && request_time < rise_time;
+    before_ack = fall_time + 3 * period_ns < ack_time;
+    ended_write = done && done_time < fall_time;
+    if (requested_in_reset)
+      status = "request made in core reset";
+    else if (before_ack)
+      status = "core reset before reg_ack";
+    else if (ended_write)
+      status = "handshake ended before the reset";
+    else
+      status = "core reset at or after reg_ack";
+    $display("reset write %0d: rst_n falls %0.2f ns from reg_req, reg_ack rises %0.2f ns from it, %s, CTRL reads 0x%0h",
+             step, fall_time - request_time, ack_time - request_time, status, value);
+
+    // both bits or neither, and the outcomes that the resets table fixes
+    if (value !== 32'd1 && value !== 32'd3)
+      fail($sformatf("CTRL reads 0x%0h after a core reset met a write of 0x3 over 0x1, expected 0x1 or 0x3", value));
+    else if (before_ack && value !== 32'd3)
+      fail("CTRL reads 0x1 although the core domain was in reset before reg_ack of its write of 0x3 rose");
+    else if (ended_write && value !== 32'd1)
+      fail("CTRL reads 0x3 although the handshake of its write had ended before the core reset");
+    ctrl_value = value;
+    branch = value[1] === 1'b1 ? BRANCH_FROZEN : BRANCH_TRAINING;
+  endtask
+
+  // CTRL is written with value start cycles into the case that starts at record, and the case's training event is
+  // then placed against the handshake: a squash by its squash_valid cycle, a retirement of a load that waited
+  // between its store's base writeback plus 5 cycles and the load's first L1 request.
+  task automatic write_during_case(input int record, input int start, input string kind, input logic [31:0] value,
+                                   output int branch);
     int first;
     int request;
     int ack;
@@ -624,7 +710,7 @@
     fork
       begin
         repeat (start) @(negedge clk);
-        reg_write_value(8'h00, 32'd3);
+        reg_write_value(8'h00, value);
         request = request_rise_cycle;
         ack = ack_rise_cycle;
       end
@@ -632,8 +718,8 @@
         @(negedge clk);
     join
     quiesce();
-    reg_expect(8'h00, 32'd3, "CTRL");
-    ctrl_value = 32'd3;
+    reg_expect(8'h00, value, "CTRL");
+    ctrl_value = value;
 
     // the first and last cycle in which the event can have happened
     if (kind == "squash") begin
@@ -653,11 +739,11 @@
       return;
     end
 
-    // trained if registered before reg_req rose, frozen if after reg_ack rose
+    // the old freeze if registered before reg_req rose, the new one if after reg_ack rose
     if (late <= request - 2)
-      branch = BRANCH_TRAINING;
+      branch = value[1] ? BRANCH_TRAINING : BRANCH_FROZEN;
     else if (early >= ack)
-      branch = BRANCH_FROZEN;
+      branch = value[1] ? BRANCH_FROZEN : BRANCH_TRAINING;
     else
       branch = BRANCH_EITHER;
     $display("%s at cycles %0d to %0d, reg_req at %0d, reg_ack at %0d (%0d from reg_ack): %s", kind, early, late,
@@ -671,6 +757,9 @@
     int cut_steps;
     int ignored_steps;
     int ended_steps;
+    int reset_steps;
+    int reset_requested_steps;
+    int reset_ended_steps;
     int squash_steps;
     int retirement_steps;
     int squash_branches [3];
@@ -681,6 +770,9 @@
     cut_steps = 0;
     ignored_steps = 0;
     ended_steps = 0;
+    reset_steps = 0;
+    reset_requested_steps = 0;
+    reset_ended_steps = 0;
     squash_steps = 0;
     retirement_steps = 0;
     squash_branches = '{0, 0, 0};
@@ -714,16 +806,31 @@
         ignored_steps += int'(ignored_write);
         ended_steps += int'(ended_write);
       end
+
+      // the write met by a core reset, and the branch that its read-back picks
+      if (case_flag(record, FLAG_RESET_WRITE)) begin
+        bit requested_in_reset;
+        bit ended_write;
+        reset_write(reset_steps, branch, requested_in_reset, ended_write);
+        reset_steps++;
+        reset_requested_steps += int'(requested_in_reset);
+        reset_ended_steps += int'(ended_write);
+      end
       $display("case %0d: starts at cycle %0d", number, cycle);
 
-      // a write during the case, timed from the case's start
+      // A write during the case, timed from the case's start, turns freeze over. Group 10 leaves out the starts
+      // that put the event long after reg_ack and steps more coarsely, to keep the run short.
       if (case_flag(record, FLAG_WRITE_DURING)) begin
+        logic [31:0] written;
+        written = case_flag(record, FLAG_FREEZE) ? 32'd1 : 32'd3;
         if (case_squashes(record) > 0) begin
-          write_during_case(record, 2 * squash_steps, "squash", branch);
+          write_during_case(record, group == 9 ? 2 * squash_steps : 24 + 3 * squash_steps, "squash", written,
+                            branch);
           squash_steps++;
           squash_branches[branch]++;
         end else begin
-          write_during_case(record, 3 * retirement_steps, "retirement", branch);
+          write_during_case(record, group == 9 ? 3 * retirement_steps : 27 + 4 * retirement_steps, "retirement",
+                            written, branch);
           retirement_steps++;
           retirement_branches[branch]++;
         end
@@ -769,6 +876,12 @@
                cut_steps, ignored_steps, ended_steps);
       if (ignored_steps == 0 || ended_steps == 0)
         fail("the register-port reset sweep missed an end of the CTRL handshake");
+    end
+    if (reset_steps > 0) begin
+      $display("cases: %0d writes met by a core reset, %0d requested in reset, %0d ended before it", reset_steps,
+               reset_requested_steps, reset_ended_steps);
+      if (reset_requested_steps == 0 || reset_ended_steps == 0)
+        fail("the core reset sweep missed an end of the CTRL handshake");
     end
     if (squash_steps + retirement_steps > 0) begin
       $display("cases: %0d squashes around the CTRL write, %0d must train, %0d must not, %0d either way",

@@ -72,6 +72,7 @@ module vlsq_tb_reg_host (
                         output logic [31:0] rdata, output logic done);
     int waited;
     logic held;
+    logic made_in_core_reset;
     rdata = '0;
     done = 1'b0;
     while (busy)
@@ -91,6 +92,7 @@ module vlsq_tb_reg_host (
     accesses++;
     waited = 0;
     held = core_in_reset || in_reset();
+    made_in_core_reset = core_in_reset;
     while (1) begin
       @(negedge reg_clk);
       held = held || core_in_reset;
@@ -99,8 +101,10 @@ module vlsq_tb_reg_host (
         busy = 1'b0;
         return;
       end
+      // A request made before a core reset can be acknowledged while the reset passes, so only one made in the
+      // reset must wait for its end.
       if (reg_ack === 1'b1) begin
-        if (core_in_reset)
+        if (made_in_core_reset && core_in_reset)
           fail($sformatf("reg_ack for register 0x%02h while the core domain is in reset", address));
         if (!held && waited >= 8)
           fail($sformatf("reg_ack for register 0x%02h %0d reg_clk cycles after reg_req", address, waited + 1));

@@ -54,7 +54,10 @@ own checks of 1.1 and the clock wiring check passing, in 4 h 13 min
 (`runs/vlsq_release_2.rst`). The 1.1 figures below come from that run;
 the first whole runs of the 1.1 tops, in the working build, gave the same
 (`runs/vlsq_train_signoff_1.rst`). Commits after `250996b` change no RTL,
-constraint or layout result (see the run records they add).
+constraint or layout result (see the run records they add). They extend
+the bench, whose new core reset sweep found a lost register write in the
+register port of both releases (see What is open), so at the current
+commit the bench of both 1.1 tops is open on that run.
 
 | Target (the requirements) | Measured | Run, commit |
 |---|---|---|
@@ -80,7 +83,7 @@ constraint or layout result (see the run records they add).
 | ECO: requests and writeback at 50% | every slice meets at SS, worst +56.8 ps (slice 0), slice 2 +96.8, slice 3 +113.2; writeback +216.4 ps | `vlsq_eco_1`, `59dcc7a` |
 | ECO: at most 3% of cells added, moved, resized or removed | top 1,326 of 49,530 (2.7%), slice 116 of 14,405 (0.8%) | `vlsq_eco_1` |
 | ECO: frozen clock trees, macros, placement, other pins | sign-off's frozen check passes at both levels (0 changes outside the L1 pins); clock wiring and slice clock arrivals equal to the base | `vlsq_release_1`, `444aa8c` |
-| 1.1: `CTRL.freeze` | the freeze run (T1's 1.0 write sequence, counters held through squashes and retirements, freeze back to 0, across both resets) passes on the 1.1 RTL and fails on 1.0's with 15 errors; sign-off bench 16 of 16 on 1.1; the same run's new sweeps of a `CTRL` write cut by a register-port reset (32 offsets) and made across squashes and retirements (56 offsets) pass on 1.1, and sign-off's design and bench checks pass with them | `vlsq_train_bench_1`, `fd3b20c`; `vlsq_release_2`, `250996b`; `vlsq_train_bench_2`, work tree on `397dd87` |
+| 1.1: `CTRL.freeze` | the freeze run (T1's 1.0 write sequence, counters held through squashes and retirements, freeze back to 0, across both resets) passes on the 1.1 RTL and fails on 1.0's with 15 errors; sign-off bench 16 of 16 on 1.1; the same run's later sweeps of a `CTRL` write cut by a register-port reset (32 offsets), made across squashes and retirements (56 setting `freeze`, 25 clearing it) pass on 1.1; its sweep across a core reset fails in 4 of 32 steps (a lost write, see below) | `vlsq_train_bench_1`, `fd3b20c`; `vlsq_release_2`, `250996b`; `vlsq_train_bench_2`, work trees on `397dd87` and `759d06f` |
 | 1.1: `vlsq_train` signed off | SIGNOFF PASS at the release bars, 32 checks, `lock` and `record` judged; setup +74.3 ps at SS, hold +6.2 ps at FF, static drop 1.614%, 121.14 mW | `vlsq_release_2`, `250996b` |
 | 1.1: `vlsq_eco_train` signed off | SIGNOFF PASS at the release bars, 32 checks, `lock` and `record` judged; setup +19.2 ps at SS (slice 0's credit, as in 1.0), hold +6.2 ps at FF, static drop 1.616%, 122.69 mW | `vlsq_release_2`, `250996b` |
 | 1.1: cells changed by the functional ECO | 12 added on each top (2 scan flops, 10 gates, no delay cell needed); none of release 1.0 moved, resized or removed (goal `release_cells_changed` 0); a trial with the hold margin raised to 40 ps placed and routed 7 delay cells clean | `vlsq_train_1`, `vlsq_release_2`; trial `vlsq_train_hold_trial_1`, `802e8f0` |
@@ -94,6 +97,21 @@ the table of runs in `runs/runs.csv`.
 
 What is open:
 
+- A core reset during a register write can lose the write. If the core
+  domain enters reset after the write is performed but before `reg_ack`
+  rises (about 10 to 13 ns after `reg_req` with a 10-cycle reset), the
+  reset returns `CTRL` to 0x1 while the acknowledge still reaches the host,
+  where the interface gives the write as performed after the reset. The
+  freeze run's group 11, added after `250996b`, finds it on release 1.1's
+  RTL in 4 of its 32 steps (`vlsq_train_bench_2`). The register port's
+  logic is release 1.0's, so release 1.0 has it too (read from the RTL, not
+  shown by a run). The failing run stays in the bench, so at the current
+  commit both 1.1 configurations have the bench run open and their
+  coverage and mutant checks open with it, since both need every run to
+  pass (`signoff/pending`), and `make signoff-1.1` at the release bars
+  fails on it. Release 1.1 stays `250996b`, signed off with the bench of
+  that commit. The RTL is not changed. The integration guide gives the
+  workaround (write `CTRL` again after every core reset).
 - Release 1.0's base top, `vlsq`, was not run whole at the release bars
   at `250996b`: `make signoff-1.1` builds it but signs off only the slices
   and the 1.1 tops, and after that run only `vlsq_eco` fitted (SIGNOFF
@@ -118,14 +136,18 @@ What is open:
   itself), so no test at the ports can catch them. Sign-off's draw puts no
   mutant on 1.1's new lines; five hand mutants of them each fail the
   freeze run (`vlsq_train_bench_1`).
-- The freeze run now sweeps a `CTRL` write of 0x3 across a register-port
-  reset and across squashes and retirements (`vlsq_train_bench_2`, added
-  after `250996b` and not yet part of a whole sign-off run), but a write
-  that clears `freeze` while the table trains and a core reset in the
-  middle of a `CTRL` write are not exercised. `freeze` acts 8.5 to 12.8
-  core cycles before `reg_ack` rises, so a gate that late still passes at
-  the ports, and the bench's check for an acknowledge without a request
-  rests while `reg_rst_n` is 0.
+- The freeze run's sweeps of a `CTRL` write across a register-port reset,
+  across squashes and retirements (setting and clearing `freeze`) and
+  across a core reset (`vlsq_train_bench_2`, added after `250996b`) are not
+  yet part of a whole sign-off run. `freeze` acts 8.5 to 12.8 core cycles
+  before `reg_ack` rises, so a gate that late still passes at the ports.
+  The core reset sweep uses one reset length, and the interface does not
+  say whether a core reset after `reg_ack` rises but before the handshake
+  ends counts as during the handshake (the bench accepts either value
+  there; read strictly, 11 more steps fail). The bench's check for an
+  acknowledge without a request rests while `reg_rst_n` is 0, and its
+  check for an acknowledge during a core reset now holds only requests
+  made in the reset.
   The 1.0 `reg_reset` run no longer writes bit 1, so on release 1.0 only
   the freeze run would show that bit 1 reads 0.
 - Both size estimates: the slice is half and the top almost twice the
