@@ -23,8 +23,9 @@ clean checkout and signed off at both levels at the release bars, in run
 commit. Release 1.1 (see `Release 1.1`_) is commit ``250996b``: both 1.0
 revisions and both functional ECOs were rebuilt from it in a clean
 checkout, and both slices and both 1.1 tops signed off at the release bars,
-in run ``vlsq_release_2``. Build the hand-off views of release 1.1 from
-that commit.
+in run ``vlsq_release_2``. The four 1.0 configurations signed off again
+from a clean checkout of the same commit, in run ``vlsq_release_3``. Build
+the hand-off views of release 1.1 from that commit.
 
 
 Revisions

@@ -59,3 +59,7 @@ vlsq_release_2,vlsq_train,signoff PASS (release; clean make signoff-1.1),0.0743,
 vlsq_release_2,vlsq_slice_eco,signoff PASS (release; clean make signoff-1.1),0.0623,0.000,0.0076,,0,2623,250996b
 vlsq_release_2,vlsq_eco_train,signoff PASS (release; clean make signoff-1.1),0.0192,0.000,0.0062,,0,7686,250996b
 vlsq_release_2,vlsq_eco,signoff PASS (release; make signoff-eco in the 1.1 release clone),0.0192,0.000,0.0062,,0,7685,250996b
+vlsq_release_3,vlsq_slice,signoff PASS (release; clean make signoff at 250996b; empty HOME),0.0623,0.000,0.0082,,0,2623,250996b
+vlsq_release_3,vlsq,signoff PASS (release; clean make signoff at 250996b; empty HOME),0.0746,0.000,0.0062,,0,7346,250996b
+vlsq_release_3,vlsq_slice_eco,signoff PASS (release; clean make signoff at 250996b; empty HOME),0.0623,0.000,0.0076,,0,2623,250996b
+vlsq_release_3,vlsq_eco,signoff PASS (release; clean make signoff at 250996b; empty HOME),0.0192,0.000,0.0062,,0,7685,250996b

@@ -151,3 +151,6 @@ build at this commit, and its last whole run at the release bars is
 ``vlsq_release_1`` at ``444aa8c``. So three of the four 1.0 configurations
 signed off at ``250996b`` (``vlsq_slice``, ``vlsq_slice_eco``,
 ``vlsq_eco``), not by one ``make signoff``.
+A later ``make signoff SIGNOFF_FLAGS=--release`` from another fresh clone
+of ``250996b`` signed off all four 1.0 configurations, ``vlsq`` included,
+with ``lock`` judged (``vlsq_release_3``).

@@ -37,8 +37,12 @@ on the frozen RTL. The sign-off figures of release 1.0 below come from
 and `vlsq_eco_1` (run 6). At the current commit the final DEF, netlist,
 netlist of record and chain record of all four 1.0 configurations are
 byte-equal to the release run's, the L1 ECO now deciding in Python
-(`runs/vlsq_eco_python_1.rst`), and both slices signed off again at the
-release bars in the 1.1 release run at `250996b`.
+(`runs/vlsq_eco_python_1.rst`). One more `make signoff
+SIGNOFF_FLAGS=--release` from a fresh clone of `250996b` (release 1.1's
+commit), with an empty `HOME` and the locked limits beside it, gave
+SIGNOFF PASS at all four 1.0 configurations with `lock` judged and the
+own checks of both revisions passing, with the figures of release 1.0, in
+2 h 38 min (`runs/vlsq_release_3.rst`).
 
 **Release 1.1 (`CTRL.freeze`) is commit `250996b`.** Bit 1 of `CTRL`
 stops the training of the load-wait table; its RTL is release 1.0's with
@@ -61,10 +65,10 @@ commit the bench of both 1.1 tops is open on that run.
 
 | Target (the requirements) | Measured | Run, commit |
 |---|---|---|
-| `vlsq_slice` signed off | SIGNOFF PASS at the release bars, 28 checks; again in the 1.1 release run, 29 checks with `lock` judged | `vlsq_release_1`, `444aa8c`; `vlsq_release_2`, `250996b` |
-| `vlsq` signed off | SIGNOFF PASS at the release bars, 29 checks | `vlsq_release_1`, `444aa8c` |
-| `vlsq_slice_eco` signed off | SIGNOFF PASS at the release bars, 29 checks; 116 cells swapped to SLVT in place; again in the 1.1 release run, 30 checks with `lock` judged | `vlsq_release_1`, `444aa8c`; `vlsq_release_2`, `250996b` |
-| `vlsq_eco` signed off | SIGNOFF PASS at the release bars, 30 checks; setup +19.2 ps at SS (slice 0's credit), requests +38.6 ps at 50% (`l1_req0_data[53]`), hold +6.2 ps at FF; again at the release bars after the 1.1 release run, 31 checks with `lock` judged, same figures | `vlsq_release_1`, `444aa8c`; `vlsq_release_2`, `250996b` |
+| `vlsq_slice` signed off | SIGNOFF PASS at the release bars, 28 checks; again at release 1.1's commit, 29 checks with `lock` judged | `vlsq_release_1`, `444aa8c`; `vlsq_release_2` and `vlsq_release_3`, `250996b` |
+| `vlsq` signed off | SIGNOFF PASS at the release bars, 29 checks; again at release 1.1's commit, 30 checks with `lock` judged, same figures | `vlsq_release_1`, `444aa8c`; `vlsq_release_3`, `250996b` |
+| `vlsq_slice_eco` signed off | SIGNOFF PASS at the release bars, 29 checks; 116 cells swapped to SLVT in place; again at release 1.1's commit, 30 checks with `lock` judged | `vlsq_release_1`, `444aa8c`; `vlsq_release_2` and `vlsq_release_3`, `250996b` |
+| `vlsq_eco` signed off | SIGNOFF PASS at the release bars, 30 checks; setup +19.2 ps at SS (slice 0's credit), requests +38.6 ps at 50% (`l1_req0_data[53]`), hold +6.2 ps at FF; again at release 1.1's commit, 31 checks with `lock` judged, same figures | `vlsq_release_1`, `444aa8c`; `vlsq_release_2` and `vlsq_release_3`, `250996b` |
 | 850 MHz at SS with 5% OCV, slice | setup +62.3 ps, hold at FF +8.2 ps (sign-off) | `vlsq_release_1`, `444aa8c` |
 | 850 MHz at SS with 5% OCV, top | setup +74.6 ps at SS, hold +6.2 ps at FF (sign-off) | `vlsq_release_1`, `444aa8c` |
 | Flat timing across both levels | base: setup +50.6 ps at SS, hold +4.2 ps at FF; ECO: +50.6 ps, +4.7 ps; 1.1 base +50.6 ps, +4.1 ps, 1.1 ECO +50.6 ps, +4.7 ps | `vlsq_release_1`, `444aa8c`; `vlsq_release_2`, `250996b` |
@@ -112,16 +116,9 @@ What is open:
   fails on it. Release 1.1 stays `250996b`, signed off with the bench of
   that commit. The RTL is not changed. The integration guide gives the
   workaround (write `CTRL` again after every core reset).
-- Release 1.0's base top, `vlsq`, was not run whole at the release bars
-  at `250996b`: `make signoff-1.1` builds it but signs off only the slices
-  and the 1.1 tops, and after that run only `vlsq_eco` fitted (SIGNOFF
-  PASS, 31 checks, `lock` judged, `vlsq_release_2`). So three of the four
-  1.0 configurations signed off at `250996b`, not by one clean `make
-  signoff`. `vlsq`'s final DEF, netlist, netlist of record and chain
-  record are byte-equal to release 1.0's, and CI runs its bench, coverage
-  and mutants.
-- The 1.1 release run had the machine's `HOME`, not an empty one as the
-  1.0 release run had.
+- The 1.1 release run (`vlsq_release_2`) had the machine's `HOME`, not an
+  empty one; the run of the 1.0 configurations at the same commit
+  (`vlsq_release_3`) had an empty one.
 - The flow's timing of the ECO's L1 wires is 37 to 50 ps more optimistic
   than sign-off's on slice 0 (`vlsq_eco_correlation_1`); the cause is
   recorded, the gap is not closed. Slice 0's credit, +19.2 ps at sign-off,
@@ -147,14 +144,13 @@ What is open:
   there; read strictly, 11 more steps fail). The bench's check for an
   acknowledge without a request rests while `reg_rst_n` is 0, and its
   check for an acknowledge during a core reset now holds only requests
-  made in the reset.
-  The 1.0 `reg_reset` run no longer writes bit 1, so on release 1.0 only
+  made in the reset. The 1.0 `reg_reset` run no longer writes bit 1, so on release 1.0 only
   the freeze run would show that bit 1 reads 0.
 - Both size estimates: the slice is half and the top almost twice the
   plan's cell count (the specification's sizes section compares them).
-- Release 1.0's run had no locked limits beside its clone, so its `lock`
-  check was not applicable; `signoff lock` and a `--only lock` run of each
-  configuration in the working checkout at the same commit passed.
+- Release 1.0's own run had no locked limits beside its clone, so its
+  `lock` check was not applicable there; at `250996b` all four 1.0
+  configurations passed `lock` in a whole run (`vlsq_release_3`).
 
 ## Using the repository
 
