@@ -945,10 +945,16 @@ Resets and the register port meet as follows.
    * - Request while the core domain is in reset
      - Not acknowledged until the core domain has left reset, and then
        performed. A read returns values counted from that reset on.
-   * - Core domain reset during a handshake
+   * - Core domain reset during a handshake, entered before ``reg_ack``
+       rises
      - The access is performed after the reset. A write may then be
        performed twice, once before and once after the reset. Every write
        except a counter clear is idempotent.
+   * - Core domain reset entered after ``reg_ack`` rises, before the
+       handshake ends
+     - The access was performed before the reset and may be performed
+       again after it, so a written register holds either the written
+       value or its reset value.
    * - Access in the first ``reg_clk`` cycle after either reset ends
      - Performed normally.
 

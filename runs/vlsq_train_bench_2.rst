@@ -272,8 +272,11 @@ the host has its acknowledge and drops the request, so no request is left
 to perform after the reset. The bench therefore accepts 0x1 or 0x3 from
 then until the handshake has ended, and requires 0x1 after it. If the row
 means the whole four-phase handshake, it requires 0x3 up to the fall of
-``reg_ack``, and this RTL then fails in 11 more steps. The interface does
-not say which reading it means.
+``reg_ack``, and this RTL then fails in 11 more steps. The interface did
+not say which reading it means. After these runs its resets table was
+given a row of its own for a core reset entered after ``reg_ack`` rises
+and before the handshake ends, which leaves either the written value or
+the reset value, as the bench accepts.
 
 The host's check that no ``reg_ack`` is seen while the core domain is in
 reset applied to every request. In group 11 the RTL acknowledges a request

@@ -138,10 +138,11 @@ What is open:
   across a core reset (`vlsq_train_bench_2`, added after `250996b`) are not
   yet part of a whole sign-off run. `freeze` acts 8.5 to 12.8 core cycles
   before `reg_ack` rises, so a gate that late still passes at the ports.
-  The core reset sweep uses one reset length, and the interface does not
-  say whether a core reset after `reg_ack` rises but before the handshake
-  ends counts as during the handshake (the bench accepts either value
-  there; read strictly, 11 more steps fail). The bench's check for an
+  The core reset sweep uses one reset length. The interface did not say
+  what a core reset entered after `reg_ack` rises, but before the
+  handshake ends, leaves; it now gives either the written value or the
+  reset value, which is what the bench accepts there (read as during the
+  handshake, 11 more steps would fail). The bench's check for an
   acknowledge without a request rests while `reg_rst_n` is 0, and its
   check for an acknowledge during a core reset now holds only requests
   made in the reset. The 1.0 `reg_reset` run no longer writes bit 1, so on release 1.0 only
