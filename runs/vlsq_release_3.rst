@@ -92,10 +92,15 @@ Figures of this run
 Every figure above equals that of the same configuration in
 ``vlsq_release_1`` (commit ``444aa8c``) and, for the slices and
 ``vlsq_eco``, in ``vlsq_release_2`` (commit ``250996b``), to the digits
-shown. The builds of those runs are not on this machine, so the layouts
-were not compared byte for byte in this run. The SHA-256 of the files
-that sign-off judged, as its ``report.json`` lists them, are given here so
-that a later build can be compared:
+shown. The builds of those runs are not on this machine. After the run,
+release 1.0 (``444aa8c``) was built again in another fresh clone with an
+empty ``HOME`` (``make gds-top gds-eco eco-slice-gds``, 16:47 to 16:54,
+no sign-off), and its final DEF, final netlist, netlist of record and
+chain record of all four configurations have the same SHA-256 as this
+run's. The GDS files differ only in their time stamps: KLayout's
+``strmcmp`` finds the layouts of all four identical. The SHA-256 of the
+files that sign-off judged in this run, as its ``report.json`` lists
+them, are given here so that a later build can be compared:
 
 =================================  ================================================================
 File                               SHA-256
