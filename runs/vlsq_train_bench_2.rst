@@ -425,6 +425,21 @@ lock,design,bench,coverage,mutants`` (the checks that CI runs) ends::
 The same checks of ``signoff/vlsq_eco_train.toml`` end alike, with bench,
 coverage and mutants open (``SIGNOFF PARTIAL vlsq_eco_train``), and both
 runs exit 0.
+
+Sign-off's gate-level simulation repeats every run on the netlist of
+record and on the final netlist. With both 1.1 tops built by ``make
+train`` in the working build at ``ec8776d``, ``--only gatesim`` of each
+configuration passed 22 of 24 items and failed the freeze run on both
+netlists, from all four starts, in the same step as the RTL::
+
+   fail synth/test=freeze,seed=8: fails from seed1, seed2, seed3, ones: BENCH FAIL cycle 41824: CTRL reads 0x1 although the core domain was in reset before reg_ack of its write of 0x3 rose, ...
+   fail final/test=freeze,seed=8: fails from seed1, seed2, seed3, ones: BENCH FAIL cycle 41824: ...
+
+So the gates lose the write as the RTL does. The pending list holds these
+two items open for both configurations too, and ``--only gatesim`` of
+``vlsq_train`` then ends ``SIGNOFF PARTIAL vlsq_train (not signed off): 0
+passed; open: gatesim``. No whole run of either 1.1 configuration was made
+at this commit, so no other check was seen to be affected.
 The 1.1 lines were last held to coverage and the mutant draw in release
 1.1's run (``vlsq_release_2``), with the bench of ``250996b``.
 

@@ -110,9 +110,10 @@ What is open:
   RTL in 4 of its 32 steps (`vlsq_train_bench_2`). The register port's
   logic is release 1.0's, so release 1.0 has it too (read from the RTL, not
   shown by a run). The failing run stays in the bench, so at the current
-  commit both 1.1 configurations have the bench run open and their
-  coverage and mutant checks open with it, since both need every run to
-  pass (`signoff/pending`), and `make signoff-1.1` at the release bars
+  commit both 1.1 configurations have the bench run open, the same run
+  open in the gate-level simulation of both netlists (where it fails
+  alike), and their coverage and mutant checks open with it, since both
+  need every run to pass (`signoff/pending`), and `make signoff-1.1` at the release bars
   fails on it. Release 1.1 stays `250996b`, signed off with the bench of
   that commit. The RTL is not changed. The integration guide gives the
   workaround (write `CTRL` again after every core reset).
