@@ -1,6 +1,6 @@
 --- a/rtl/vlsq.sv
 +++ b/rtl/vlsq.sv
-@@ -172,6 +172,7 @@
+@@ -173,6 +173,7 @@
    logic [ADDR_BITS-1:0] resolve_low;
    logic [ADDR_BITS-1:0] resolve_high;
    logic predict_enable;
@@ -8,7 +8,7 @@
  
    // index buffer
    logic expect_room;
-@@ -601,9 +602,9 @@
+@@ -605,9 +606,9 @@
      .scan_en(scan_en),
      .lookup_index(lookup_index),
      .lookup_wait(lookup_wait),
@@ -20,7 +20,7 @@
      .down_index(train_down_index)
    );
  
-@@ -731,7 +732,8 @@
+@@ -735,7 +736,8 @@
      .wait_events(wait_events),
      .protocol_error_event(protocol_event),
      .flush_event(flush_pending),
@@ -51,7 +51,7 @@
  );
  
    // register-port side
-@@ -34,6 +35,7 @@
+@@ -37,6 +38,7 @@
    logic command_write;
    logic [7:0] command_addr;
    logic command_enable;
@@ -59,15 +59,15 @@
  
    // core side
    logic request_seen;
-@@ -90,6 +92,7 @@
+@@ -114,6 +116,7 @@
        command_write <= reg_write;
        command_addr <= reg_addr;
        command_enable <= reg_wdata[0];
 +      command_freeze <= reg_wdata[1];
      end
-     if (ack_seen && !reg_ack) begin
+     if (ack_rise) begin
        reg_rdata <= read_data;
-@@ -111,7 +114,7 @@
+@@ -135,7 +138,7 @@
  
    always_comb begin
      case (command_addr)
@@ -76,7 +76,7 @@
        REG_SQUASHES: read_value = squashes;
        REG_CHECKS: read_value = checks;
        REG_WAITS: read_value = waits;
-@@ -137,6 +140,7 @@
+@@ -161,6 +164,7 @@
    always_ff @(posedge clk) begin
      if (!rst_n) begin
        predict_enable <= 1'b1;
@@ -84,7 +84,7 @@
        squashes <= '0;
        checks <= '0;
        waits <= '0;
-@@ -145,6 +149,7 @@
+@@ -169,6 +173,7 @@
      end else begin
        if (perform && command_write && command_addr == REG_CTRL) begin
          predict_enable <= command_enable;

@@ -88,6 +88,7 @@ module vlsq
   // The recent ops cover an element from its send until the slices' relayed oldest id shows it.
   localparam int RECENT_STAGES = 6;
   localparam int TRACK_DEPTH = 16;
+  localparam logic [31:0] VERDICT_WINDOW = 32'd6;
 
   // The queue and commit flags are a cycle old when disp_ready is worked out from them, and
   // up to two ops can be accepted in between, so their limits are taken two ids early. The
@@ -229,7 +230,7 @@ module vlsq
   // commit boundary and dispatch window
   logic [SEQ_BITS-1:0] commit_seq;
   logic settle_kill_valid;
-  logic [6:0] settle_kill_seq;
+  logic [SEQ_BITS-1:0] settle_kill_seq;
   logic [ID_SLOTS-1:0] id_killed;
   logic [ID_SLOTS-1:0] kill_span;
   logic [ID_SLOTS-1:0] accept_slot;
@@ -340,8 +341,9 @@ module vlsq
   end
 
   // Mark every id that a kill takes, and clear the mark when the id is given out again. A kill
-  // applies in a cycle with no dispatch and takes the ids from kill_seq up to next_seq. The mark
-  // is cleared a cycle after the accept, from the registered copy, to keep the load off the
+  // applies in a cycle with no dispatch and takes the ids from kill_seq up to next_seq, which is
+  // every slot when kill_seq lies 128 ids below next_seq and the low seven bits are equal. The
+  // mark is cleared a cycle after the accept, from the registered copy, to keep the load off the
   // dispatch port, so a kill in that cycle must win over the clear.
   function automatic logic [ID_SLOTS-1:0] at_or_above(input logic [6:0] value);
     logic [7:0] group_above;
@@ -364,9 +366,11 @@ module vlsq
   always_comb begin
     logic [ID_SLOTS-1:0] from_kill;
     logic [ID_SLOTS-1:0] from_next;
-    from_kill = at_or_above(settle_kill_seq);
+    from_kill = at_or_above(settle_kill_seq[6:0]);
     from_next = at_or_above(next_seq[6:0]);
-    if (settle_kill_seq <= next_seq[6:0]) begin
+    if (settle_kill_seq == next_seq - SEQ_BITS'(ID_SLOTS)) begin
+      kill_span = '1;
+    end else if (settle_kill_seq[6:0] <= next_seq[6:0]) begin
       kill_span = from_kill & ~from_next;
     end else begin
       kill_span = from_kill | ~from_next;
@@ -387,7 +391,7 @@ module vlsq
   end
 
   always_ff @(posedge clk) begin
-    settle_kill_seq <= kill_seq_next[6:0];
+    settle_kill_seq <= kill_seq_next;
   end
 
   // Move the commit boundary on a commit, and otherwise over one killed id a cycle. Commits never
@@ -994,6 +998,8 @@ module vlsq
   logic [SLICES-1:0][TRACK_DEPTH-1:0][31:0] track_birth;
   logic [SLICES-1:0][TRACK_DEPTH-1:0] track_timed;
   logic [SLICES-1:0][TRACK_DEPTH-1:0] track_killed;
+  logic [SLICES-1:0][TRACK_DEPTH-1:0] track_credited;
+  logic [SLICES-1:0][TRACK_DEPTH-1:0][31:0] track_credit_cycle;
   logic [SLICES-1:0][3:0] track_head;
   logic [SLICES-1:0][3:0] track_tail;
   logic [SLICES-1:0][3:0] track_credit;
@@ -1104,6 +1110,12 @@ module vlsq
   // after generation and taken on arrival met no contention, so its verdict must be captured at
   // the top within seven cycles of generation (E7), for the op queue at E8. The slice checks
   // that an element is taken on arrival whenever no hold is in force.
+  //
+  // A killed element may end without a verdict. Its credit comes back when it leaves its input
+  // slot, and its verdict, if it has one, 3 cycles later, or 4 after the hold in E3, so no
+  // verdict of its own can come once VERDICT_WINDOW cycles have passed since its credit. A killed
+  // element at the head is retired then. What stays is at most the ELEM_CREDITS elements without
+  // a credit and those credited in the last VERDICT_WINDOW cycles, so the track cannot fill.
   always_ff @(posedge clk) begin
     if (!core_rst_n || !checks_on) begin
       track_head <= '0;
@@ -1114,9 +1126,11 @@ module vlsq
       logic [SLICES-1:0] order_bad;
       logic [SLICES-1:0] latency_bad;
       logic [SLICES-1:0] credit_bad;
+      logic [SLICES-1:0] track_full;
       order_bad = '0;
       latency_bad = '0;
       credit_bad = '0;
+      track_full = '0;
       for (int s = 0; s < SLICES; s++) begin
         logic [3:0] head;
         logic [4:0] count;
@@ -1136,6 +1150,8 @@ module vlsq
           if (cycle != track_birth[s][track_credit[s]] + 32'd4) begin
             track_timed[s][track_credit[s]] <= 1'b0;
           end
+          track_credited[s][track_credit[s]] <= 1'b1;
+          track_credit_cycle[s][track_credit[s]] <= cycle;
           track_credit[s] <= track_credit[s] + 4'd1;
         end
         if (verdict_valid_q[s]) begin
@@ -1152,11 +1168,20 @@ module vlsq
           end
           order_bad[s] = order_bad[s] | ~found;
         end
+        for (int k = 0; k < TRACK_DEPTH; k++) begin
+          if (count != '0 && track_killed[s][head] && track_credited[s][head]
+              && cycle - track_credit_cycle[s][head] >= VERDICT_WINDOW) begin
+            head = head + 4'd1;
+            count = count - 5'd1;
+          end
+        end
         if (elem_valid[s]) begin
+          track_full[s] = count == 5'(TRACK_DEPTH);
           track_seq[s][track_tail[s]] <= elem_seq[s];
           track_birth[s][track_tail[s]] <= lane_birth;
           track_timed[s][track_tail[s]] <= cycle == lane_birth + 32'd1;
           track_killed[s][track_tail[s]] <= slice_kill_valid && at_or_younger(elem_seq[s], slice_kill_seq);
+          track_credited[s][track_tail[s]] <= 1'b0;
           track_tail[s] <= track_tail[s] + 4'd1;
           count = count + 5'd1;
         end
@@ -1169,6 +1194,8 @@ module vlsq
         else $error("element credits with no element outstanding from slices %b", credit_bad);
       a_verdict_latency: assert (latency_bad == '0)
         else $error("verdicts later than 8 cycles after generation from slices %b", latency_bad);
+      a_track_room: assert (track_full == '0)
+        else $error("element sent to slices %b with %0d elements tracked", track_full, TRACK_DEPTH);
     end
   end
 

@@ -31,6 +31,9 @@ module vlsq_regs
   logic ack_clear;
   logic request_level;
   logic ack_seen;
+  logic [2:0] ack_run;
+  logic [2:0] ack_run_next;
+  logic ack_rise;
   logic command_write;
   logic [7:0] command_addr;
   logic command_enable;
@@ -65,22 +68,43 @@ module vlsq_regs
     .q(ack_seen)
   );
 
+  // The request stays up until the core's acknowledge has been seen for ACK_SETTLED edges in a
+  // row and the host has dropped reg_req. A core reset clears the acknowledge and the core performs
+  // the access again once the reset ends, so a break in the run means that the core was reset
+  // while the access was in flight. reg_ack rises after ACK_RAISE edges of the run and stays up,
+  // across any break, until the request has dropped and the acknowledge with it. ACK_SETTLED is
+  // long enough for a reset that cleared the acknowledge before reg_ack rose to break the run
+  // before the request drops, with one edge to spare for the synchronizer.
+  localparam logic [2:0] ACK_RAISE = 3'd3;
+  localparam logic [2:0] ACK_SETTLED = 3'd6;
+
+  assign ack_run_next = !(request_level && ack_seen) ? 3'd0 : ack_run == ACK_SETTLED ? ACK_SETTLED : ack_run + 3'd1;
+  assign ack_rise = request_level && !reg_ack && ack_run_next == ACK_RAISE;
+
   // After a register-port reset, wait for a stale acknowledge to drop before taking a request.
   always_ff @(posedge reg_clk) begin
     if (!reg_rst_n) begin
       ack_clear <= 1'b0;
       request_level <= 1'b0;
+      ack_run <= '0;
       reg_ack <= 1'b0;
     end else begin
       if (!ack_seen) begin
         ack_clear <= 1'b1;
       end
-      if (!reg_req) begin
+      ack_run <= ack_run_next;
+      if (!request_level) begin
+        if (reg_req && ack_clear && !ack_seen && !reg_ack) begin
+          request_level <= 1'b1;
+        end
+      end else if (reg_ack && !reg_req && ack_run_next == ACK_SETTLED) begin
         request_level <= 1'b0;
-      end else if (ack_clear && !ack_seen && !reg_ack) begin
-        request_level <= 1'b1;
       end
-      reg_ack <= ack_clear & ack_seen & (request_level | reg_ack);
+      if (ack_rise) begin
+        reg_ack <= 1'b1;
+      end else if (!request_level && !ack_seen) begin
+        reg_ack <= 1'b0;
+      end
     end
   end
 
@@ -91,12 +115,12 @@ module vlsq_regs
       command_addr <= reg_addr;
       command_enable <= reg_wdata[0];
     end
-    if (ack_seen && !reg_ack) begin
+    if (ack_rise) begin
       reg_rdata <= read_data;
     end
   end
 
-  // perform the access once per request
+  // Perform the access once per request, and again after a core reset while it is requested.
   assign perform = request_seen & ~core_ack;
 
   always_ff @(posedge clk) begin
