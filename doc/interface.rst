@@ -39,7 +39,8 @@ Clocks and resets
    * - ``reg_clk``
      - in
      - Register-port clock. 5.0 ns (200 MHz) in functional mode, 10 ns in
-       shift mode. Asynchronous to ``clk``.
+       shift mode. Asynchronous to ``clk``. It may stop between
+       handshakes.
    * - ``reg_rst_n``
      - in
      - Register-port reset, active low, asserted asynchronously.
@@ -216,7 +217,7 @@ apply in shift mode, against the 10 ns period.
      - 8
      - ``clk``
      - 45% (529)
-     - Oldest op that can still be squashed
+     - Op id after the oldest store with an unknown range
    * - ``idx_valid``
      - in
      - 1
@@ -533,7 +534,7 @@ modulo 2^48.
 * One writeback serves every op waiting on its tag, including an op whose
   base tag and stride tag are equal.
 * When ``wb0`` and ``wb1`` carry the same tag in one cycle, ``wb0_data`` is
-  taken.
+  taken, whatever ``wb1_data`` holds.
 * A captured value is never overwritten by a later writeback of the same
   tag.
 * A writeback whose tag no waiting op names is ignored.
@@ -549,8 +550,8 @@ before. Note the following cases.
   core must send it again in the cycle of the acceptance or later.
 * An op whose writeback never comes waits in the op queue. The unit cannot
   tell a missing writeback from a late one.
-* The core must not send a different value under a tag while an op waits
-  on it.
+* The core must not send a different value under a tag in a later cycle
+  while an op waits on it.
 
 The unit checks none of these rules.
 
@@ -585,7 +586,8 @@ Commit and flush
 
 ``commit_valid`` with ``commit_id`` commits that op and every older op.
 Commits arrive in order, never name a killed op and never name an op that
-has not been dispatched.
+has not been dispatched. A commit may name the op accepted in the same
+cycle.
 
 ``commit_flush`` with ``commit_flush_id`` kills that op and every younger
 op, exactly as a squash does. ``FLUSHES`` counts every cycle in which
@@ -696,20 +698,24 @@ load never goes ahead of a store with an unknown range, so
 ``squash_valid`` stays 0.
 
 ``squash_safe_valid`` is 1 when a store in the unit has an unknown range,
-and ``squash_safe_id`` then names the op that follows the oldest such store.
-No op older than ``squash_safe_id`` can be squashed. These outputs reflect
-every op accepted two or more cycles earlier. When a store's range resolves,
-the squash that it causes, if any, is on ``squash_valid`` no later than the
-cycle in which the boundary first moves past the squashed load.
+and ``squash_safe_id`` is then the op id of the oldest such store plus 1,
+also when the op under that id has been killed or not yet dispatched. No op
+older than ``squash_safe_id`` can be squashed. These outputs reflect every
+op accepted two or more cycles earlier and every kill that took effect two
+or more cycles earlier. When a store's range resolves, the squash that it
+causes, if any, is on ``squash_valid`` no later than the cycle in which the
+boundary first moves past the squashed load.
 
 A store's range resolves at the earliest 5 cycles after the last
 writeback that it needs (base, and stride for a strided store). An indexed
 store's range resolves at the earliest 12 cycles after the last beat of a
 one-beat index vector and 16 cycles after the second beat of a two-beat
 vector, or 5 cycles after its base if that comes later. Ranges resolve one
-at a time, oldest first, so they can be later. A squash that the range
-causes is on ``squash_valid`` in the next cycle, and the boundary moves one
-cycle after that.
+a cycle, the oldest op whose operands are known first, so they can be
+later. An op still waiting for a writeback or its index vector does not
+hold back younger ones. A squash that the range causes is on
+``squash_valid`` in the next cycle, and the boundary moves one cycle after
+that.
 
 ``squash_id`` never names a committed op, as long as the core keeps the
 safe boundary rule. A squashed load can still make an L1 request for a

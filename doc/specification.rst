@@ -54,9 +54,10 @@ Units
        squash state.
    * - Range unit
      - ``vlsq_range``
-     - Computes the byte range [low, high] of one op per cycle, oldest
-       first, once its base, stride and, for an indexed op, index minimum
-       and maximum are known. The result follows 3 cycles after the start.
+     - Computes the byte range [low, high] of one op per cycle, the
+       oldest whose base, stride and, for an indexed op, index minimum
+       and maximum are known. An op still waiting for them does not hold
+       back younger ones. The result follows 3 cycles after the start.
    * - Index buffer
      - ``vlsq_idxbuf``
      - Takes each indexed op's vector (one or two 512-bit beats), gives the
@@ -449,9 +450,9 @@ slices take the boundary one cycle later from a register of their own at
 the foot of the short leg, because the port and slice 7 are too far apart
 for one cycle.
 
-The safe boundary is the oldest op younger than a store whose range is
-still unknown. No op older than it can be squashed. The core commits a load
-only when the load is older than the boundary and all its data has
+The safe boundary is the op id that follows the oldest store whose range
+is still unknown. No op older than it can be squashed. The core commits a
+load only when the load is older than the boundary and all its data has
 returned. The first condition keeps a committed load from escaping a late
 squash. The second means that a committed store never has an older load
 still waiting in its slice, so stores, which leave in age order once
@@ -467,10 +468,14 @@ is indexed by ``pc[7:0]`` XOR ``pc[15:8]`` XOR ``pc[23:16]`` XOR
 the upper bit is 1, as the two-bit counters of "Recopilación de Técnicas de
 Predicción de Saltos" (González and González), section 3.1, predict a
 branch. A squash increments the load's counter. A load decrements it once,
-when it leaves the op queue unsquashed, if it went ahead of a store with an
+when it retires from the op queue, if it went ahead of a store with an
 unknown range, or if it waited for such stores and none of them turned out
-to overlap it. With ``CTRL.predict`` at 0 the table is not consulted and
-every load waits, but the table is still trained.
+to overlap it. A load that a flush, or the squash of an older load, kills
+in the op queue does not decrement its counter. When the increment of a
+squash and the decrement of a retirement reach the same counter in one
+cycle, they cancel and the counter keeps its value, at 0 and 3 as well.
+With ``CTRL.predict`` at 0 the table is not consulted and every load waits,
+but the table is still trained.
 
 Release 1.1 adds ``CTRL.freeze`` (bit 1), which stops the training. With
 ``freeze`` at 1 neither a squash nor a retirement changes any counter, and
