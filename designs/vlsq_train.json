@@ -71,6 +71,7 @@
       "+test=squash +seed=5",
       "+test=core_reset +seed=6",
       "+test=reg_reset +seed=7",
+      "+test=flush_window +seed=10",
       "+test=cases +group=1,2",
       "+test=cases +group=3,4",
       "+test=cases +group=5",

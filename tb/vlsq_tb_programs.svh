@@ -439,6 +439,7 @@
 
   // directed cases of the reference model
   `include "vlsq_tb_cases.svh"
+  `include "vlsq_tb_flush_window.svh"
 
   task automatic run_test(input string name);
     string groups;
@@ -456,6 +457,7 @@
       "random": test_random();
       "cases": test_case_groups(groups);
       "freeze": test_freeze();
+      "flush_window": test_flush_window();
       default: begin
         fail($sformatf("unknown test %s", name));
         start();
