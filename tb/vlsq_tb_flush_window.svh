@@ -152,19 +152,19 @@
       fail($sformatf("flush_window: round %0d: the core model offered no op in %0d cycles before the resume", round, idle));
     $display("flush_window: round %0d: dispatch resumed %0d cycles after the flush (bound %0d)", round,
              round_resume[round], limit);
-    fork
+    // FLUSHES is read while the refill runs, which must reach the commit lag from a boundary past every killed id
+    begin
       automatic int expected = flush_count;
-      reg_expect(8'h05, 32'(expected), "FLUSHES");
-    join_none
-
-    // the refill must reach the commit lag from a boundary past every killed id
-    wait_dispatch_stall(distance);
+      fork
+        reg_expect(8'h05, 32'(expected), "FLUSHES");
+        wait_dispatch_stall(distance);
+      join
+    end
     $display("flush_window: round %0d: dispatch refilled to %0d ids ahead of the boundary at cycle %0d", round,
              distance, cycle);
     if (distance < COMMIT_LAG_IDS)
       fail($sformatf("flush_window: round %0d: dispatch stalled %0d ids ahead of the boundary %0d, below the commit lag of %0d",
                      round, distance, port_boundary, COMMIT_LAG_IDS));
-    wait fork;
   endtask
 
   task automatic test_flush_window();
