@@ -72,10 +72,8 @@
       "+test=core_reset +seed=6",
       "+test=reg_reset +seed=7",
       "+test=flush_window +seed=10",
-      "+test=cases +group=1",
-      "+test=cases +group=2",
-      "+test=cases +group=3,4",
-      "+test=cases +group=5",
+      "+test=bank_hold +seed=11",
+      "+test=cases +group=1,2,3,4,5",
       "+test=random +seed=1",
       "+test=random +seed=2"
     ]

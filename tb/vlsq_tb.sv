@@ -165,6 +165,7 @@ module vlsq_tb;
   bit offer_through_kill;
   int misaligned_percent;
   int max_cycles;
+  int l1_hold_from_reset [BANKS];
 
   // program of the core model
   logic [63:0] prog_desc [PROGRAM_MAX];
@@ -380,7 +381,7 @@ module vlsq_tb;
       l1q_cycle[b].delete();
       l1_last_due[b] = 0;
       l1_credits[b] = CREDITS;
-      l1_hold_until[b] = 0;
+      l1_hold_until[b] = cycle + l1_hold_from_reset[b];
       l1_stall_until[b] = 0;
     end
     wbq_due.delete();
@@ -1555,6 +1556,8 @@ module vlsq_tb;
     offer_in_reset = 1'b0;
     dispatch_paused = 1'b0;
     max_cycles = 60000;
+    for (int b = 0; b < BANKS; b++)
+      l1_hold_from_reset[b] = 0;
     prog_count = 0;
     next_prog = 0;
     next_tag = 0;

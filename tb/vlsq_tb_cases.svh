@@ -389,6 +389,7 @@
     load_cases();
     latency_min = 3;
     latency_max = 6;
+    max_cycles = 60000 * list.size();
     start();
     for (int k = 0; k < list.size(); k++) begin
       if (k > 0)

@@ -440,6 +440,7 @@
   // directed cases of the reference model
   `include "vlsq_tb_cases.svh"
   `include "vlsq_tb_flush_window.svh"
+  `include "vlsq_tb_bank_hold.svh"
 
   task automatic run_test(input string name);
     string groups;
@@ -458,6 +459,7 @@
       "cases": test_case_groups(groups);
       "freeze": test_freeze();
       "flush_window": test_flush_window();
+      "bank_hold": test_bank_hold();
       default: begin
         fail($sformatf("unknown test %s", name));
         start();
