@@ -1112,7 +1112,7 @@ module vlsq
   // that an element is taken on arrival whenever no hold is in force.
   //
   // A killed element may end without a verdict. Its credit comes back when it leaves its input
-  // slot, and its verdict, if it has one, 3 cycles later, or 4 after the hold in E3, so no
+  // slot, and its verdict, if it has one, 3 cycles later (the hold in E3 delays both), so no
   // verdict of its own can come once VERDICT_WINDOW cycles have passed since its credit. A killed
   // element at the head is retired then. What stays is at most the ELEM_CREDITS elements without
   // a credit and those credited in the last VERDICT_WINDOW cycles, so the track cannot fill.
