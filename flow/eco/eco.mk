@@ -11,6 +11,11 @@ ECO_TOP_SHIFT_SDC := $(ECO_CONSTRAINTS)/vlsq_shift.sdc
 # Three repeaters keep every stretch of minimum-width wire under about
 # 170 um.
 ECO_REPEATERS := 3 3 2 2 1 1 0 0
+# The credit wires of slices 0 and 1 take a repeater in every channel east
+# of their slice, since the credit has 40% of the period where a request has
+# 50%, and sign-off's extraction counts each straight stretch as one
+# resistor, which makes the 177 um stretches of three snapped repeaters slow.
+ECO_CREDIT_REPEATERS := 6 5 2 2 1 1 0 0
 ECO_REPEATER_CELL := BUFx12f_ASAP7_75t_L
 ECO_L1_LAYERS := M4-M7
 
@@ -26,7 +31,7 @@ ECO_DRIVER_CELLS := BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUF
 # level's instances
 ECO_CELL_SHARE := 0.03
 
-ECO_SETTINGS := ECO_REPEATERS ECO_REPEATER_CELL ECO_L1_LAYERS ECO_DRIVER_SLICES ECO_DRIVER_CELLS ECO_CELL_SHARE
+ECO_SETTINGS := ECO_REPEATERS ECO_CREDIT_REPEATERS ECO_REPEATER_CELL ECO_L1_LAYERS ECO_DRIVER_SLICES ECO_DRIVER_CELLS ECO_CELL_SHARE
 export $(ECO_SETTINGS)
 
 ECO_TOP_ENV = STAGE_DIR=$(ECO_TOP_DIR) FLOW_SDC=$(ECO_TOP_SDC) SLICE_VIEWS=$(ECO_SLICE_VIEWS) \
@@ -110,7 +115,7 @@ eco-slice-gds: eco-slice
 # take-back decisions itself and applies their commands before the route.
 ECO_TOP_DUMP := $(ECO_TOP_DIR)/eco_dump.txt
 ECO_TOP_COMMANDS := $(ECO_TOP_DIR)/eco_commands.tcl
-ECO_DECIDE_SETTINGS := ECO_REPEATERS ECO_REPEATER_CELL ECO_L1_LAYERS ECO_DRIVER_SLICES ECO_DRIVER_CELLS
+ECO_DECIDE_SETTINGS := ECO_REPEATERS ECO_CREDIT_REPEATERS ECO_REPEATER_CELL ECO_L1_LAYERS ECO_DRIVER_SLICES ECO_DRIVER_CELLS
 
 route-eco: final-top eco-constraints eco-slice-views
 	@mkdir -p $(ECO_TOP_DIR)/reports

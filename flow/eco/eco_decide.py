@@ -230,7 +230,7 @@ def far_end(dump, port, strong, masters, buffered):
     return pin_center(dump, masters[driver], dump.insts[driver]["x"], dump.insts[driver]["orient"])
 
 
-def insert_repeaters(dump, ports, counts, cell, strong, masters, buffered, pin_y, lines):
+def insert_repeaters(dump, ports, counts, credit_counts, cell, strong, masters, buffered, pin_y, lines):
     """Insert each wire's repeaters in the channels nearest to equal cuts."""
     dbu = dump.dbu
 
@@ -255,12 +255,16 @@ def insert_repeaters(dump, ports, counts, cell, strong, masters, buffered, pin_y
     lines += ["", "# Insert the repeaters of each slice's wires, from west to east",
               f"set repeater [lindex [get_lib_cells */{cell}] 0]", "set repeaters {}"]
     for port in ports:
-        repeats = counts[port["index"]]
+        credit = port["name"].startswith("l1_credit")
+        repeats = (credit_counts if credit else counts)[port["index"]]
         far_x = far_end(dump, port, strong, masters, buffered) / dbu
         y = max(pin_y[port["name"]], REPEATER_MIN_Y_UM)
         tag = tag_of(port["name"])
-        for step in range(1, repeats + 1):
-            x = nearest_channel(far_x + step * (east_x - far_x) / (repeats + 1))
+        spots = [nearest_channel(far_x + step * (east_x - far_x) / (repeats + 1)) for step in range(1, repeats + 1)]
+        if len(set(spots)) != len(spots) or any(spot <= far_x for spot in spots):
+            sys.exit(f"eco_decide: {repeats} repeaters of {port['name']} do not fit the channels east of "
+                     f"{far_x:.1f} um: {spots}")
+        for step, x in enumerate(spots, 1):
             lines.append(f"lappend repeaters [get_full_name [insert_buffer -buffer_cell $repeater "
                          f"-net {port_net(port['name'])} -location {{{microns(x)} {microns(y)}}} "
                          f"-buffer_name eco_l1_rep{step}_{tag} -net_name eco_l1_{step}_{tag}]]")
@@ -294,6 +298,7 @@ def main():
 
     # Read the settings and the dump
     counts = [int(value) for value in os.environ["ECO_REPEATERS"].split()]
+    credit_counts = [int(value) for value in os.environ["ECO_CREDIT_REPEATERS"].split()]
     repeater = os.environ["ECO_REPEATER_CELL"]
     layers = os.environ["ECO_L1_LAYERS"]
     slices = [int(value) for value in os.environ["ECO_DRIVER_SLICES"].split()]
@@ -301,7 +306,7 @@ def main():
     dump = Dump(args.dump)
     ports = dump.ports
     print(f"eco_decide: read {args.dump}, {len(ports)} L1 ports, {len(dump.insts)} drivers")
-    if len(counts) != 8 or len(ports) != 592:
+    if len(counts) != 8 or len(credit_counts) != 8 or len(ports) != 592:
         sys.exit("eco_decide: expected 8 slices and 592 L1 ports")
 
     # Decide, in the order that the router applies them
@@ -310,7 +315,7 @@ def main():
     pin_y = place_pins(dump, ports, lines)
     masters = size_drivers(dump, ports, slices, sizes, lines)
     buffered = buffer_drivers(dump, ports, slices, sizes[0], masters, lines)
-    insert_repeaters(dump, ports, counts, repeater, sizes[0], masters, buffered, pin_y, lines)
+    insert_repeaters(dump, ports, counts, credit_counts, repeater, sizes[0], masters, buffered, pin_y, lines)
     set_layers(layers, lines)
 
     # Write the command file
