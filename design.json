@@ -71,6 +71,7 @@
       "+test=squash +seed=5",
       "+test=core_reset +seed=6",
       "+test=reg_reset +seed=7",
+      "+test=reg_core +seed=9",
       "+test=flush_window +seed=10",
       "+test=bank_hold +seed=11",
       "+test=cases +group=1,2,3,4,5",

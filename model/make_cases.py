@@ -722,7 +722,7 @@ def group_seven():
 
 
 # sweep steps of groups 8 and 9, timed by the bench
-CUT_STEPS = 32
+CUT_STEPS = 40
 SQUASH_STEPS = 31
 RETIREMENT_STEPS = 25
 
@@ -775,9 +775,9 @@ def group_nine():
 
 
 # sweep steps of groups 10 and 11, timed by the bench
-CLEAR_SQUASH_STEPS = 13
-CLEAR_RETIREMENT_STEPS = 12
-RESET_STEPS = 32
+CLEAR_SQUASH_STEPS = 16
+CLEAR_RETIREMENT_STEPS = 14
+RESET_STEPS = 45
 
 
 def group_ten():

@@ -387,9 +387,11 @@
       else
         fail($sformatf("bad group list %s", groups));
     load_cases();
+
+    // Allow 30,000 cycles a group and as many again, because one group takes up to 25,300.
+    max_cycles = 30000 * (list.size() + 1);
     latency_min = 3;
     latency_max = 6;
-    max_cycles = 60000 * list.size();
     start();
     for (int k = 0; k < list.size(); k++) begin
       if (k > 0)
@@ -562,8 +564,9 @@
   endfunction
 
   // A register-port reset falls at a swept offset from the rise of reg_req of a CTRL write of 0x3, from 19.8 ns
-  // before it to 48.4 ns after it, past the fall of reg_ack. The request rises 0.5 ns after a falling edge of
-  // reg_clk and the offsets miss every edge of reg_clk, so that no step races the host or the reset synchronizer.
+  // before it to 66.0 ns after it, past the fall of reg_ack near 57 ns. The request rises 0.5 ns after a falling
+  // edge of reg_clk and the offsets miss every edge of reg_clk, so that no step races the host or the reset
+  // synchronizer.
   task automatic cut_write(input int step, output int branch, output bit ignored_write, output bit ended_write);
     real offset;
     real reset_time;
@@ -621,16 +624,18 @@
   endtask
 
   // A core reset falls at a swept offset from the rise of reg_req of a CTRL write of 0x3, from 6.6 ns before it to
-  // 45 ns after it, past the fall of reg_ack. The steps are 1.1 ns up to 18.7 ns, where the reset meets the write's
-  // perform and its acknowledge, and 3.3 ns after that. rst_n falls 0.13 ns after the first falling edge of clk at
-  // or after the offset, as the system asserts it, and is held for 10 cycles. The write must be performed after the
-  // reset when the core domain was in reset before reg_ack rose, which it is at the latest 3 cycles after rst_n
-  // falls, and a reset after the end of the handshake must leave CTRL at 0x1. A reset in between may leave
-  // either value, because the host has its acknowledge by then and drops the request.
+  // 66 ns after it, past the fall of reg_ack near 57 ns. The steps are 1.1 ns up to 29.7 ns, where the reset meets the
+  // write's perform, its acknowledge near 27 ns and the unit's drop of the request 15 ns later, and 3.3 ns after that.
+  // rst_n falls 0.13 ns after the first falling edge of clk at or after the offset, as the system asserts it, and is
+  // held for 10 cycles. The core domain is in reset at the latest 3 cycles after rst_n falls. The write must then be
+  // performed after the reset when the reset came before reg_ack rose, or when reg_req was still 1 four reg_clk cycles
+  // into it, and a reset after the end of the handshake must leave CTRL at 0x1. A reset in between may leave either
+  // value, because the host has dropped the request by then.
   task automatic reset_write(input int step, output int branch, output bit requested_in_reset,
                              output bit ended_write);
     real offset;
     real request_time;
+    real request_fall_time;
     real fall_time;
     real rise_time;
     real ack_time;
@@ -639,8 +644,9 @@
     logic [31:0] unused;
     logic done;
     bit before_ack;
+    bit held_request;
     string status;
-    offset = step < 24 ? -6.63 + 1.1 * step : 21.97 + 3.3 * (step - 24);
+    offset = step < 34 ? -6.63 + 1.1 * step : 32.97 + 3.3 * (step - 34);
     ack_time = -1.0;
     @(negedge reg_clk);
     fork
@@ -648,6 +654,7 @@
         #(4 * reg_period_ns + 0.5);
         request_time = $realtime;
         u_host.access(1'b1, 8'h00, 32'd3, unused, done);
+        request_fall_time = u_host.request_fall_time;
         done_time = $realtime;
       end
       begin
@@ -671,11 +678,14 @@
     reg_read(8'h00, value);
     requested_in_reset = fall_time + 3 * period_ns < request_time && request_time < rise_time;
     before_ack = fall_time + 3 * period_ns < ack_time;
+    held_request = request_fall_time > fall_time + 3 * period_ns + 4 * reg_period_ns;
     ended_write = done && done_time < fall_time;
     if (requested_in_reset)
       status = "request made in core reset";
     else if (before_ack)
       status = "core reset before reg_ack";
+    else if (held_request)
+      status = "core reset after reg_ack, reg_req held 4 cycles into it";
     else if (ended_write)
       status = "handshake ended before the reset";
     else
@@ -688,6 +698,8 @@
       fail($sformatf("CTRL reads 0x%0h after a core reset met a write of 0x3 over 0x1, expected 0x1 or 0x3", value));
     else if (before_ack && value !== 32'd3)
       fail("CTRL reads 0x1 although the core domain was in reset before reg_ack of its write of 0x3 rose");
+    else if (held_request && value !== 32'd3)
+      fail("CTRL reads 0x1 although reg_req of its write of 0x3 was still 1 four reg_clk cycles into the core reset");
     else if (ended_write && value !== 32'd1)
       fail("CTRL reads 0x3 although the handshake of its write had ended before the core reset");
     ctrl_value = value;
@@ -820,17 +832,18 @@
       $display("case %0d: starts at cycle %0d", number, cycle);
 
       // A write during the case, timed from the case's start, turns freeze over. Group 10 leaves out the starts
-      // that put the event long after reg_ack and steps more coarsely, to keep the run short.
+      // that put the event long after reg_ack and steps more coarsely, to keep the run short. Its first starts put
+      // the event past reg_ack, which rises about 23 cycles after reg_req.
       if (case_flag(record, FLAG_WRITE_DURING)) begin
         logic [31:0] written;
         written = case_flag(record, FLAG_FREEZE) ? 32'd1 : 32'd3;
         if (case_squashes(record) > 0) begin
-          write_during_case(record, group == 9 ? 2 * squash_steps : 24 + 3 * squash_steps, "squash", written,
+          write_during_case(record, group == 9 ? 2 * squash_steps : 15 + 3 * squash_steps, "squash", written,
                             branch);
           squash_steps++;
           squash_branches[branch]++;
         end else begin
-          write_during_case(record, group == 9 ? 3 * retirement_steps : 27 + 4 * retirement_steps, "retirement",
+          write_during_case(record, group == 9 ? 3 * retirement_steps : 19 + 4 * retirement_steps, "retirement",
                             written, branch);
           retirement_steps++;
           retirement_branches[branch]++;

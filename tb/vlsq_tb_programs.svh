@@ -419,6 +419,7 @@
   endtask
 
   task automatic test_random();
+    int ops;
     misaligned_share(10);
     latency_min = 1;
     latency_max = 16;
@@ -429,7 +430,9 @@
     dispatch_stall_permille = 100;
     store_commit_max = 20;
     offer_through_kill = 1'b1;
-    for (int k = 0; k < 360; k++)
+    if (!$value$plusargs("random_ops=%d", ops))
+      ops = 360;
+    for (int k = 0; k < ops; k++)
       if ($urandom_range(99, 0) == 0)
         void'(illegal_op());
       else
@@ -441,6 +444,7 @@
   `include "vlsq_tb_cases.svh"
   `include "vlsq_tb_flush_window.svh"
   `include "vlsq_tb_bank_hold.svh"
+  `include "vlsq_tb_reg_core.svh"
 
   task automatic run_test(input string name);
     string groups;
@@ -460,6 +464,7 @@
       "freeze": test_freeze();
       "flush_window": test_flush_window();
       "bank_hold": test_bank_hold();
+      "reg_core": test_reg_core();
       default: begin
         fail($sformatf("unknown test %s", name));
         start();

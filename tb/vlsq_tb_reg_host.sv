@@ -67,9 +67,96 @@ module vlsq_tb_reg_host (
     errors++;
   endfunction
 
+  // Follow each handshake at the ports: its times, whether the core domain was in reset at any time during it,
+  // and whether a register-port reset cut it, which lets the unit drop the request at once.
+  logic handshake_open;
+  logic handshake_cut;
+  logic core_reset_during;
+  int ack_rises;
+  real request_rise_time;
+  real request_fall_time;
+  real ack_rise_time;
+  real ack_fall_time;
+  int ack_fell_under_request;
+  int ack_rose_twice;
+  int ack_rose_unrequested;
+  initial begin
+    handshake_open = 1'b0;
+    handshake_cut = 1'b0;
+    core_reset_during = 1'b0;
+    ack_rises = 0;
+    request_rise_time = 0.0;
+    request_fall_time = 0.0;
+    ack_rise_time = 0.0;
+    ack_fall_time = 0.0;
+    ack_fell_under_request = 0;
+    ack_rose_twice = 0;
+    ack_rose_unrequested = 0;
+  end
+
+  always @(posedge reg_req) begin
+    handshake_open = 1'b1;
+    handshake_cut = !reg_rst_n;
+    core_reset_during = core_in_reset;
+    ack_rises = 0;
+    request_rise_time = $realtime;
+  end
+
+  always @(negedge reg_req) begin
+    request_fall_time = $realtime;
+    if (handshake_cut && reg_ack !== 1'b1)
+      handshake_open = 1'b0;
+  end
+
+  always @(posedge core_in_reset)
+    if (handshake_open)
+      core_reset_during = 1'b1;
+
+  always @(negedge reg_rst_n)
+    if (handshake_open)
+      handshake_cut = 1'b1;
+
+  // one rise of reg_ack per handshake, never without a request, and no fall while reg_req is 1
+  always @(posedge reg_ack)
+    if (reset_seen) begin
+      if (!handshake_open) begin
+        if (reg_rst_n && !in_reset()) begin
+          ack_rose_unrequested++;
+          fail("reg_ack rose without a request");
+        end
+      end else begin
+        ack_rises++;
+        if (ack_rises == 1)
+          ack_rise_time = $realtime;
+        else if (!handshake_cut) begin
+          ack_rose_twice++;
+          fail($sformatf("reg_ack rose %0d times in one handshake", ack_rises));
+        end
+      end
+    end
+
+  always @(negedge reg_ack)
+    if (reset_seen && handshake_open) begin
+      if (reg_req === 1'b1) begin
+        if (!handshake_cut) begin
+          ack_fell_under_request++;
+          fail("reg_ack fell while reg_req is 1");
+        end
+      end else begin
+        ack_fall_time = $realtime;
+        handshake_open = 1'b0;
+      end
+    end
+
   // one four-phase access, with done at 0 when a register-port reset dropped it
   task automatic access(input logic write, input logic [7:0] address, input logic [31:0] wdata,
                         output logic [31:0] rdata, output logic done);
+    access_held(write, address, wdata, 0, rdata, done);
+  endtask
+
+  // one access whose request stays up for hold more reg_clk cycles after reg_ack is seen
+  task automatic access_held(input logic write, input logic [7:0] address, input logic [31:0] wdata, input int hold,
+                             output logic [31:0] rdata, output logic done);
     int waited;
     logic held;
     logic made_in_core_reset;
@@ -91,11 +178,10 @@ module vlsq_tb_reg_host (
     reg_req = 1'b1;
     accesses++;
     waited = 0;
-    held = core_in_reset || in_reset();
+    held = in_reset();
     made_in_core_reset = core_in_reset;
     while (1) begin
       @(negedge reg_clk);
-      held = held || core_in_reset;
       if (!reg_rst_n) begin
         reg_req = 1'b0;
         busy = 1'b0;
@@ -106,7 +192,7 @@ module vlsq_tb_reg_host (
       if (reg_ack === 1'b1) begin
         if (made_in_core_reset && core_in_reset)
           fail($sformatf("reg_ack for register 0x%02h while the core domain is in reset", address));
-        if (!held && waited >= 8)
+        if (!held && !core_reset_during && waited >= 8)
           fail($sformatf("reg_ack for register 0x%02h %0d reg_clk cycles after reg_req", address, waited + 1));
         break;
       end
@@ -119,16 +205,22 @@ module vlsq_tb_reg_host (
       end
     end
     rdata = reg_rdata;
+    repeat (hold) begin
+      @(negedge reg_clk);
+      if (!reg_rst_n)
+        break;
+    end
     reg_req = 1'b0;
+
+    // The fall is bounded only for a handshake that the core domain saw no reset in, because a reset before the
+    // request drops makes the unit perform the access again before it lets reg_ack fall.
     waited = 0;
-    held = core_in_reset;
     while (1) begin
       @(negedge reg_clk);
-      held = held || core_in_reset;
       if (!reg_rst_n)
         break;
       if (reg_ack === 1'b0) begin
-        if (!held && waited >= 8)
+        if (!core_reset_during && waited >= 8)
           fail($sformatf("reg_ack for register 0x%02h fell %0d reg_clk cycles after reg_req", address, waited + 1));
         break;
       end
