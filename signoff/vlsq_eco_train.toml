@@ -64,7 +64,7 @@ reason = "four-phase request and acknowledge levels, each through a two-flop syn
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.command_write", "u_regs.command_addr", "u_regs.command_enable", "u_regs.command_freeze", "u_regs.read_data"]
-reason = "the command (with the freeze bit of release 1.1) and the read data are held stable while the synchronized request or acknowledge level selects them"
+reason = "the command (with the freeze bit of release 1.1) and the read data are held stable while the synchronized request or acknowledge level selects them; the read data can change at its capture when a core reset enters less than three reg_clk cycles before reg_ack rises, which the interface's resets table gives as undefined read data and the README lists as open"
 
 # Scan muxes and chain wiring come after synthesis, so scan_out is tied low in the RTL.
 [[inserted]]
