@@ -841,12 +841,15 @@ The register port uses a four-phase handshake on ``reg_clk``:
    again.
 
 The host must hold ``reg_write``, ``reg_addr`` and ``reg_wdata`` until it
-sees ``reg_ack``. Each handshake performs its access exactly once. The
+sees ``reg_ack``. Each handshake performs its access exactly once, except
+across a core domain reset (see the resets table below), and gets exactly
+one rise of ``reg_ack``, which falls only after ``reg_req`` has fallen
+(a register-port reset aside). The
 registers live in the core domain and the request crosses to it through
-two-flop synchronizers in each direction. With both domains out of reset,
-``reg_ack`` rises no later than 8 ``reg_clk`` cycles after ``reg_req``
-rises, and falls no later than 8 ``reg_clk`` cycles after ``reg_req``
-falls.
+two-flop synchronizers in each direction. With both domains out of reset
+through the handshake, ``reg_ack`` rises no later than 8 ``reg_clk``
+cycles after ``reg_req`` rises, and falls no later than 8 ``reg_clk``
+cycles after ``reg_req`` falls.
 
 .. list-table:: Registers
    :header-rows: 1
@@ -953,14 +956,22 @@ Resets and the register port meet as follows.
        performed. A read returns values counted from that reset on.
    * - Core domain reset during a handshake, entered before ``reg_ack``
        rises
-     - The access is performed after the reset. A write may then be
-       performed twice, once before and once after the reset. Every write
-       except a counter clear is idempotent.
+     - The access is performed after the reset, and the handshake gets one
+       acknowledge. If the core domain enters reset three or more
+       ``reg_clk`` cycles before ``reg_ack`` rises, ``reg_ack`` rises only
+       after that perform and a read returns values counted from the reset
+       on. If it enters later, the acknowledge can come from a perform
+       before the reset, and a read's data is undefined. A write can thus
+       be performed twice, once before and once after the reset. Every
+       write except a counter clear is idempotent.
    * - Core domain reset entered after ``reg_ack`` rises, before the
        handshake ends
-     - The access was performed before the reset and may be performed
-       again after it, so a written register holds either the written
-       value or its reset value.
+     - The access was performed before the reset. If ``reg_req`` is still 1
+       four ``reg_clk`` cycles after the core domain enters reset, the
+       access is performed again after the reset and ``reg_ack`` falls only
+       after that, so a written register holds the written value.
+       Otherwise a written register holds either the written value or its
+       reset value.
    * - Access in the first ``reg_clk`` cycle after either reset ends
      - Performed normally.
 

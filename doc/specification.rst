@@ -515,8 +515,14 @@ The top passes its synchronized core reset to each slice, which registers
 it once more. Flops that hold only payload under a valid bit have no reset,
 and every control flop has one. The register request and acknowledge cross
 between the domains as levels through two ``vlsq_sync`` flops each way. The
-interface document gives the cycle counts and what a reset of one domain
-alone does.
+register side raises ``reg_ack`` once it has seen the acknowledge at three
+``reg_clk`` edges in a row, and holds its request until it has seen it at
+six and ``reg_req`` has fallen. A core reset clears the acknowledge, and
+the core performs a requested access again once it leaves reset, so a
+reset that cleared an acknowledge before ``reg_ack`` rose breaks the run
+while the request is still up, and the access is performed after the
+reset. ``reg_ack`` stays up across such a break. The interface document
+gives the cycle counts and what a reset of one domain alone does.
 
 
 Floorplan
