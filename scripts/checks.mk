@@ -16,7 +16,7 @@ CHECK_TOP_SDC ?= $(TOP_SDC)
 CHECK_TOP_RTL ?= $(TOP_RTL)
 
 .PHONY: own-checks check-own-faults reset-check reset-check-rtl reset-check-netlist scan-flush-top
-.PHONY: clock-check flat-timing
+.PHONY: clock-check flat-timing coupling-timing
 
 # Reset check: both resets held with every other input X, then the valid
 # and credit inputs at 0 and the control outputs sampled for 64 cycles
@@ -93,6 +93,28 @@ flat-timing: $(CHECK_LAYOUT)
 	done; \
 	echo "flat-timing: $$failed of $(words $(foreach mode,$(CHECK_MODES),$(CHECK_TIMING_CORNERS))) runs failed"; test $$failed -eq 0
 
+# Bounds of crosstalk on delay, which sign-off's timing leaves out: flat
+# setup at SS with every coupling capacitance of both levels doubled (each
+# neighbour switching against the victim at the same time), and flat hold at
+# FF with every coupling capacitance dropped (each switching with it), in
+# both modes. These bounds ignore timing windows, so they overstate what
+# crosstalk can do.
+COUPLING_RUNS := SS:2:max FF:0:min
+
+coupling-timing: PNR_THREADS = 4
+coupling-timing: $(CHECK_LAYOUT)
+	@mkdir -p $(CHECKS_DIR)
+	@failed=0; \
+	for mode in $(CHECK_MODES); do \
+	  for run in $(COUPLING_RUNS); do \
+	    corner=$${run%%:*}; rest=$${run#*:}; export CHECK_COUPLING=$${rest%%:*} CHECK_DELAYS=$${rest#*:}; \
+	    echo "coupling-timing: $$mode $$corner, coupling x$$CHECK_COUPLING, $$CHECK_DELAYS delays"; \
+	    $(call check_flat,$$corner,$(CHECK_SDC_DIR)/$(TOP)_$$mode.sdc,$(CHECKS_DIR)/coupling_$${mode}_$$corner.rpt,$$mode,$(CHECK_TOP_NETLIST),scripts/flat_timing.tcl) \
+	      || failed=$$((failed + 1)); \
+	  done; \
+	done; \
+	echo "coupling-timing: $$failed of $(words $(foreach mode,$(CHECK_MODES),$(COUPLING_RUNS))) runs failed"; test $$failed -eq 0
+
 # Every own check, each run whatever the others gave
 OWN_CHECKS := reset-check-rtl reset-check-netlist scan-flush-slice scan-flush-top clock-check flat-timing
 
@@ -142,3 +164,26 @@ check-own-faults: $(CHECK_LAYOUT)
 	@grep -q '^FAIL func FF hold' $(FAULTS_DIR)/flat.out || { echo "FAIL flat timing did not fail hold with a late slice"; exit 1; }
 	@grep '^FAIL\|^PATH.*hold' $(FAULTS_DIR)/flat.out
 	@echo "PASS flat timing fails hold with a late slice"
+
+# The coupling bounds of every top level: the base, the ECO revision and
+# both 1.1 tops. A measurement of what sign-off leaves out, not one of the
+# own checks: it fails when a bound misses, and every top is run.
+COUPLING_DIR := build/checks/coupling
+
+.PHONY: coupling-bounds
+coupling-bounds:
+	@failed=""; \
+	$(MAKE) --no-print-directory coupling-timing CHECK_LAYOUT=final-top CHECKS_DIR=$(COUPLING_DIR)/vlsq \
+	  || failed="$$failed vlsq"; \
+	$(MAKE) --no-print-directory coupling-timing CHECK_LAYOUT=final-eco CHECKS_DIR=$(COUPLING_DIR)/vlsq_eco \
+	  CHECK_SDC_DIR=$(ECO_CONSTRAINTS) CHECK_TOP_NETLIST=$(ECO_TOP_DIR)/final.v CHECK_SLICE_NETLIST=$(ECO_SLICE_DIR)/final.v \
+	  CHECK_TOP_SPEF=$(ECO_TOP_DIR)/final.spef CHECK_SLICE_SPEF=$(ECO_SLICE_DIR)/final.spef || failed="$$failed vlsq_eco"; \
+	$(MAKE) --no-print-directory coupling-timing CHECK_LAYOUT=train-final-base CHECKS_DIR=$(COUPLING_DIR)/vlsq_train \
+	  CHECK_SDC_DIR=$(TRAIN_DIR)/constraints CHECK_TOP_NETLIST=$(TRAIN_DIR)/final.v \
+	  CHECK_TOP_SPEF=$(TRAIN_DIR)/final.spef || failed="$$failed vlsq_train"; \
+	$(MAKE) --no-print-directory coupling-timing CHECK_LAYOUT=train-final-eco CHECKS_DIR=$(COUPLING_DIR)/vlsq_eco_train \
+	  CHECK_SDC_DIR=$(ECO_TRAIN_DIR)/constraints CHECK_TOP_NETLIST=$(ECO_TRAIN_DIR)/final.v \
+	  CHECK_SLICE_NETLIST=$(ECO_SLICE_DIR)/final.v CHECK_TOP_SPEF=$(ECO_TRAIN_DIR)/final.spef \
+	  CHECK_SLICE_SPEF=$(ECO_SLICE_DIR)/final.spef || failed="$$failed vlsq_eco_train"; \
+	if [ -n "$$failed" ]; then echo "coupling-bounds: a bound misses at$$failed"; exit 1; fi; \
+	echo "coupling-bounds: every bound met"

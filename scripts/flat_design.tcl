@@ -46,14 +46,23 @@ if {[llength $slices] == 0} {
 set slice_names [lsort -dictionary [lmap slice $slices {get_full_name $slice}]]
 puts "flat: [llength $slice_names] slices ([join $slice_names { }])"
 
-# Read the top's parasitics, then each slice copy's under its instance
+# Read the top's parasitics, then each slice copy's under its instance. A
+# coupling factor other than 1 scales every coupling capacitance of both
+# levels, to bound what switching neighbours can do to a delay.
 need $::env(TOP_SPEF)
 need $::env(SLICE_SPEF)
-puts "flat: reading $::env(TOP_SPEF)"
-read_spef $::env(TOP_SPEF)
+set coupling 1.0
+if {[info exists ::env(CHECK_COUPLING)] && $::env(CHECK_COUPLING) ne ""} {
+  set coupling $::env(CHECK_COUPLING)
+  if {![string is double -strict $coupling] || $coupling < 0} {
+    fail "CHECK_COUPLING is not a factor: $coupling"
+  }
+}
+puts "flat: reading $::env(TOP_SPEF), coupling capacitance times $coupling"
+read_spef -coupling_reduction_factor $coupling $::env(TOP_SPEF)
 foreach name $slice_names {
   puts "flat: reading $::env(SLICE_SPEF) under $name"
-  read_spef -path $name $::env(SLICE_SPEF)
+  read_spef -coupling_reduction_factor $coupling -path $name $::env(SLICE_SPEF)
 }
 
 # Check that every driver with a load has parasitics; drivers of unused

@@ -6,6 +6,9 @@ if {![info exists ::env(CHECK_MODE)]} {
   fail "CHECK_MODE is not set"
 }
 set label "$::env(CHECK_MODE) $::env(CHECK_CORNER)"
+if {$coupling != 1.0} {
+  append label " coupling x$coupling"
+}
 set summary [open $::env(CHECK_REPORT) w]
 set paths [file rootname $::env(CHECK_REPORT)].paths
 file delete $paths
@@ -59,9 +62,19 @@ proc worst {kind delay select} {
   report_checks {*}$args -digits 1 -fields {slew capacitance fanout} >> $::paths
 }
 
-# Time every path, then those across the boundary
+# Time every path, then those across the boundary; CHECK_DELAYS may keep
+# one side only
+set delays {max min}
+if {[info exists ::env(CHECK_DELAYS)] && $::env(CHECK_DELAYS) ne ""} {
+  set delays $::env(CHECK_DELAYS)
+  foreach delay $delays {
+    if {$delay ni {max min}} {
+      fail "CHECK_DELAYS names $delay, not max or min"
+    }
+  }
+}
 set failed 0
-foreach delay {max min} {
+foreach delay $delays {
   set check [expr {$delay eq "max" ? "setup" : "hold"}]
   set slack [worst_slack -$delay]
   set total [total_negative_slack -$delay]
