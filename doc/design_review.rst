@@ -545,15 +545,19 @@ finding suggests:
 * The trace ``R3-messages.txt`` has no directed case of its own (R9).
 * The freeze run sweeps writes of ``CTRL`` across a register-port reset,
   across squashes and retirements that set or clear ``freeze``, and across
-  a core reset (``runs/vlsq_train_bench_2.rst``). The core reset sweep
-  fails in 4 of its 32 steps: a core reset that comes after the write is
-  performed and before ``reg_ack`` rises returns ``CTRL`` to 0x1 while the
-  host still gets its acknowledge, where the interface gives the write as
-  performed after the reset. The register port's logic is release 1.0's,
-  so 1.0 has the same fault, read from the RTL. The run stays in and is
-  open in both 1.1 configurations. ``freeze`` takes effect 8.5 to 12.8
-  core cycles before ``reg_ack`` rises, so a gate that acts up to that late
-  still passes at the ports. The host's check for an acknowledge without a
+  a core reset, and the ``reg_core`` run sweeps writes, reads and clears
+  across core resets of 4 to 30 cycles in five host behaviours
+  (``runs/vlsq_mend_1.rst``). ``freeze`` takes effect some core cycles
+  before ``reg_ack`` rises, so a gate that acts that much late still passes
+  at the ports; the margin was measured (8.5 to 12.8 cycles) only before
+  the handshake was mended, which made ``reg_ack`` later. A read whose
+  handshake meets a core reset entering less than three ``reg_clk``
+  cycles before ``reg_ack`` rises has undefined data, which simulation
+  cannot show (it gives one clean value). A host that starts a second and
+  a third access at once after a core reset (case c of ``reg_core``) lost
+  no access on the RTL before the mend either, so a loss of the third
+  access in that case is not reproduced by a run here. The host's check
+  for an acknowledge without a
   request rests while ``reg_rst_n`` is 0.
 * Sign-off's mutant draw has no mutant on a line of 1.1's change (T1). Five
   hand mutants of the new logic each fail the freeze run, outside the

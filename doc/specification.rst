@@ -1048,7 +1048,13 @@ buffers from the base's hold repair. They came from the repair padding
 ends that already met its margin, and the base no longer has them
 (``runs/vlsq_route_3.rst``).
 
-The ECO revision (``runs/vlsq_eco_1.rst``) keeps the repeater plan. The
+The ECO revision (``runs/vlsq_eco_1.rst``) keeps the repeater plan, but
+for the credit wires of slices 0 and 1, which take a repeater in every
+channel east of their slice (6 and 5). A credit has 40% of the period
+where a request has 50%, and with three repeaters snapped to the channels
+the credit of slice 1 had stretches of 177 um, which sign-off, counting
+each straight stretch as one resistor, timed at -19.0 ps
+(``runs/vlsq_release_4.rst``). The
 base's request drivers are small port buffers beside the old pins, and in
 the ECO those of slices 0 to 3 drive a long first stretch, and those of
 slices 6 and 7 the whole way to the east edge. Each of these is sized in
@@ -1154,8 +1160,8 @@ so a cell sized and moved counts twice. Fill, taps and decap count as
 none. Sign-off holds each level to this with the goal
 ``eco_changed_share``, made of its ``cells_added``, ``cells_moved``,
 ``cells_resized`` and ``cells_removed`` over the base's instance count. The
-top changes 1,326 cells (1,255 added, 71 resized) of 49,530, 2.7%, and the
-slice 116 (resized) of 14,405, 0.8%.
+top changes 1,331 cells (1,257 added, 74 resized) of 49,456, 2.7%, and the
+slice 116 (resized) of 14,405, 0.8% (``runs/vlsq_release_4.rst``).
 
 The router keeps the clock wiring: the ECO marks every clock net special
 while the touched nets are routed, so that the router takes them as fixed
@@ -1201,7 +1207,7 @@ outputs, and places each new cell on the free site nearest its anchor. The
 ``clk`` flop hangs on the ungated leaf net that clocks ``predict_enable``
 and the ``reg_clk`` flop on that of ``command_enable``. Each flop joins its
 domain's chain after the chain flop nearest to it, and the script writes
-the new chain record: chain 0 has 4,977 flops and chain 8 has 50. The
+the new chain record: chain 2 has 4,977 flops and chain 8 has 53. The
 router places the cells, and the new or changed endpoints (the two new
 flops' ``D`` and ``SI``, ``read_data[1]``, the table's ``up_q`` and
 ``down_q``, and the ``SI`` pins after the new flops) are timed at SS and
@@ -1281,7 +1287,12 @@ The top matches the credits to the elements in send order, and requires
 every element that was sent in the cycle after its generation and whose
 credit came back 3 cycles after sending to have its verdict at the top by
 E8. An element that waits for a credit or behind a hold is contention, and
-is not timed.
+is not timed. Verdicts must come in send order. A killed element may give
+no verdict, so the top retires a killed element at the head of its
+slice's track 6 cycles after its credit, 3 cycles after the latest verdict
+that it could still give, which bounds the track at the 4 elements
+without a credit and those credited in the last 6 cycles; a further
+assertion fails a send into a full track of 16.
 
 The testbench runs on the RTL and on the netlists of both levels. The
 unit's own checks, in ``scripts/`` and run by ``make own-checks``, cover
