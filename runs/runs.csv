@@ -63,3 +63,11 @@ vlsq_release_3,vlsq_slice,signoff PASS (release; clean make signoff at 250996b; 
 vlsq_release_3,vlsq,signoff PASS (release; clean make signoff at 250996b; empty HOME),0.0746,0.000,0.0062,,0,7346,250996b
 vlsq_release_3,vlsq_slice_eco,signoff PASS (release; clean make signoff at 250996b; empty HOME),0.0623,0.000,0.0076,,0,2623,250996b
 vlsq_release_3,vlsq_eco,signoff PASS (release; clean make signoff at 250996b; empty HOME),0.0192,0.000,0.0062,,0,7685,250996b
+vlsq_release_4,vlsq_eco,signoff slack FAIL (--only slack; three credit repeaters on the new base),-0.0190,-0.019,0.0074,,,,9b8ae77
+vlsq_release_4,vlsq_eco,signoff slack PASS (--only slack; credit repeaters 6 and 5),0.0144,0.000,0.0074,,,,e329002
+vlsq_release_4,vlsq_slice,signoff PASS (release; working build; mended RTL),0.0623,0.000,0.0082,,0,2623,5b92076
+vlsq_release_4,vlsq_slice_eco,signoff PASS (release; working build; mended RTL),0.0623,0.000,0.0076,,0,2623,5b92076
+vlsq_release_4,vlsq,signoff PASS (release; working build; mended RTL),0.0816,0.000,0.0074,,0,7332,5b92076
+vlsq_release_4,vlsq_eco,signoff PASS (release; working build; mended RTL),0.0144,0.000,0.0074,,0,7671,5b92076
+vlsq_release_4,vlsq_train,signoff FAIL (release; faults: stale crossing fault patch),0.0816,0.000,0.0074,,0,7334,5b92076
+vlsq_release_4,vlsq_eco_train,signoff PASS (release; working build; mended RTL),0.0144,0.000,0.0074,,0,7673,5b92076

@@ -1,52 +1,52 @@
 name,figure,value
 vlsq,bench_checks_per_cycle,8
 vlsq,bench_id_reuse_cycles,2735
-vlsq,cell_area_um2,7345.84
+vlsq,cell_area_um2,7331.95
 vlsq,core_area_um2,148724
 vlsq,die_area_um2,150844
 vlsq,excepted_endpoints,916
 vlsq,exceptions,25
-vlsq,hold_slack_ns,0.006196
+vlsq,hold_slack_ns,0.00738
 vlsq,max_delays_ns,1.176
 vlsq,period_ns,1.176
-vlsq,power_mw,121.288
-vlsq,setup_slack_ns,0.07462
-vlsq,synth_cells,39108
-vlsq,timed_endpoints,44723
-vlsq,wire_length_um,570709
+vlsq,power_mw,120.468
+vlsq,setup_slack_ns,0.081582
+vlsq,synth_cells,38946
+vlsq,timed_endpoints,44743
+vlsq,wire_length_um,557705
 vlsq_eco,bench_checks_per_cycle,8
 vlsq_eco,bench_id_reuse_cycles,2735
-vlsq_eco,cell_area_um2,7684.61
+vlsq_eco,cell_area_um2,7671.16
 vlsq_eco,core_area_um2,148724
 vlsq_eco,die_area_um2,150844
 vlsq_eco,eco_changed_share,0.026776
 vlsq_eco,excepted_endpoints,916
 vlsq_eco,exceptions,25
-vlsq_eco,hold_slack_ns,0.006195
+vlsq_eco,hold_slack_ns,0.00738
 vlsq_eco,max_delays_ns,1.176
 vlsq_eco,period_ns,1.176
-vlsq_eco,power_mw,122.693
-vlsq_eco,setup_slack_ns,0.019164
-vlsq_eco,synth_cells,39108
-vlsq_eco,timed_endpoints,44723
-vlsq_eco,wire_length_um,785236
+vlsq_eco,power_mw,121.96
+vlsq_eco,setup_slack_ns,0.014423
+vlsq_eco,synth_cells,38946
+vlsq_eco,timed_endpoints,44743
+vlsq_eco,wire_length_um,772434
 vlsq_eco_train,bench_checks_per_cycle,8
 vlsq_eco_train,bench_id_reuse_cycles,2735
-vlsq_eco_train,cell_area_um2,7686.21
+vlsq_eco_train,cell_area_um2,7672.77
 vlsq_eco_train,core_area_um2,148724
 vlsq_eco_train,die_area_um2,150844
 vlsq_eco_train,eco_changed_share,0.000236327
 vlsq_eco_train,excepted_endpoints,920
 vlsq_eco_train,exceptions,25
-vlsq_eco_train,hold_slack_ns,0.006195
+vlsq_eco_train,hold_slack_ns,0.00738
 vlsq_eco_train,max_delays_ns,1.176
 vlsq_eco_train,period_ns,1.176
-vlsq_eco_train,power_mw,122.695
+vlsq_eco_train,power_mw,121.961
 vlsq_eco_train,release_cells_changed,0
-vlsq_eco_train,setup_slack_ns,0.019209
-vlsq_eco_train,synth_cells,39546
-vlsq_eco_train,timed_endpoints,44733
-vlsq_eco_train,wire_length_um,785447
+vlsq_eco_train,setup_slack_ns,0.014423
+vlsq_eco_train,synth_cells,39133
+vlsq_eco_train,timed_endpoints,44753
+vlsq_eco_train,wire_length_um,772595
 vlsq_slice,bench_checks_per_cycle,8
 vlsq_slice,bench_id_reuse_cycles,2735
 vlsq_slice,cell_area_um2,2610.56
@@ -78,17 +78,17 @@ vlsq_slice_eco,timed_endpoints,20429
 vlsq_slice_eco,wire_length_um,87994.6
 vlsq_train,bench_checks_per_cycle,8
 vlsq_train,bench_id_reuse_cycles,2735
-vlsq_train,cell_area_um2,7347.45
+vlsq_train,cell_area_um2,7333.55
 vlsq_train,core_area_um2,148724
 vlsq_train,die_area_um2,150844
 vlsq_train,excepted_endpoints,920
 vlsq_train,exceptions,25
-vlsq_train,hold_slack_ns,0.006196
+vlsq_train,hold_slack_ns,0.00738
 vlsq_train,max_delays_ns,1.176
 vlsq_train,period_ns,1.176
-vlsq_train,power_mw,121.144
+vlsq_train,power_mw,120.47
 vlsq_train,release_cells_changed,0
-vlsq_train,setup_slack_ns,0.074259
-vlsq_train,synth_cells,39546
-vlsq_train,timed_endpoints,44733
-vlsq_train,wire_length_um,570923
+vlsq_train,setup_slack_ns,0.081561
+vlsq_train,synth_cells,39133
+vlsq_train,timed_endpoints,44753
+vlsq_train,wire_length_um,557870
