@@ -17,15 +17,17 @@ Every measured figure below names the run that measured it. The base
 revision's figures are renewed with each build of the base. Look up the
 run before you rely on a figure.
 
-Release 1.0 is commit ``444aa8c``: both revisions were rebuilt from it in a
-clean checkout and signed off at both levels at the release bars, in run
-``vlsq_release_1``. Build the hand-off views of release 1.0 from that
-commit. Release 1.1 (see `Release 1.1`_) is commit ``250996b``: both 1.0
-revisions and both functional ECOs were rebuilt from it in a clean
-checkout, and both slices and both 1.1 tops signed off at the release bars,
-in run ``vlsq_release_2``. The four 1.0 configurations signed off again
-from a clean checkout of the same commit, in run ``vlsq_release_3``. Build
-the hand-off views of release 1.1 from that commit.
+The figures below are those of the current layout (run
+``vlsq_release_4``): the RTL mended for three defects (a register access
+across a core reset, dispatch after a flush of 128 ops, and an assertion
+that could overflow), both revisions laid out again, and both 1.1 tops
+made again by the functional ECO. Five of the six configurations signed
+off at the release bars in the working build, and ``vlsq_train`` is open; no clean checkout of that
+commit has been built. Release 1.0 (commit ``444aa8c``, run
+``vlsq_release_1``) and release 1.1 (see `Release 1.1`_, commit
+``250996b``, run ``vlsq_release_2``) were signed off from clean checkouts
+and carry the three defects, so build the hand-off views from the current
+commit.
 
 
 Revisions
@@ -51,11 +53,12 @@ the L1 wires east, the ECO opens the M6 that the base keeps free over the
 south strip and the south half of the slices, routes the wires at minimum
 width on M4 to M7, adds ``BUFx12f_ASAP7_75t_L`` repeaters in the channels
 between the slices (three in each wire of slices 0 and 1, two for slices 2
-and 3, one for slices 4 and 5), and sizes or buffers the request drivers
-of slices 0 to 3, 6 and 7. Inside each slice it swaps the cells of the
-request path to their SLVT twins in place. It changes 1,326 of the top's
-49,530 cells and 116 of the slice's 14,405, within the 3% that each level
-may change.
+and 3, one for slices 4 and 5, and one in every channel east of its slice
+for the credit wires of slices 0 and 1), and sizes or buffers the request
+drivers of slices 0 to 3, 6 and 7. Inside each slice it swaps the cells
+of the request path to their SLVT twins in place. It changes 1,331 of the
+top's 49,456 cells and 116 of the slice's 14,405, within the 3% that each
+level may change (``vlsq_release_4``).
 The slice keeps its pins and its budgets in the ECO revision, because they
 were set for the ECO from the start (the vlsq specification, section Slice
 partition budgets).
@@ -70,33 +73,35 @@ partition budgets).
      - Run
    * - Base
      - ``vlsq_slice``
-     - SIGNOFF PASS at the release bars, 28 checks. Setup +62.3 ps at SS,
+     - SIGNOFF PASS at the release bars, 29 checks. Setup +62.3 ps at SS,
        hold +8.2 ps at FF.
-     - ``vlsq_release_1``
+     - ``vlsq_release_4``
    * - Base
      - ``vlsq``
-     - SIGNOFF PASS at the release bars, 29 checks. Setup +74.6 ps at SS,
-       hold +6.2 ps at FF.
-     - ``vlsq_release_1``
+     - SIGNOFF PASS at the release bars, 30 checks. Setup +81.6 ps at SS,
+       hold +7.4 ps at FF, static drop 1.610%.
+     - ``vlsq_release_4``
    * - Base
      - Both, flat
-     - Setup +50.6 ps at SS, hold +4.2 ps at FF, with both levels' SPEF.
-     - ``vlsq_release_1``
+     - Setup +50.6 ps at SS, hold +5.7 ps at FF, with both levels' SPEF.
+     - ``vlsq_release_4``
    * - ECO
      - ``vlsq_slice_eco``
-     - SIGNOFF PASS at the release bars, 29 checks. Setup +62.3 ps at SS,
+     - SIGNOFF PASS at the release bars, 30 checks. Setup +62.3 ps at SS,
        hold +7.6 ps at FF, 116 cells swapped in place (0.8%).
-     - ``vlsq_release_1``
+     - ``vlsq_release_4``
    * - ECO
      - ``vlsq_eco``
-     - SIGNOFF PASS at the release bars, 30 checks. Setup +19.2 ps at SS
-       (slice 0's credit), requests +38.6 ps at 50%, hold +6.2 ps at FF.
-     - ``vlsq_release_1``
+     - SIGNOFF PASS at the release bars, 31 checks. Setup +70.3 ps at SS
+       (slice 0's credit), requests +14.4 ps at 50% (``l1_req0_data[32]``),
+       hold +7.4 ps at FF, static drop 1.611%.
+     - ``vlsq_release_4``
    * - ECO
      - Both, flat
-     - Every request path meets its 50% at SS, by +56.8 ps at worst
-       (slice 0), on the ECO's extracted wires.
-     - ``vlsq_eco_1``
+     - Setup +38.4 ps at SS, hold +6.2 ps at FF, with both levels' SPEF;
+       in the flow every request path meets its 50% at SS, by +42.3 ps at
+       worst (slice 0).
+     - ``vlsq_release_4``
 
 Release 1.1
 -----------
@@ -112,13 +117,14 @@ gates added in the short leg and nothing else moved:
   ECO revision's. Each sits over the unchanged slice of its revision
   (``vlsq_slice`` or ``vlsq_slice_eco``), whose 1.0 views serve.
 * The outline, every pin, the power grid, the slices' places and the
-  clock trees are release 1.0's. Two leaf clock nets of the top each gain
-  a branch to one new flop; no clock arrival at a slice pin moves by more
-  than 0.014 ps.
+  clock trees are those of the 1.0 top. Two leaf clock nets of the top each
+  gain a branch to one new flop, and at the ``reg_clk`` leaf the router
+  laid four short stubs of two existing sinks again; no clock arrival at a
+  slice pin moves (0.000 ps).
 * ``reg_wdata[1]`` is now read: it has a setup and hold check against
   ``reg_clk`` in the top's Liberty model, with the other
   ``reg_wdata`` bits' budget.
-* Chain 0 is one flop longer (4,977) and chain 8 one flop longer (50). Take
+* Chain 2 is one flop longer (4,977) and chain 8 one flop longer (53). Take
   the chain order from the 1.1 top's chain record, not from 1.0's.
 * The hand-off views of the 1.1 tops are in ``build/handoff/train/vlsq``
   and ``build/handoff/eco_train/vlsq``; take the slice's views from
@@ -134,43 +140,21 @@ gates added in the short leg and nothing else moved:
      - Run
    * - Base, 1.1
      - ``vlsq_train``
-     - SIGNOFF PASS at the release bars, 32 checks, from a clean
-       checkout. Setup +74.3 ps at SS, hold +6.2 ps at FF, static drop
-       1.614%.
-     - ``vlsq_release_2``
+     - Open: the whole run at the release bars failed on a stale patch of
+       one planted fault, every other check passing; setup +81.6 ps at SS,
+       hold +7.4 ps at FF, static drop 1.610%.
+     - ``vlsq_release_4``
    * - ECO, 1.1
      - ``vlsq_eco_train``
-     - SIGNOFF PASS at the release bars, 32 checks, from a clean
-       checkout. Setup +19.2 ps at SS (slice 0's credit, as in 1.0), hold
-       +6.2 ps at FF, static drop 1.616%.
-     - ``vlsq_release_2``
+     - SIGNOFF PASS at the release bars, 32 checks. Setup +70.3 ps at SS
+       (slice 0's credit), requests +14.4 ps at 50%, hold +7.4 ps at FF,
+       static drop 1.611%.
+     - ``vlsq_release_4``
    * - Both, 1.1
      - Both, flat
-     - Base revision: setup +50.6 ps at SS, hold +4.1 ps at FF; ECO
-       revision: +50.6 ps, +4.7 ps; with both levels' SPEF.
-     - ``vlsq_release_2``
-
-Known issue: a core reset during a register write
---------------------------------------------------
-
-A core-domain reset that begins in a window of a few nanoseconds after a
-register write has been performed, but before ``reg_ack`` rises, loses the
-write. The core reset returns the register to its reset value, while the
-acknowledge of the write is already on its way to ``reg_clk``, so
-``reg_ack`` rises and the host takes the write as done. The vlsq interface
-gives such an access as performed after the reset. With a 10-cycle reset
-the window is ``rst_n`` falling about 10 to 13 ns after ``reg_req``, and it
-widens with longer resets. The bench finds it for a ``CTRL`` write of 0x3
-on release 1.1 (``vlsq_train_bench_2``, group 11). The register port's
-logic is release 1.0's, so a ``CTRL`` write on release 1.0 is lost the same
-way. That follows from the RTL and was not shown by a run of release 1.0.
-By the same cause a read in the window returns the value from before the
-reset, where the interface gives one counted from the reset on. No run
-shows the read case.
-
-To avoid it, write ``CTRL`` again after every core reset, once ``rst_n``
-has been released, and read it back. A counter clear that is lost this way
-needs nothing, because the core reset clears every counter.
+     - Base revision: setup +50.6 ps at SS, hold +6.2 ps at FF; ECO
+       revision: +38.1 ps, +5.8 ps; with both levels' SPEF.
+     - ``vlsq_release_4``
 
 
 Outline
@@ -672,8 +656,14 @@ index and 32-bit data (``reg_req``, ``reg_write``, ``reg_addr``,
 ``reg_wdata``, ``reg_ack``, ``reg_rdata``). The registers live in the core
 domain, and the request and acknowledge cross through the synchronizers
 described in `Clocks`_. With both domains out of reset, ``reg_ack`` follows
-each edge of ``reg_req`` within 8 ``reg_clk`` cycles. The handshake, the
-registers and how the port meets the resets are in the vlsq interface,
+each edge of ``reg_req`` within 8 ``reg_clk`` cycles. An access that meets
+a core reset before ``reg_ack`` rises is performed after the reset and gets
+one acknowledge, so the host needs no retry; a core reset still returns
+``CTRL`` to 0x1, so write it again after a core reset if you want another
+value. Do not use the data of a read whose handshake met a core reset: it
+can come from before the reset, and is undefined when the reset enters in
+the last three ``reg_clk`` cycles before ``reg_ack`` rises. The handshake,
+the registers and how the port meets the resets are in the vlsq interface,
 section Register port.
 
 
@@ -701,12 +691,13 @@ inside chain *i*.
    * - 8
      - ``reg_clk``
      - ``scan_in[8]``, the register port's flops, ``scan_out[8]``
-     - 49 flops
+     - 52 flops
 
-The lengths are those of the build of ``vlsq_route_3``, and the ECO
-revision keeps every chain. Release 1.1 adds ``freeze`` to chain 0, which
-then has 4,977 flops, and the freeze command bit to chain 8, which then
-has 50, in both revisions (``vlsq_train_1``). The stitch cuts the top's ``clk`` flops into
+The lengths are those of the build of ``vlsq_release_4``: chains 0, 2 and
+5 have 4,976 flops and the others 4,977. The ECO revision keeps every
+chain. Release 1.1 adds ``freeze`` to chain 2, which then has 4,977 flops,
+and the freeze command bit to chain 8, which then has 53, in both
+revisions. The stitch cuts the top's ``clk`` flops into
 eight bands of equal count, so chains 0 to 7 differ by one flop at most,
 and a load takes about 50 us at 100 MHz. The stitch writes every chain's
 order with each build (``scan_chains.txt`` in the level's build folder).

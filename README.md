@@ -20,139 +20,136 @@ integration is [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-**Release 1.0 is commit `444aa8c`.** Both revisions sign off at both
-levels: one `make signoff SIGNOFF_FLAGS=--release` from a fresh clone with
-an empty build folder rebuilt the base from the RTL to GDS and the ECO
-revision (`vlsq_slice_eco`, `vlsq_eco`) on it, and gave SIGNOFF PASS at the
-release bars at all four configurations (`vlsq_slice`, `vlsq`,
-`vlsq_slice_eco`, `vlsq_eco`) with the own checks of both revisions
-passing, in 3 h 26 min (`runs/vlsq_release_1.rst`). The ECO revision moves
-the 592 L1 pins to the east end of the long leg and raises the writeback
-and L1 request budgets to 50%, by a script on the base's routed databases.
-The RTL was frozen at commit `ab2596f` and changed since only for the six
-cases of the plan's second review (doc/design_review.rst, R12 to R17), in
-commits `62d6b6c` and `52c5158`, each shown by a directed test that failed
-on the frozen RTL. The sign-off figures of release 1.0 below come from
-`vlsq_release_1` at `444aa8c`; the flow's own figures from `vlsq_route_3`
-and `vlsq_eco_1` (run 6). At the current commit the final DEF, netlist,
-netlist of record and chain record of all four 1.0 configurations are
-byte-equal to the release run's, the L1 ECO now deciding in Python
-(`runs/vlsq_eco_python_1.rst`). One more `make signoff
-SIGNOFF_FLAGS=--release` from a fresh clone of `250996b` (release 1.1's
-commit), with an empty `HOME` and the locked limits beside it, gave
-SIGNOFF PASS at all four 1.0 configurations with `lock` judged and the
-own checks of both revisions passing, with the figures of release 1.0, in
-2 h 38 min (`runs/vlsq_release_3.rst`).
+**The current layout was built and signed off from commit `5b92076`;** later commits change documents, run records and the patch of one planted fault only. The RTL was mended at
+`9bea78f` for three defects, each shown by a bench run that fails on the RTL
+before the mend and passes after it (`runs/vlsq_mend_1.rst`): the register
+port could lose, repeat or misattribute an access that met a core reset
+(`reg_core`), dispatch stalled for good after a flush of 128 uncommitted
+ops (`flush_window`), and the top's verdict-order assertion overflowed
+while a bank kept its credits under flushes (`bank_hold`). Both levels of
+the base were laid out again from the mended RTL, the ECO revision was
+made again on them by its script (now with more repeaters on the credit
+wires of slices 0 and 1), and both 1.1 tops again by the functional ECO on
+those. Five of the six configurations then passed a whole sign-off run at
+the release bars (`--release`, nothing open) in the working build, one run
+at a time, with the locked limits beside it and the own checks of every
+revision run beside them (`runs/vlsq_release_4.rst`). The figures below
+come from those runs. The pending list is empty. The exception is
+`vlsq_train`, whose whole run failed on a stale fault patch (see the
+table); it is open until a whole run passes.
 
-**Release 1.1 (`CTRL.freeze`) is commit `250996b`.** Bit 1 of `CTRL`
-stops the training of the load-wait table; its RTL is release 1.0's with
-`eco/train.patch`, and a functional ECO carries it into the released tops
-of both revisions (`vlsq_train`, `vlsq_eco_train`), adding two scan flops
-and ten gates and changing no cell of release 1.0 (`runs/vlsq_train_1.rst`).
-One `make signoff-1.1 SIGNOFF_FLAGS=--release` from a fresh clone with an
-empty build folder and the locked limits beside it rebuilt both 1.0
-revisions, both functional ECOs and the 1.1 netlist of record, and gave
-SIGNOFF PASS at the release bars, with `lock` and `record` judged, at
-`vlsq_slice`, `vlsq_train`, `vlsq_slice_eco` and `vlsq_eco_train`, with the
-own checks of 1.1 and the clock wiring check passing, in 4 h 13 min
-(`runs/vlsq_release_2.rst`). The 1.1 figures below come from that run;
-the first whole runs of the 1.1 tops, in the working build, gave the same
-(`runs/vlsq_train_signoff_1.rst`). Commits after `250996b` change no RTL,
-constraint or layout result (see the run records they add). They extend
-the bench, whose new core reset sweep found a lost register write in the
-register port of both releases (see What is open), so at the current
-commit the bench of both 1.1 tops is open on that run.
+Earlier releases, each signed off from a clean checkout: release 1.0 is
+commit `444aa8c` (`runs/vlsq_release_1.rst`, again at `250996b` in
+`runs/vlsq_release_3.rst`) and release 1.1 (`CTRL.freeze`) is commit
+`250996b` (`runs/vlsq_release_2.rst`). Both carry the three defects above;
+the current layout replaces them. No run of the current commit was made
+from a clean checkout.
 
-| Target (the requirements) | Measured | Run, commit |
+The ECO revision moves the 592 L1 pins to the east end of the long leg and
+raises the writeback and L1 request budgets to 50%, by a script on the
+base's routed databases. Release 1.1's RTL is release 1.0's with
+`eco/train.patch` (bit 1 of `CTRL` stops the training of the load-wait
+table), carried into the routed tops of both revisions by a functional ECO
+(`vlsq_train`, `vlsq_eco_train`) that adds two scan flops and ten gates and
+changes no other cell.
+
+| Target (the requirements) | Measured | Run |
 |---|---|---|
-| `vlsq_slice` signed off | SIGNOFF PASS at the release bars, 28 checks; again at release 1.1's commit, 29 checks with `lock` judged | `vlsq_release_1`, `444aa8c`; `vlsq_release_2` and `vlsq_release_3`, `250996b` |
-| `vlsq` signed off | SIGNOFF PASS at the release bars, 29 checks; again at release 1.1's commit, 30 checks with `lock` judged, same figures | `vlsq_release_1`, `444aa8c`; `vlsq_release_3`, `250996b` |
-| `vlsq_slice_eco` signed off | SIGNOFF PASS at the release bars, 29 checks; 116 cells swapped to SLVT in place; again at release 1.1's commit, 30 checks with `lock` judged | `vlsq_release_1`, `444aa8c`; `vlsq_release_2` and `vlsq_release_3`, `250996b` |
-| `vlsq_eco` signed off | SIGNOFF PASS at the release bars, 30 checks; setup +19.2 ps at SS (slice 0's credit), requests +38.6 ps at 50% (`l1_req0_data[53]`), hold +6.2 ps at FF; again at release 1.1's commit, 31 checks with `lock` judged, same figures | `vlsq_release_1`, `444aa8c`; `vlsq_release_2` and `vlsq_release_3`, `250996b` |
-| 850 MHz at SS with 5% OCV, slice | setup +62.3 ps, hold at FF +8.2 ps (sign-off) | `vlsq_release_1`, `444aa8c` |
-| 850 MHz at SS with 5% OCV, top | setup +74.6 ps at SS, hold +6.2 ps at FF (sign-off) | `vlsq_release_1`, `444aa8c` |
-| Flat timing across both levels | base: setup +50.6 ps at SS, hold +4.2 ps at FF; ECO: +50.6 ps, +4.7 ps; 1.1 base +50.6 ps, +4.1 ps, 1.1 ECO +50.6 ps, +4.7 ps | `vlsq_release_1`, `444aa8c`; `vlsq_release_2`, `250996b` |
-| Clock skew across both levels, clk | 32.6 ps at SS over 39,812 flops, both revisions | `vlsq_route_3`, `vlsq_eco_1` |
-| scan_en within the shift period | reaches slice 7's farthest flop with 3.77 ns to spare at SS, hold +24.7 ps at FF | `vlsq_route_3` |
-| 8 checks per cycle, unit-stride stream | 8.000 | sign-off bench `test=workload`, `vlsq_release_1`, `444aa8c` |
-| Slice utilization 48% | 48.1% of the synthesized cells and taps, 50.1% placed, 52.6% final | `vlsq_route_3` |
+| `vlsq_slice` signed off | SIGNOFF PASS at the release bars, 29 checks, `lock` judged | `vlsq_release_4` |
+| `vlsq` signed off | SIGNOFF PASS at the release bars, 30 checks | `vlsq_release_4` |
+| `vlsq_slice_eco` signed off | SIGNOFF PASS at the release bars, 30 checks; 116 cells swapped to SLVT in place | `vlsq_release_4` |
+| `vlsq_eco` signed off | SIGNOFF PASS at the release bars, 31 checks; setup +70.3 ps at SS (slice 0's credit), requests +14.4 ps at 50% (`l1_req0_data[32]`), hold +7.4 ps at FF; 122.0 mW | `vlsq_release_4` |
+| 1.1: `vlsq_train` signed off | **open**: its whole run at the release bars gave SIGNOFF FAIL on `faults` alone (31 of 34 checks passed, 2 not applicable), because one planted fault's patch no longer applied; with the patch mended (`be7e027`) the `faults` check passes 3 of 3 on its own, and a whole run at that commit has not yet given its verdict. Setup +81.6 ps at SS, hold +7.4 ps at FF, static drop 1.610%, 120.5 mW; 12 cells added, none of the 1.0 top's changed | `vlsq_release_4` |
+| 1.1: `vlsq_eco_train` signed off | SIGNOFF PASS at the release bars, 32 checks, `lock` and `record` judged; setup +70.3 ps at SS (slice 0's credit), requests +14.4 ps at 50% (`l1_req0_data[32]`), hold +7.4 ps at FF, static drop 1.611%, 122.0 mW; 12 cells added, none of the ECO top's changed | `vlsq_release_4` |
+| 850 MHz at SS with 5% OCV, slice | setup +62.3 ps, hold at FF +8.2 ps (sign-off) | `vlsq_release_4` |
+| 850 MHz at SS with 5% OCV, top | setup +81.6 ps at SS (`disp_valid` to the op queue's count), hold +7.4 ps at FF (sign-off) | `vlsq_release_4` |
+| Flat timing across both levels | base: setup +50.6 ps at SS, hold +5.7 ps at FF; ECO: +38.4 ps, +6.2 ps; 1.1 base +50.6 ps, +6.2 ps; 1.1 ECO +38.1 ps, +5.8 ps | `vlsq_release_4` (own checks) |
+| Clock skew across both levels, clk | 39.6 ps at SS over 39,813 flops (window 58.8 ps), both revisions | `vlsq_release_4` (own checks) |
+| scan_en within the shift period | reached slice 7's farthest flop with 3.77 ns to spare at SS, not measured again on this layout; the shift mode meets at sign-off (worst setup +484.7 ps at SS, hold +7.4 ps at FF) | `vlsq_route_3`; `vlsq_release_4` |
+| 8 checks per cycle, unit-stride stream | 8.000 | sign-off bench `test=workload`, `vlsq_release_4` |
+| Slice utilization 48% | 48.1% of the synthesized cells and taps, 50.1% placed, 52.6% final | `vlsq_route_3` (the slice is unchanged since) |
 | Channels at most 12 um | 11.664 um | `vlsq_route_3` |
-| Slice outline 5,850 to 6,250 um², top at most 155,000 um² | 5,979 um², 150,844 um² | `vlsq_release_1`, `444aa8c` |
-| SLVT at most 32% of cells | on the final netlist: `vlsq_slice` 2.0%, `vlsq` 3.3%, `vlsq_slice_eco` 2.8%, `vlsq_eco` 3.3%, `vlsq_train` 3.3%, `vlsq_eco_train` 3.3% | `make check-slvt-final`, `3d99488` |
-| Static IR drop, slice share 0.8% | 0.64% (VSS), 0.62% (VDD) | `vlsq_release_1`, `444aa8c` |
-| Static IR drop, top share 1.7% | base 1.614% (VSS), 0.80% (VDD); ECO 1.616%, 0.948% | `vlsq_release_1`, `444aa8c` |
-| About 24,000 cells per slice | 12,342 after synthesis at 64 store entries, 14,403 placed | `vlsq_release_1`, `444aa8c` |
-| About 212,000 placed cells | 164,746 (the top's own 49,522 and 8 x 14,403) | `vlsq_release_1`, `444aa8c` |
-| ECO: L1 pins at the east end | 592 pins, M6 and M4 alternating, y 2.0 to 45.0 um | `vlsq_eco_1` |
-| ECO: requests and writeback at 50% | every slice meets at SS, worst +56.8 ps (slice 0), slice 2 +96.8, slice 3 +113.2; writeback +216.4 ps | `vlsq_eco_1`, `59dcc7a` |
-| ECO: at most 3% of cells added, moved, resized or removed | top 1,326 of 49,530 (2.7%), slice 116 of 14,405 (0.8%) | `vlsq_eco_1` |
-| ECO: frozen clock trees, macros, placement, other pins | sign-off's frozen check passes at both levels (0 changes outside the L1 pins); clock wiring and slice clock arrivals equal to the base | `vlsq_release_1`, `444aa8c` |
-| 1.1: `CTRL.freeze` | the freeze run (T1's 1.0 write sequence, counters held through squashes and retirements, freeze back to 0, across both resets) passes on the 1.1 RTL and fails on 1.0's with 15 errors; sign-off bench 16 of 16 on 1.1; the same run's later sweeps of a `CTRL` write cut by a register-port reset (32 offsets), made across squashes and retirements (56 setting `freeze`, 25 clearing it) pass on 1.1; its sweep across a core reset fails in 4 of 32 steps (a lost write, see below) | `vlsq_train_bench_1`, `fd3b20c`; `vlsq_release_2`, `250996b`; `vlsq_train_bench_2`, work trees on `397dd87` and `759d06f` |
-| 1.1: `vlsq_train` signed off | SIGNOFF PASS at the release bars, 32 checks, `lock` and `record` judged; setup +74.3 ps at SS, hold +6.2 ps at FF, static drop 1.614%, 121.14 mW | `vlsq_release_2`, `250996b` |
-| 1.1: `vlsq_eco_train` signed off | SIGNOFF PASS at the release bars, 32 checks, `lock` and `record` judged; setup +19.2 ps at SS (slice 0's credit, as in 1.0), hold +6.2 ps at FF, static drop 1.616%, 122.69 mW | `vlsq_release_2`, `250996b` |
-| 1.1: cells changed by the functional ECO | 12 added on each top (2 scan flops, 10 gates, no delay cell needed); none of release 1.0 moved, resized or removed (goal `release_cells_changed` 0); a trial with the hold margin raised to 40 ps placed and routed 7 delay cells clean | `vlsq_train_1`, `vlsq_release_2`; trial `vlsq_train_hold_trial_1`, `802e8f0` |
-| 1.1: frozen against release 1.0 | sign-off's frozen table from each revision's 1.0 final DEF (ports, clock tree with the two new sinks excepted, placement, pins, pin order, outline, M8/M9 grid) passes; clock wiring: every clock net equal but two leaf nets that keep every base shape and gain one sink each, slice clock arrivals within 0.014 ps | `vlsq_release_2`, `250996b` (sign-off's `frozen` and `make check-clock-frozen-train`) |
-| 1.1: equivalence | `equiv` and `rtl` pass on both 1.1 netlists against the 1.1 RTL; the faults that judge them against the 1.0 RTL and the 1.0 netlist of record fail `rtl` and `equiv` (three registers' next states differ, two registers have no partner) | `vlsq_release_2`, `250996b` |
-| Flow against sign-off on the ECO's L1 wires | not within 10 ps: flow +69.5 ps (credit 0) and +55.8 ps (requests of slice 0) against sign-off's +19.2 and +38.6 ps; with the same parasitics the two timers agree within 0.2 ps, and the gap comes from sign-off's extraction (each straight wire one resistor, its coupling at the far node) and its output budgets counted from the reference register's late arrival | `vlsq_eco_correlation_1`, `0269c92` |
+| Slice outline 5,850 to 6,250 um², top at most 155,000 um² | 5,979 um², 150,844 um² | `vlsq_release_4` |
+| SLVT at most 32% of cells | on the final netlist: `vlsq_slice` 2.0%, `vlsq` 5.2%, `vlsq_slice_eco` 2.8%, `vlsq_eco` 5.1%, `vlsq_train` 5.2%, `vlsq_eco_train` 5.1% | `make check-slvt-final`, `vlsq_release_4` |
+| Static IR drop, slice share 0.8% | 0.64% (VSS), 0.62% (VDD) | `vlsq_release_4` |
+| Static IR drop, top share 1.7% | base 1.610% (VSS), 0.80% (VDD); ECO 1.611% (VSS), 0.897% (VDD, at a repeater near slice 5) | `vlsq_release_4` |
+| About 24,000 cells per slice | 12,342 after synthesis at 64 store entries, 14,403 placed | `vlsq_release_4` |
+| About 212,000 placed cells | 164,672 (the top's own 49,448 and 8 x 14,403) | `vlsq_release_4` |
+| ECO: L1 pins at the east end | 592 pins, M6 and M4 alternating, y 2.0 to 45.0 um | `vlsq_eco_1`, kept by `vlsq_release_4` |
+| ECO: requests and writeback at 50% | every slice meets at SS: sign-off +14.4 ps at worst (slice 0's `l1_req0_data[32]`), the flow +42.3 ps (slice 0); writeback +244.3 ps in the flow | `vlsq_release_4` |
+| ECO: at most 3% of cells added, moved, resized or removed | top 1,331 of 49,456 (2.7%), slice 116 of 14,405 (0.8%) | `vlsq_release_4` |
+| ECO: frozen clock trees, macros, placement, other pins | sign-off's `frozen` passes at both levels; clock wiring (397 nets at the top, 346 in the slice) and slice clock arrivals equal to the base's | `vlsq_release_4` |
+| 1.1: `CTRL.freeze` | the freeze run passes on the 1.1 RTL (sign-off's bench 16 of 16) and on both 1.1 netlists (`gatesim` 24 of 24); it failed on 1.0's RTL when 1.1 was made (`vlsq_train_bench_1`), not run on it again | `vlsq_release_4` |
+| 1.1: cells changed by the functional ECO | 12 added on each top (2 scan flops, 10 gates, no delay cell needed); none of 1.0's cells moved, resized or removed | `vlsq_release_4` |
+| 1.1: frozen against the 1.0 layout | sign-off's `frozen` passes on both 1.1 tops (two new clock sinks excepted); slice clock arrivals equal to the 1.0 tops' (0.000 ps); the clock wiring check fails on one net (see What is open) | `vlsq_release_4` |
+| 1.1: equivalence | `equiv` and `rtl` pass on both 1.1 netlists against the 1.1 RTL | `vlsq_release_4` |
+| Crosstalk | not analysed by sign-off and not closed: see What is open | `make coupling-bounds` |
 
 Every figure marked as sign-off's rests on SRAM views that have a typical
-corner only, so it is an estimate. The run records are in `runs/`, with
-the table of runs in `runs/runs.csv`.
+corner only, so it is an estimate. The run records are in `runs/`, with the
+table of runs in `runs/runs.csv`.
 
 What is open:
 
-- A core reset during a register write can lose the write. If the core
-  domain enters reset after the write is performed but before `reg_ack`
-  rises (about 10 to 13 ns after `reg_req` with a 10-cycle reset), the
-  reset returns `CTRL` to 0x1 while the acknowledge still reaches the host,
-  where the interface gives the write as performed after the reset. The
-  freeze run's group 11, added after `250996b`, finds it on release 1.1's
-  RTL in 4 of its 32 steps (`vlsq_train_bench_2`). The register port's
-  logic is release 1.0's, so release 1.0 has it too (read from the RTL, not
-  shown by a run). The failing run stays in the bench, so at the current
-  commit both 1.1 configurations have the bench run open, the same run
-  open in the gate-level simulation of both netlists (where it fails
-  alike), and their coverage and mutant checks open with it, since both
-  need every run to pass (`signoff/pending`), and `make signoff-1.1` at the release bars
-  fails on it. Release 1.1 stays `250996b`, signed off with the bench of
-  that commit. The RTL is not changed. The integration guide gives the
-  workaround (write `CTRL` again after every core reset).
-- The 1.1 release run (`vlsq_release_2`) had the machine's `HOME`, not an
-  empty one; the run of the 1.0 configurations at the same commit
-  (`vlsq_release_3`) had an empty one.
-- The flow's timing of the ECO's L1 wires is 37 to 50 ps more optimistic
-  than sign-off's on slice 0 (`vlsq_eco_correlation_1`); the cause is
-  recorded, the gap is not closed. Slice 0's credit, +19.2 ps at sign-off,
-  is the thinnest margin of the ECO revision, and any change of the L1
-  wires of slices 0 to 2 must be judged on sign-off's slack.
-- Hold at the base top is +6.2 ps at FF at sign-off and +4.1 to +4.2 ps in
-  flat timing (a port-to-slice path, `l1_credit1`), in 1.0 and 1.1 alike.
+- **Crosstalk is not analysed, and the router's crosstalk repair is off at
+  the top** (the top's layout hook; with it on, the repair had buffered
+  9,021 nets into and over the slices). Sign-off's timing applies no
+  coupling delta and no noise check. The project's own bound
+  (`make coupling-bounds`, flat timing of both levels with every coupling
+  capacitance doubled at SS for setup and removed at FF for hold, which
+  ignores timing windows and so overstates crosstalk) misses on every top:
+  setup -170.4 ps on the crossbar wire along the long leg
+  (`u_agu.lane_line` to a slice's input register; 161 to 196 endpoints)
+  and hold -1.1 ps at one op-queue scan input. The margins that crosstalk
+  puts at risk are the top's hold (+7.4 ps at sign-off, +5.7 to +6.2 ps
+  in flat timing; port-to-slice paths, whose wires run up to about 700 um
+  in parallel over the slices, keep +7.0 ps under the hold bound), the ECO
+  revision's slice 0 requests (+14.4 ps at sign-off) and the crossbar
+  paths along the long leg. Closure at 850 MHz is claimed
+  without coupling.
+- **A read whose handshake meets a core reset entering less than three
+  `reg_clk` cycles before `reg_ack` rises returns undefined data.** The
+  core loads the read data in every cycle of its reset while the request
+  is seen, so the data can change at the `reg_clk` edge that captures it
+  (a probe saw it 26 ps before that edge); simulation shows one clean
+  value. The interface's resets table and the integration guide say so;
+  the RTL is not changed for it. In the bench's case of a host that
+  starts two more accesses at once after the core reset, the old RTL lost
+  no access either, so a loss of the third access there is not shown by a
+  run here.
+- **The 1.1 clock wiring check fails on one net of both 1.1 tops**
+  (`make check-clock-frozen-train`): the `reg_clk` leaf net that gains the
+  freeze command flop keeps 123 of its 127 base shapes; the router
+  re-laid four short M2 stubs at two existing sinks. Every other clock
+  net is equal to the 1.0 top's, sign-off's `frozen` check passes, and no
+  clock arrival at a slice pin moves (0.000 ps).
+- The flow's timing of the ECO's L1 wires is more optimistic than
+  sign-off's: slice 0's requests +42.3 ps in the flow against +14.4 ps
+  at sign-off, and slice 1's credit was +67.0 ps in the flow when sign-off
+  gave -19.0 ps (before the extra credit repeaters). The cause is recorded
+  (`vlsq_eco_correlation_1`: sign-off's one resistor a straight stretch,
+  and budgets counted from the reference register's late arrival); the
+  gap is not closed, and any change of the L1 wires must be judged on
+  sign-off's slack.
 - Two surviving mutants, one in each level's draw: the tracker's
-  round-robin start in the slice and the reset value of one generation bit
-  at the top. Neither changes anything that the interface specifies (the
-  order among loads is free, and the generation bit is only compared with
-  itself), so no test at the ports can catch them. Sign-off's draw puts no
-  mutant on 1.1's new lines; five hand mutants of them each fail the
-  freeze run (`vlsq_train_bench_1`).
-- The freeze run's sweeps of a `CTRL` write across a register-port reset,
-  across squashes and retirements (setting and clearing `freeze`) and
-  across a core reset (`vlsq_train_bench_2`, added after `250996b`) are not
-  yet part of a whole sign-off run. `freeze` acts 8.5 to 12.8 core cycles
-  before `reg_ack` rises, so a gate that late still passes at the ports.
-  The core reset sweep uses one reset length. The interface did not say
-  what a core reset entered after `reg_ack` rises, but before the
-  handshake ends, leaves; it now gives either the written value or the
-  reset value, which is what the bench accepts there (read as during the
-  handshake, 11 more steps would fail). The bench's check for an
-  acknowledge without a request rests while `reg_rst_n` is 0, and its
-  check for an acknowledge during a core reset now holds only requests
-  made in the reset. The 1.0 `reg_reset` run no longer writes bit 1, so on release 1.0 only
-  the freeze run would show that bit 1 reads 0.
+  `upper_found` stuck at 0 in the slice (launch by lowest slot instead of
+  round robin) and the reset value of one store-buffer generation bit in
+  the top's draw. Neither changes anything that the interface specifies
+  (the order among loads is free, and the generation bit is only compared
+  with itself), so no test at the ports can catch them. Sign-off's draw
+  puts no mutant on 1.1's new lines; five hand mutants of them each fail
+  the freeze run (`vlsq_train_bench_1`).
+- `freeze` acted 8.5 to 12.8 core cycles before `reg_ack` rose on the
+  old handshake, so a gate that late still passed at the ports; on the
+  mended, later handshake the margin is larger and was not measured. The
+  bench allows a killed load's L1 request up to 4 cycles after its flush,
+  where the interface gives 3 (the `flush_window` run checks 3). The host's
+  check for an acknowledge without a request rests while `reg_rst_n` is 0.
 - Both size estimates: the slice is half and the top almost twice the
   plan's cell count (the specification's sizes section compares them).
-- Release 1.0's own run had no locked limits beside its clone, so its
-  `lock` check was not applicable there; at `250996b` all four 1.0
-  configurations passed `lock` in a whole run (`vlsq_release_3`).
+- The current layout's whole runs were made in the working build, not
+  from a clean clone, and `make signoff-1.1` as one command fails at its
+  clock wiring step (above).
 
 ## Using the repository
 
@@ -181,6 +178,7 @@ The tools this project needs:
 | `make signoff-1.1` | Rebuilds what release 1.1 needs from the checkout (both 1.0 revisions and both functional ECOs), runs the whole sign-off of both slices and both 1.1 tops, the own checks of 1.1 on both revisions and the clock wiring against 1.0 (`make check-clock-frozen-train`); it fails when any step fails; `SIGNOFF_FLAGS=--release` as above |
 | `make signoff-top-train`, `make signoff-eco-train` | A whole sign-off run of one 1.1 top |
 | `make check-slvt-final` | The SLVT share of the final netlist of all six configurations |
+| `make coupling-bounds` | Flat timing of every top with every coupling capacitance doubled (setup at SS) and removed (hold at FF): a bound on crosstalk, which sign-off does not time; it fails while a bound misses |
 | `make model` | The two ordering models |
 
 Every build output goes under `build/`, which is never committed. Each
