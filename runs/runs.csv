@@ -71,3 +71,4 @@ vlsq_release_4,vlsq,signoff PASS (release; working build; mended RTL),0.0816,0.0
 vlsq_release_4,vlsq_eco,signoff PASS (release; working build; mended RTL),0.0144,0.000,0.0074,,0,7671,5b92076
 vlsq_release_4,vlsq_train,signoff FAIL (release; faults: stale crossing fault patch),0.0816,0.000,0.0074,,0,7334,5b92076
 vlsq_release_4,vlsq_eco_train,signoff PASS (release; working build; mended RTL),0.0144,0.000,0.0074,,0,7673,5b92076
+vlsq_release_4,vlsq_train,signoff PASS (release; working build; mended RTL; fault patch renewed),0.0816,0.000,0.0074,,0,7334,be7e027

@@ -68,7 +68,7 @@ In the order of the runs::
    signoff-eco         02:03 to 02:52   SIGNOFF PASS vlsq_eco: 31 passed; not applicable: antenna, rebuilt, faults
    signoff-top-train   02:52 to 03:43   SIGNOFF FAIL vlsq_train (not signed off): 31 passed; failed: faults; not applicable: antenna, rebuilt
    signoff-eco-train   03:43 to 04:33   SIGNOFF PASS vlsq_eco_train: 32 passed; not applicable: antenna, rebuilt
-   signoff-top-train   04:34 to ...     (the whole run at be7e027; no verdict when this record was written)
+   signoff-top-train   04:34 to 05:35   SIGNOFF PASS vlsq_train: 32 passed; not applicable: antenna, rebuilt
 
 The first run of ``vlsq_train`` failed on ``faults`` alone: the patch of
 its crossing fault, which leaves the freeze command bit out of the
@@ -76,8 +76,8 @@ qualified crossing, no longer applied (``1 out of 1 hunk FAILED``), since
 the crossing's reason had been made longer. With the patch's context
 renewed (``be7e027``) sign-off's ``faults`` check passed 3 of 3 on its
 own (``--only faults``, 330 s), and the whole run was made again at that
-commit. Every other check of the first run passed, and its figures below
-are those of the same layout.
+commit, where it passed. Its figures equal the first run's to the digits
+below.
 
 Every ``report.json`` says ``"release": true`` and lists nothing as not
 run. ``lock`` passed in all six runs. ``record`` passed in all six against the

@@ -30,13 +30,11 @@ while a bank kept its credits under flushes (`bank_hold`). Both levels of
 the base were laid out again from the mended RTL, the ECO revision was
 made again on them by its script (now with more repeaters on the credit
 wires of slices 0 and 1), and both 1.1 tops again by the functional ECO on
-those. Five of the six configurations then passed a whole sign-off run at
+those. Each of the six configurations then passed a whole sign-off run at
 the release bars (`--release`, nothing open) in the working build, one run
 at a time, with the locked limits beside it and the own checks of every
 revision run beside them (`runs/vlsq_release_4.rst`). The figures below
-come from those runs. The pending list is empty. The exception is
-`vlsq_train`, whose whole run failed on a stale fault patch (see the
-table); it is open until a whole run passes.
+come from those runs. The pending list is empty.
 
 Earlier releases, each signed off from a clean checkout: release 1.0 is
 commit `444aa8c` (`runs/vlsq_release_1.rst`, again at `250996b` in
@@ -59,7 +57,7 @@ changes no other cell.
 | `vlsq` signed off | SIGNOFF PASS at the release bars, 30 checks | `vlsq_release_4` |
 | `vlsq_slice_eco` signed off | SIGNOFF PASS at the release bars, 30 checks; 116 cells swapped to SLVT in place | `vlsq_release_4` |
 | `vlsq_eco` signed off | SIGNOFF PASS at the release bars, 31 checks; setup +70.3 ps at SS (slice 0's credit), requests +14.4 ps at 50% (`l1_req0_data[32]`), hold +7.4 ps at FF; 122.0 mW | `vlsq_release_4` |
-| 1.1: `vlsq_train` signed off | **open**: its whole run at the release bars gave SIGNOFF FAIL on `faults` alone (31 of 34 checks passed, 2 not applicable), because one planted fault's patch no longer applied; with the patch mended (`be7e027`) the `faults` check passes 3 of 3 on its own, and a whole run at that commit has not yet given its verdict. Setup +81.6 ps at SS, hold +7.4 ps at FF, static drop 1.610%, 120.5 mW; 12 cells added, none of the 1.0 top's changed | `vlsq_release_4` |
+| 1.1: `vlsq_train` signed off | SIGNOFF PASS at the release bars, 32 checks, `lock` and `record` judged (its first whole run failed on `faults` alone, a planted fault's patch that no longer applied, mended in `be7e027`); setup +81.6 ps at SS, hold +7.4 ps at FF, static drop 1.610%, 120.5 mW; 12 cells added, none of the 1.0 top's changed | `vlsq_release_4` |
 | 1.1: `vlsq_eco_train` signed off | SIGNOFF PASS at the release bars, 32 checks, `lock` and `record` judged; setup +70.3 ps at SS (slice 0's credit), requests +14.4 ps at 50% (`l1_req0_data[32]`), hold +7.4 ps at FF, static drop 1.611%, 122.0 mW; 12 cells added, none of the ECO top's changed | `vlsq_release_4` |
 | 850 MHz at SS with 5% OCV, slice | setup +62.3 ps, hold at FF +8.2 ps (sign-off) | `vlsq_release_4` |
 | 850 MHz at SS with 5% OCV, top | setup +81.6 ps at SS (`disp_valid` to the op queue's count), hold +7.4 ps at FF (sign-off) | `vlsq_release_4` |
