@@ -59,7 +59,7 @@
  
    // core side
    logic request_seen;
-@@ -114,6 +116,7 @@
+@@ -122,6 +124,7 @@
        command_write <= reg_write;
        command_addr <= reg_addr;
        command_enable <= reg_wdata[0];
@@ -67,7 +67,7 @@
      end
      if (ack_rise) begin
        reg_rdata <= read_data;
-@@ -135,7 +138,7 @@
+@@ -148,7 +151,7 @@
  
    always_comb begin
      case (command_addr)
@@ -76,7 +76,7 @@
        REG_SQUASHES: read_value = squashes;
        REG_CHECKS: read_value = checks;
        REG_WAITS: read_value = waits;
-@@ -161,6 +164,7 @@
+@@ -174,6 +177,7 @@
    always_ff @(posedge clk) begin
      if (!rst_n) begin
        predict_enable <= 1'b1;
@@ -84,7 +84,7 @@
        squashes <= '0;
        checks <= '0;
        waits <= '0;
-@@ -169,6 +173,7 @@
+@@ -182,6 +186,7 @@
      end else begin
        if (perform && command_write && command_addr == REG_CTRL) begin
          predict_enable <= command_enable;

@@ -41,6 +41,7 @@ module vlsq_regs
   // core side
   logic request_seen;
   logic core_ack;
+  logic ack_echo;
   logic perform;
   logic [31:0] read_data;
   logic [31:0] squashes;
@@ -66,6 +67,13 @@ module vlsq_regs
     .clk(reg_clk),
     .d(core_ack),
     .q(ack_seen)
+  );
+
+  // and the register side's view of the acknowledge back into clk
+  vlsq_sync u_ack_echo_sync (
+    .clk(clk),
+    .d(ack_seen),
+    .q(ack_echo)
   );
 
   // The request stays up until the core's acknowledge has been seen for ACK_SETTLED edges in a
@@ -121,7 +129,12 @@ module vlsq_regs
   end
 
   // Perform the access once per request, and again after a core reset while it is requested.
-  assign perform = request_seen & ~core_ack;
+  // Nothing is performed in reset, and after a reset the access is performed again only once the
+  // register side's view of the acknowledge, echoed back, is 0. read_data changes only at a
+  // perform, so it stays as it was while the register side can still load reg_rdata from an
+  // acknowledge raised before the reset: such a load needs the acknowledge at three reg_clk edges
+  // in a row, which the echo shows before a reset of the minimum length ends.
+  assign perform = rst_n & request_seen & ~core_ack & ~ack_echo;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -175,6 +188,29 @@ module vlsq_regs
       waits <= clear_waits ? '0 : waits + 32'(wait_events);
       protocol_errors <= clear_protocol_errors ? '0 : protocol_errors + 32'(protocol_error_event);
       flushes <= clear_flushes ? '0 : flushes + 32'(flush_event);
+    end
+  end
+
+  // Check that reg_rdata is loaded only from read data that has stayed as it was since the first
+  // reg_clk edge that counted the acknowledge qualifying the load. A change inside that run could
+  // reach the capture flops in their setup window.
+  bit [7:0] read_data_changes;
+  bit [7:0] changes_at_count;
+
+  always_ff @(posedge clk) begin
+    if (perform && (command_write ? '0 : read_value) != read_data) begin
+      read_data_changes <= read_data_changes + 8'd1;
+    end
+  end
+
+  always_ff @(posedge reg_clk) begin
+    if (reg_rst_n && ack_run_next == 3'd1) begin
+      changes_at_count <= read_data_changes;
+    end
+    if (reg_rst_n && ack_rise) begin
+      a_read_data_stable: assert (read_data_changes == changes_at_count)
+        else $error("reg_rdata loaded from read data that changed %0d times since the acknowledge was first counted",
+                    read_data_changes - changes_at_count);
     end
   end
 

@@ -369,6 +369,77 @@
                        rule_name(rule), check_name(check)));
   endtask
 
+  // Reads of CTRL cut by a 6-cycle core reset whose rst_n falls 14 to 30 ns after reg_req, across the last
+  // reg_clk cycles before reg_ack rises, where the register side can load reg_rdata from the acknowledge of a
+  // read performed before the reset. CTRL holds value, which differs from its reset value 0x1, so a read
+  // returns one of the two whole; in simulation the design's assertion a_read_data_stable is what fails
+  // when the read data changes while the register side counts the acknowledge that qualifies its load.
+  localparam int WINDOW_STEPS = 33;
+  localparam real WINDOW_FIRST = 14.0;
+  localparam real WINDOW_STEP = 0.5;
+
+  task automatic read_window_sweep(input logic [31:0] value);
+    real phase;
+    real fall_time;
+    real rise_time;
+    port_handshake a;
+    logic [31:0] data;
+    logic done;
+    int rule;
+    int rule_steps [RULES];
+    int failed_steps;
+    bit bad;
+    string text;
+    for (int r = 0; r < RULES; r++)
+      rule_steps[r] = 0;
+    failed_steps = 0;
+    for (int s = 0; s < WINDOW_STEPS; s++) begin
+      if (ctrl_value !== value) begin
+        reg_write_value(8'h00, value);
+        ctrl_value = value;
+      end
+      align_phase(s % PHASES, phase);
+      fork
+        begin
+          u_host.access(1'b0, 8'h00, 32'd0, data, done);
+          a = last_handshake(data, done);
+        end
+        pulse_core_reset(WINDOW_FIRST + WINDOW_STEP * s, 6, fall_time, rise_time);
+      join
+      while (core_in_reset)
+        @(negedge clk);
+      repeat (2)
+        @(negedge clk);
+      ctrl_value = 32'd1;
+      rule = judge_access(a, fall_time, rise_time);
+      rule_steps[rule]++;
+      case (rule)
+        RULE_BEFORE_ACK_EARLY, RULE_IN_RESET: bad = a.data !== 32'd1;
+        RULE_AFTER_ACK_HELD, RULE_AFTER_ACK, RULE_AFTER_END: bad = a.data !== value;
+        default: bad = a.data !== value && a.data !== 32'd1;
+      endcase
+      bad = bad || !a.done;
+      $display("read window %0d: clk %0.2f ns after reg_req, rst_n falls %0.2f ns after it, reg_ack rises %0.2f ns after it, %s, reads 0x%0h%s",
+               s, phase, fall_time - a.request_rise, a.ack_rise - a.request_rise, rule_name(rule), a.data,
+               bad ? ", failed" : "");
+      if (bad) begin
+        failed_steps++;
+        fail($sformatf("read window %0d (%s): CTRL reads 0x%0h, not 0x%0h or its reset value", s, rule_name(rule),
+                       a.data, value));
+      end
+    end
+    text = "";
+    for (int r = 0; r < RULES; r++)
+      if (rule_steps[r] > 0) begin
+        if (text != "")
+          text = {text, ", "};
+        text = {text, $sformatf("%s %0d", rule_name(r), rule_steps[r])};
+      end
+    $display("reg_core: read window, %0d steps, %0d failed; %s", WINDOW_STEPS, failed_steps, text);
+    if (rule_steps[RULE_BEFORE_ACK_LATE] == 0)
+      fail("the read window sweep never entered the last three reg_clk cycles before reg_ack");
+  endtask
+
   // Register accesses across a core reset: A a CTRL write, a read of PROTOCOL_ERRORS or a clear of it, with rst_n
   // falling 6 to 16 ns after reg_req, between A's perform and the rise of reg_ack. The host drops reg_req at the
   // first edge that shows reg_ack (case a), holds it 1 or 2 cycles more (b), or goes on with B, a CTRL write, and
@@ -450,6 +521,7 @@
             for (int check = 0; check < CORE_CHECKS; check++)
               check_steps[check] += int'(failed[check]);
           end
+    read_window_sweep(a_value);
     quiesce();
 
     text = "";
