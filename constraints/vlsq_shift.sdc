@@ -116,6 +116,11 @@ set_false_path -hold -from [get_clocks reg_clk] -to [get_pins {u_regs.u_request_
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk] -to [get_pins {u_regs.u_ack_sync.meta*/D}]
 set_false_path -hold -from [get_clocks clk] -to [get_pins {u_regs.u_ack_sync.meta*/D}]
 
+# Bound the register side's synchronized acknowledge into its clk echo synchronizer, since
+# reg_clk is asynchronous to clk.
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks reg_clk] -to [get_pins {u_regs.u_ack_echo_sync.meta*/D}]
+set_false_path -hold -from [get_clocks reg_clk] -to [get_pins {u_regs.u_ack_echo_sync.meta*/D}]
+
 # Bound the held command into the clk domain. It is loaded only while the request
 # level is low and read only while the synchronized level is high, so hold is not checked.
 set request_data [get_cells {u_regs.command_write* u_regs.command_addr* u_regs.command_enable*}]
@@ -123,6 +128,8 @@ set_max_delay $crossing_bound -ignore_clock_latency -from $request_data -to [get
 set_false_path -hold -from $request_data -to [get_clocks clk]
 
 # Bound the read data into the reg_clk domain. It is loaded on the edge that raises
-# the acknowledge level and sampled only once the synchronized level is high, so hold is not checked.
+# the acknowledge level, never in a core reset and after one only once the echoed
+# acknowledge is low, and sampled only once the synchronized level is high, so hold
+# is not checked.
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_cells {u_regs.read_data*}] -to [get_clocks reg_clk]
 set_false_path -hold -from [get_cells {u_regs.read_data*}] -to [get_clocks reg_clk]

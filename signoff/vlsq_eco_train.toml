@@ -58,13 +58,13 @@ reason = "the shift mode no longer holds scan_en, so each raw reset reaches its 
 # register-port handshake
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_regs.request_level", "u_regs.core_ack"]
-reason = "four-phase request and acknowledge levels, each through a two-flop synchronizer"
+from = ["u_regs.request_level", "u_regs.core_ack", "u_regs.u_ack_sync.q"]
+reason = "four-phase request and acknowledge levels, each through a two-flop synchronizer, and the register side's synchronized acknowledge echoed back into the core domain through another"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.command_write", "u_regs.command_addr", "u_regs.command_enable", "u_regs.command_freeze", "u_regs.read_data"]
-reason = "the command (with the freeze bit of release 1.1) and the read data are held stable while the synchronized request or acknowledge level selects them; the read data can change at its capture when a core reset enters less than three reg_clk cycles before reg_ack rises, which the interface's resets table gives as undefined read data and the README lists as open"
+reason = "the command (with the freeze bit of release 1.1) and the read data are held stable while the synchronized request or acknowledge level selects them; the read data changes only when the core performs an access, which it never does in reset, and after a core reset only once the echo of the register side's acknowledge is 0, so it does not change while the register side can load reg_rdata from an acknowledge that it sees"
 
 # Scan muxes and chain wiring come after synthesis, so scan_out is tied low in the RTL.
 [[inserted]]
