@@ -34,7 +34,10 @@ TOP_CLOCK_LAYERS := M4-M7
 TOP_CLOCK_WIRE_LAYER := M5
 TOP_CLOCK_MAX_SKEW := 30
 TOP_CTS_SETUP_MARGIN := 10
-TOP_HOLD_MARGIN := 10
+# Detailed routing has taken up to 11.7 ps of hold slack at FF from a path
+# that global routing timed at the margin (a port's input buffer into a hold
+# chain), so the repair pads to 15 ps
+TOP_HOLD_MARGIN := 15
 TOP_CTS_SETTINGS := TOP_CLOCK_ROOT_BUFFER TOP_CLOCK_BUFFERS TOP_CLOCK_BUFFER TOP_CLOCK_LAYERS TOP_CLOCK_WIRE_LAYER TOP_CLOCK_MAX_SKEW TOP_CTS_SETUP_MARGIN \
   TOP_HOLD_MARGIN PNR_DONT_USE TOP_ROUTING_LAYERS
 

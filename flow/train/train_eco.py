@@ -280,6 +280,7 @@ def main():
         "request_level": design.flop(r"\\u_regs\.request_level\$\w+"),
         "request_seen": design.flop(r"\\u_regs\.u_request_sync\.q\$\w+"),
         "core_ack": design.flop(r"\\u_regs\.core_ack\$\w+"),
+        "ack_echo": design.flop(r"\\u_regs\.u_ack_echo_sync\.q\$\w+"),
         "command_write": design.flop(r"\\u_regs\.command_write\$\w+"),
         "command_enable": design.flop(r"\\u_regs\.command_enable\$\w+"),
         "predict_enable": design.flop(r"\\u_regs\.predict_enable\$\w+"),
@@ -309,7 +310,7 @@ def main():
     ctrl = mask
     for bit in range(8):
         ctrl &= ~state[f"addr{bit}"]
-    perform = state["request_seen"] & ~state["core_ack"] & mask
+    perform = state["reset"] & state["request_seen"] & ~state["core_ack"] & ~state["ack_echo"] & mask
     write = perform & state["command_write"] & ctrl
     wanted = {
         "request_level": state["request_level"],
@@ -323,23 +324,30 @@ def main():
     candidates = []
     for key in ("command_enable", "predict_enable", "read_data0", "read_data1", "up_q"):
         candidates += design.cone(design.pin_net(flop[key], "D"), 8)
-    found = {}
+    # Every net that matches a function over the random rounds is a candidate,
+    # and the first that also matches it over all values of its own leaves is
+    # taken: a net can agree over the random rounds and differ in a rare case
+    matches = {key: [] for key in wanted}
+    # The CTRL write strobes are read only out of reset, where the new freeze
+    # logic's reset term does not force its next value, so they need to match
+    # only there: a strobe that the netlist builds without the reset will do
+    out_of_reset_only = ("ctrl_write", "ctrl_write_n")
     for net in candidates:
         value = design.evaluate(net, leaves, cache)
         for key, function in wanted.items():
-            if key not in found and value == function:
-                found[key] = net
+            care = state["reset"] if key in out_of_reset_only else mask
+            if (value ^ function) & care == 0 and net not in matches[key]:
+                matches[key].append(net)
     for key in wanted:
-        if key not in found:
+        if not matches[key]:
             stop(f"no existing net computes {key}")
-        say(f"{key} is net {found[key]} (driven by {design.driver.get(found[key], ('port',))[0]})")
 
-    # Check each reused net over all values of its own leaves
-    for key, net in found.items():
+    def exhaustive_check(key, net):
+        """Whether net computes key over all values of its own leaves; the count of leaves"""
         support = design.cone(net, 64)
         free = [item for item in support if item in leaves]
         if len(free) > 16:
-            stop(f"{net} has {len(free)} leaves, too many to enumerate")
+            return False, len(free)
         rounds = 1 << len(free)
         exhaustive = {}
         for position, item in enumerate(free):
@@ -366,12 +374,27 @@ def main():
             c = full
             for bit in range(8):
                 c &= ~st.get(f"addr{bit}", full)
-            p = st.get("request_seen", 0) & ~st.get("core_ack", 0) & full
+            # a net without the reset among its leaves is judged as out of reset
+            reset = st.get("reset", full) if key in out_of_reset_only else st.get("reset", 0)
+            p = reset & st.get("request_seen", 0) & ~st.get("core_ack", 0) & ~st.get("ack_echo", 0) & full
             w = p & st.get("command_write", 0) & c
             expect = {"ctrl_write": w, "ctrl_write_n": ~w & full, "perform": p, "ctrl": c}[key]
-        if value != expect:
-            stop(f"net {net} is not {key} over all {rounds} values of its {len(free)} leaves")
-        say(f"{key}: checked over all {rounds} values of {len(free)} register outputs")
+            if key in out_of_reset_only:
+                return (value ^ expect) & reset == 0, len(free)
+        return value == expect, len(free)
+
+    found = {}
+    for key in wanted:
+        for net in matches[key]:
+            passed, count = exhaustive_check(key, net)
+            if passed:
+                found[key] = net
+                say(f"{key} is net {net} (driven by {design.driver.get(net, ('port',))[0]}), checked over all "
+                    f"{1 << count} values of {count} register outputs")
+                break
+            say(f"{key}: net {net} matched the random rounds but not all {1 << count} values of its {count} leaves")
+        if key not in found:
+            stop(f"no existing net computes {key} over all values of its leaves")
 
     # Name the new cells and nets
     def inst_name(tag):
