@@ -518,7 +518,7 @@ bit itself, T2 to T5 the way the ECO is made and judged.
      - medium
      - After placing the new cells the ECO times every new or changed
        endpoint at SS and FF in both modes and adds delay cells where
-       hold misses the top's 10 ps margin.
+       hold misses the top's 15 ps margin.
      - ``make train-timing-base`` and ``train-timing-eco``: setup at SS
        and hold at FF of the nine endpoints in both modes on the extracted
        result, where a negative slack fails; hold at FF in the whole runs
@@ -550,10 +550,13 @@ finding suggests:
   (``runs/vlsq_mend_1.rst``). ``freeze`` takes effect some core cycles
   before ``reg_ack`` rises, so a gate that acts that much late still passes
   at the ports; the margin was measured (8.5 to 12.8 cycles) only before
-  the handshake was mended, which made ``reg_ack`` later. A read whose
-  handshake meets a core reset entering less than three ``reg_clk``
-  cycles before ``reg_ack`` rises has undefined data, which simulation
-  cannot show (it gives one clean value). A host that starts a second and
+  the handshake was mended, which made ``reg_ack`` later. The ``reg_core``
+  run also reads ``CTRL`` across 6-cycle core resets whose ``rst_n`` falls
+  14 to 30 ns after ``reg_req``, and the design's assertion
+  ``a_read_data_stable`` fails when the read data changes while the
+  register side counts the acknowledge that qualifies its load; a torn
+  capture itself cannot be shown in simulation, which takes one clean
+  value. A host that starts a second and
   a third access at once after a core reset (case c of ``reg_core``) lost
   no access on the RTL before the mend either, so a loss of the third
   access in that case is not reproduced by a run here. The host's check

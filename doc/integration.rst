@@ -409,8 +409,12 @@ The two clocks are asynchronous. Both have 35 ps of setup and 8 ps of hold
 uncertainty in both modes, and every cell and net is derated by 5% each
 way for on-chip variation. The SRAMs are derated by 10% each way (see
 `Estimates`_). Signals cross between the clocks only in the register port.
-Its request and acknowledge levels pass two-flop synchronizers, and its
-command and read data are held stable while the other side reads them.
+Its request and acknowledge levels pass two-flop synchronizers, and a
+third returns the register side's view of the acknowledge to the core
+domain. The command and read data are held stable while the other side
+reads them, across a core reset too: the core performs no access in
+reset, and after it performs one again only once that returned
+acknowledge is low.
 vlsq's constraints bound each crossing to 1,176 ps and check no hold
 on it.
 
@@ -659,9 +663,11 @@ each edge of ``reg_req`` within 8 ``reg_clk`` cycles. An access that meets
 a core reset before ``reg_ack`` rises is performed after the reset and gets
 one acknowledge, so the host needs no retry; a core reset still returns
 ``CTRL`` to 0x1, so write it again after a core reset if you want another
-value. Do not use the data of a read whose handshake met a core reset: it
-can come from before the reset, and is undefined when the reset enters in
-the last three ``reg_clk`` cycles before ``reg_ack`` rises. The handshake,
+value. A read whose handshake meets a core reset returns one whole value:
+one counted from the reset on when the reset enters three or more
+``reg_clk`` cycles before ``reg_ack`` rises, the value read before the
+reset when it enters after ``reg_ack`` rises, and either of the two in
+between. The handshake,
 the registers and how the port meets the resets are in the vlsq interface,
 section Register port.
 

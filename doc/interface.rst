@@ -960,8 +960,13 @@ Resets and the register port meet as follows.
        acknowledge. If the core domain enters reset three or more
        ``reg_clk`` cycles before ``reg_ack`` rises, ``reg_ack`` rises only
        after that perform and a read returns values counted from the reset
-       on. If it enters later, the acknowledge can come from a perform
-       before the reset, and a read's data is undefined. A write can thus
+       on. If it enters later, the acknowledge can come from the perform
+       before the reset, and a read then returns the value read before the
+       reset; otherwise it returns values counted from the reset on.
+       Either value is whole: the unit performs no access in reset, and
+       after the reset performs the access again only once its register
+       side has seen the acknowledge drop, so the read data does not
+       change while the register side can still load it. A write can thus
        be performed twice, once before and once after the reset. Every
        write except a counter clear is idempotent.
    * - Core domain reset entered after ``reg_ack`` rises, before the
@@ -971,7 +976,7 @@ Resets and the register port meet as follows.
        access is performed again after the reset and ``reg_ack`` falls only
        after that, so a written register holds the written value.
        Otherwise a written register holds either the written value or its
-       reset value.
+       reset value. A read returns the value read before the reset.
    * - Access in the first ``reg_clk`` cycle after either reset ends
      - Performed normally.
 

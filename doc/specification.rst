@@ -514,14 +514,21 @@ used synchronously, because no ASAP7 scan flop has an asynchronous reset.
 The top passes its synchronized core reset to each slice, which registers
 it once more. Flops that hold only payload under a valid bit have no reset,
 and every control flop has one. The register request and acknowledge cross
-between the domains as levels through two ``vlsq_sync`` flops each way. The
-register side raises ``reg_ack`` once it has seen the acknowledge at three
-``reg_clk`` edges in a row, and holds its request until it has seen it at
-six and ``reg_req`` has fallen. A core reset clears the acknowledge, and
-the core performs a requested access again once it leaves reset, so a
-reset that cleared an acknowledge before ``reg_ack`` rose breaks the run
-while the request is still up, and the access is performed after the
-reset. ``reg_ack`` stays up across such a break. The interface document
+between the domains as levels through two ``vlsq_sync`` flops each way, and
+a third ``vlsq_sync`` returns the register side's synchronized acknowledge
+to the core domain. The register side raises ``reg_ack`` once it has seen
+the acknowledge at three ``reg_clk`` edges in a row, loading ``reg_rdata``
+on that edge, and holds its request until it has seen it at six and
+``reg_req`` has fallen. A core reset clears the acknowledge. The core
+performs no access in reset and, once it leaves reset, performs a
+requested access again when the returned acknowledge is 0, so a reset that
+cleared an acknowledge before ``reg_ack`` rose breaks the run while the
+request is still up, and the access is performed after the reset.
+``reg_ack`` stays up across such a break. The read data changes only at a
+perform, so it stays as it is while the register side can still load
+``reg_rdata`` from an acknowledge raised before the reset; such a load
+needs the acknowledge at three edges in a row, which the returned
+acknowledge shows before a core reset of the shortest allowed length ends. The interface document
 gives the cycle counts and what a reset of one domain alone does.
 
 
@@ -1212,7 +1219,7 @@ router places the cells, and the new or changed endpoints (the two new
 flops' ``D`` and ``SI``, ``read_data[1]``, the table's ``up_q`` and
 ``down_q``, and the ``SI`` pins after the new flops) are timed at SS and
 FF in both modes; ``flow/train/train_hold.py`` puts delay cells in front
-of any whose hold misses the top's 10 ps margin. The route stage holds
+of any whose hold misses the top's 15 ps margin. The route stage holds
 every other clock net special, so that only the two leaf nets gain a
 branch, and routes the changed nets incrementally.
 
