@@ -508,8 +508,8 @@ bit itself, T2 to T5 the way the ECO is made and judged.
      - ``equiv`` and ``rtl`` of each 1.1 netlist against the 1.1 RTL;
        faults in both configurations that judge the netlist against the
        1.0 RTL and the 1.0 netlist of record, which must fail ``rtl`` and
-       ``equiv``; the scan flush of 1.1 (chain 0 of 4,977 flops, chain 8
-       of 50).
+       ``equiv``; the scan flush of 1.1 on all nine chains of each
+       revision.
    * - T5
      - ``reg_wdata[1]`` reaches the new ``reg_clk`` flop through one
        multiplexer with a minimum input delay of 0, and each new scan link

@@ -118,13 +118,14 @@ gates added in the short leg and nothing else moved:
   (``vlsq_slice`` or ``vlsq_slice_eco``), whose 1.0 views serve.
 * The outline, every pin, the power grid, the slices' places and the
   clock trees are those of the 1.0 top. Two leaf clock nets of the top each
-  gain a branch to one new flop, and at the ``reg_clk`` leaf the router
-  laid four short stubs of two existing sinks again; no clock arrival at a
-  slice pin moves (0.000 ps).
+  gain a branch to one new flop. The router routes the ``reg_clk`` leaf
+  net again as a whole, and it keeps 61 of its 92 base shapes on the base
+  revision and 72 of 92 on the ECO revision; the ``clk`` leaf keeps every
+  base shape, and no clock arrival at a slice pin moves (0.001 ps).
 * ``reg_wdata[1]`` is now read: it has a setup and hold check against
   ``reg_clk`` in the top's Liberty model, with the other
   ``reg_wdata`` bits' budget.
-* Chain 2 is one flop longer (4,977) and chain 8 one flop longer (53). Take
+* Chain 4 is one flop longer (4,978) and chain 8 one flop longer (53). Take
   the chain order from the 1.1 top's chain record, not from 1.0's.
 * The hand-off views of the 1.1 tops are in ``build/handoff/train/vlsq``
   and ``build/handoff/eco_train/vlsq``; take the slice's views from
@@ -698,9 +699,9 @@ inside chain *i*.
      - ``scan_in[8]``, the register port's flops, ``scan_out[8]``
      - 52 flops
 
-The lengths are those of the build of ``vlsq_release_4``: chains 0, 2 and
-5 have 4,976 flops and the others 4,977. The ECO revision keeps every
-chain. Release 1.1 adds ``freeze`` to chain 2, which then has 4,977 flops,
+The lengths are those of the build of ``vlsq_release_5``: chain 0 has
+4,976 flops and the others 4,977. The ECO revision keeps every
+chain. Release 1.1 adds ``freeze`` to chain 4, which then has 4,978 flops,
 and the freeze command bit to chain 8, which then has 53, in both
 revisions. The stitch cuts the top's ``clk`` flops into
 eight bands of equal count, so chains 0 to 7 differ by one flop at most,

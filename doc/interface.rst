@@ -987,7 +987,7 @@ Scan
 Every flop is a scan flop. ``scan_en`` at 1 selects shift and opens every
 clock gate. Chains 0 to 7 are clocked by ``clk``, and chain *i* passes
 through slice *i*. Chain 8 holds the ``reg_clk`` flops. Release 1.1 adds
-one flop to chain 2 (``freeze``, which makes it 4,977 flops long) and one
+one flop to chain 4 (``freeze``, which makes it 4,978 flops long) and one
 to chain 8 (the freeze command bit, 53 flops). In functional mode you
 must hold ``scan_en`` at 0, and after a shift you must reset both domains
 before functional use.

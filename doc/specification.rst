@@ -1214,7 +1214,7 @@ outputs, and places each new cell on the free site nearest its anchor. The
 ``clk`` flop hangs on the ungated leaf net that clocks ``predict_enable``
 and the ``reg_clk`` flop on that of ``command_enable``. Each flop joins its
 domain's chain after the chain flop nearest to it, and the script writes
-the new chain record: chain 2 has 4,977 flops and chain 8 has 53. The
+the new chain record: chain 4 has 4,978 flops and chain 8 has 53. The
 router places the cells, and the new or changed endpoints (the two new
 flops' ``D`` and ``SI``, ``read_data[1]``, the table's ``up_q`` and
 ``down_q``, and the ``SI`` pins after the new flops) are timed at SS and
