@@ -57,8 +57,8 @@ and 3, one for slices 4 and 5, and one in every channel east of its slice
 for the credit wires of slices 0 and 1), and sizes or buffers the request
 drivers of slices 0 to 3, 6 and 7. Inside each slice it swaps the cells
 of the request path to their SLVT twins in place. It changes 1,331 of the
-top's 49,456 cells and 116 of the slice's 14,405, within the 3% that each
-level may change (``vlsq_release_4``).
+top's 51,054 cells and 116 of the slice's 14,405, within the 3% that each
+level may change (``vlsq_release_5``).
 The slice keeps its pins and its budgets in the ECO revision, because they
 were set for the ECO from the start (the vlsq specification, section Slice
 partition budgets).

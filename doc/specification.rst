@@ -1167,8 +1167,8 @@ so a cell sized and moved counts twice. Fill, taps and decap count as
 none. Sign-off holds each level to this with the goal
 ``eco_changed_share``, made of its ``cells_added``, ``cells_moved``,
 ``cells_resized`` and ``cells_removed`` over the base's instance count. The
-top changes 1,331 cells (1,257 added, 74 resized) of 49,456, 2.7%, and the
-slice 116 (resized) of 14,405, 0.8% (``runs/vlsq_release_4.rst``).
+top changes 1,331 cells (1,250 added, 81 resized) of 51,054, 2.6%, and the
+slice 116 (resized) of 14,405, 0.8% (``runs/vlsq_release_5.rst``).
 
 The router keeps the clock wiring: the ECO marks every clock net special
 while the touched nets are routed, so that the router takes them as fixed

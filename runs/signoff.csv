@@ -1,35 +1,35 @@
 name,figure,value
 vlsq,bench_checks_per_cycle,8
 vlsq,bench_id_reuse_cycles,2735
-vlsq,cell_area_um2,7331.95
+vlsq,cell_area_um2,7472.25
 vlsq,core_area_um2,148724
 vlsq,die_area_um2,150844
-vlsq,excepted_endpoints,916
-vlsq,exceptions,25
-vlsq,hold_slack_ns,0.00738
+vlsq,excepted_endpoints,920
+vlsq,exceptions,29
+vlsq,hold_slack_ns,0.008386
 vlsq,max_delays_ns,1.176
 vlsq,period_ns,1.176
-vlsq,power_mw,120.468
-vlsq,setup_slack_ns,0.081582
-vlsq,synth_cells,38946
-vlsq,timed_endpoints,44743
-vlsq,wire_length_um,557705
+vlsq,power_mw,120.91
+vlsq,setup_slack_ns,0.077799
+vlsq,synth_cells,38855
+vlsq,timed_endpoints,44753
+vlsq,wire_length_um,566031
 vlsq_eco,bench_checks_per_cycle,8
 vlsq_eco,bench_id_reuse_cycles,2735
-vlsq_eco,cell_area_um2,7671.16
+vlsq_eco,cell_area_um2,7810.43
 vlsq_eco,core_area_um2,148724
 vlsq_eco,die_area_um2,150844
 vlsq_eco,eco_changed_share,0.026776
-vlsq_eco,excepted_endpoints,916
-vlsq_eco,exceptions,25
-vlsq_eco,hold_slack_ns,0.00738
+vlsq_eco,excepted_endpoints,920
+vlsq_eco,exceptions,29
+vlsq_eco,hold_slack_ns,0.008379
 vlsq_eco,max_delays_ns,1.176
 vlsq_eco,period_ns,1.176
-vlsq_eco,power_mw,121.96
-vlsq_eco,setup_slack_ns,0.014423
-vlsq_eco,synth_cells,38946
-vlsq_eco,timed_endpoints,44743
-vlsq_eco,wire_length_um,772434
+vlsq_eco,power_mw,122.385
+vlsq_eco,setup_slack_ns,0.03702
+vlsq_eco,synth_cells,38855
+vlsq_eco,timed_endpoints,44753
+vlsq_eco,wire_length_um,780804
 vlsq_eco_train,bench_checks_per_cycle,8
 vlsq_eco_train,bench_id_reuse_cycles,2735
 vlsq_eco_train,cell_area_um2,7672.77
