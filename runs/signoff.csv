@@ -19,7 +19,7 @@ vlsq_eco,bench_id_reuse_cycles,2735
 vlsq_eco,cell_area_um2,7810.43
 vlsq_eco,core_area_um2,148724
 vlsq_eco,die_area_um2,150844
-vlsq_eco,eco_changed_share,0.026776
+vlsq_eco,eco_changed_share,0.0260745
 vlsq_eco,excepted_endpoints,920
 vlsq_eco,exceptions,29
 vlsq_eco,hold_slack_ns,0.008379
