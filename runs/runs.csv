@@ -72,3 +72,7 @@ vlsq_release_4,vlsq_eco,signoff PASS (release; working build; mended RTL),0.0144
 vlsq_release_4,vlsq_train,signoff FAIL (release; faults: stale crossing fault patch),0.0816,0.000,0.0074,,0,7334,5b92076
 vlsq_release_4,vlsq_eco_train,signoff PASS (release; working build; mended RTL),0.0144,0.000,0.0074,,0,7673,5b92076
 vlsq_release_4,vlsq_train,signoff PASS (release; working build; mended RTL; fault patch renewed),0.0816,0.000,0.0074,,0,7334,be7e027
+vlsq_release_5,vlsq_slice,signoff PASS (release; clean checkout),0.0623,0.000,0.0082,,0,,1b658e4
+vlsq_release_5,vlsq,signoff PASS (release; clean checkout),0.0778,0.000,0.0084,,0,,1b658e4
+vlsq_release_5,vlsq_slice_eco,signoff PASS (release; clean checkout),0.0623,0.000,0.0076,,0,,1b658e4
+vlsq_release_5,vlsq_eco,signoff PASS (release; clean checkout),0.0370,0.000,0.0084,,0,,1b658e4

@@ -20,28 +20,32 @@ integration is [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-**The current layout was built and signed off from commit `5b92076`;** later commits change documents, run records and the patch of one planted fault only. The RTL was mended at
-`9bea78f` for three defects, each shown by a bench run that fails on the RTL
-before the mend and passes after it (`runs/vlsq_mend_1.rst`): the register
-port could lose, repeat or misattribute an access that met a core reset
-(`reg_core`), dispatch stalled for good after a flush of 128 uncommitted
-ops (`flush_window`), and the top's verdict-order assertion overflowed
-while a bank kept its credits under flushes (`bank_hold`). Both levels of
-the base were laid out again from the mended RTL, the ECO revision was
-made again on them by its script (now with more repeaters on the credit
-wires of slices 0 and 1), and both 1.1 tops again by the functional ECO on
-those. Each of the six configurations then passed a whole sign-off run at
-the release bars (`--release`, nothing open) in the working build, one run
-at a time, with the locked limits beside it and the own checks of every
-revision run beside them (`runs/vlsq_release_4.rst`). The figures below
-come from those runs. The pending list is empty.
+**The current layout is built from the inputs of commit `840664e`, and
+release 1.0's four configurations of it sign off from a clean checkout of
+`1b658e4`** (later commits change documents and run records only): one
+`make signoff SIGNOFF_FLAGS=--release` on a fresh clone, with an empty
+build folder, an empty HOME and the locked limits beside it, gave SIGNOFF
+PASS for `vlsq_slice`, `vlsq`, `vlsq_slice_eco` and `vlsq_eco` and passed
+the own checks of both revisions, in 1 h 31 min (`runs/vlsq_release_5.rst`).
+The RTL was mended at `e6b96cd` so that the register port's read data no
+longer changes while the register side can load it across a core reset,
+shown by the `read_window_sweep` case of the bench's `reg_core` run, which
+fails on the RTL before the mend and passes after it. Both levels of the
+base were laid out again, the ECO revision made again on them by its
+script, and both 1.1 tops by the functional ECO on those.
+
+**Release 1.1 is not signed off on this layout.** `make signoff-1.1` was
+not run on it: its whole runs of `vlsq_train` and `vlsq_eco_train` have
+not been made, the record figures of those two tops in `runs/signoff.csv`
+are those of the previous layout, and its clock wiring step fails (see
+What is open; pending row `release-1.1:clock-wiring`).
 
 Earlier releases, each signed off from a clean checkout: release 1.0 is
 commit `444aa8c` (`runs/vlsq_release_1.rst`, again at `250996b` in
 `runs/vlsq_release_3.rst`) and release 1.1 (`CTRL.freeze`) is commit
-`250996b` (`runs/vlsq_release_2.rst`). Both carry the three defects above;
-the current layout replaces them. No run of the current commit was made
-from a clean checkout.
+`250996b` (`runs/vlsq_release_2.rst`). Both carry the register-port
+defects that the current RTL mends; the current layout replaces them.
+No scripts or patches of an earlier ECO are retired by this layout.
 
 The ECO revision moves the 592 L1 pins to the east end of the long leg and
 raises the writeback and L1 request budgets to 50%, by a script on the
@@ -53,34 +57,34 @@ changes no other cell.
 
 | Target (the requirements) | Measured | Run |
 |---|---|---|
-| `vlsq_slice` signed off | SIGNOFF PASS at the release bars, 29 checks, `lock` judged | `vlsq_release_4` |
-| `vlsq` signed off | SIGNOFF PASS at the release bars, 30 checks | `vlsq_release_4` |
-| `vlsq_slice_eco` signed off | SIGNOFF PASS at the release bars, 30 checks; 116 cells swapped to SLVT in place | `vlsq_release_4` |
-| `vlsq_eco` signed off | SIGNOFF PASS at the release bars, 31 checks; setup +70.3 ps at SS (slice 0's credit), requests +14.4 ps at 50% (`l1_req0_data[32]`), hold +7.4 ps at FF; 122.0 mW | `vlsq_release_4` |
-| 1.1: `vlsq_train` signed off | SIGNOFF PASS at the release bars, 32 checks, `lock` and `record` judged (its first whole run failed on `faults` alone, a planted fault's patch that no longer applied, mended in `be7e027`); setup +81.6 ps at SS, hold +7.4 ps at FF, static drop 1.610%, 120.5 mW; 12 cells added, none of the 1.0 top's changed | `vlsq_release_4` |
-| 1.1: `vlsq_eco_train` signed off | SIGNOFF PASS at the release bars, 32 checks, `lock` and `record` judged; setup +70.3 ps at SS (slice 0's credit), requests +14.4 ps at 50% (`l1_req0_data[32]`), hold +7.4 ps at FF, static drop 1.611%, 122.0 mW; 12 cells added, none of the ECO top's changed | `vlsq_release_4` |
-| 850 MHz at SS with 5% OCV, slice | setup +62.3 ps, hold at FF +8.2 ps (sign-off) | `vlsq_release_4` |
-| 850 MHz at SS with 5% OCV, top | setup +81.6 ps at SS (`disp_valid` to the op queue's count), hold +7.4 ps at FF (sign-off) | `vlsq_release_4` |
-| Flat timing across both levels | base: setup +50.6 ps at SS, hold +5.7 ps at FF; ECO: +38.4 ps, +6.2 ps; 1.1 base +50.6 ps, +6.2 ps; 1.1 ECO +38.1 ps, +5.8 ps | `vlsq_release_4` (own checks) |
-| Clock skew across both levels, clk | 39.6 ps at SS over 39,813 flops (window 58.8 ps), both revisions | `vlsq_release_4` (own checks) |
-| scan_en within the shift period | reached slice 7's farthest flop with 3.77 ns to spare at SS, not measured again on this layout; the shift mode meets at sign-off (worst setup +484.7 ps at SS, hold +7.4 ps at FF) | `vlsq_route_3`; `vlsq_release_4` |
-| 8 checks per cycle, unit-stride stream | 8.000 | sign-off bench `test=workload`, `vlsq_release_4` |
+| `vlsq_slice` signed off | SIGNOFF PASS at the release bars from a clean checkout, 29 checks, `lock` and `record` judged | `vlsq_release_5` |
+| `vlsq` signed off | SIGNOFF PASS at the release bars from a clean checkout, 30 checks; setup +77.8 ps at SS, hold +8.4 ps at FF, static drop 1.610%, 120.9 mW | `vlsq_release_5` |
+| `vlsq_slice_eco` signed off | SIGNOFF PASS at the release bars from a clean checkout, 30 checks; 116 cells swapped to SLVT in place | `vlsq_release_5` |
+| `vlsq_eco` signed off | SIGNOFF PASS at the release bars from a clean checkout, 31 checks; setup +37.0 ps (requests at 50%, `l1_req0_data[33]`), hold +8.4 ps at FF, static drop 1.611%, 122.4 mW | `vlsq_release_5` |
+| 1.1: `vlsq_train` signed off | not on the current layout: no whole run made; its record figures are the previous layout's | (open) |
+| 1.1: `vlsq_eco_train` signed off | not on the current layout: no whole run made; its record figures are the previous layout's | (open) |
+| 850 MHz at SS with 5% OCV, slice | setup +62.3 ps, hold at FF +8.2 ps (sign-off) | `vlsq_release_5` |
+| 850 MHz at SS with 5% OCV, top | setup +77.8 ps at SS, hold +8.4 ps at FF (sign-off) | `vlsq_release_5` |
+| Flat timing across both levels | base: setup +50.6 ps at SS, hold +8.3 ps at FF; ECO: +37.3 ps, +7.7 ps; the 1.1 tops not measured on this layout | `vlsq_release_5` (own checks) |
+| Clock skew across both levels, clk | 38.5 ps at SS over 39,815 flops (window 58.8 ps), base revision | `vlsq_release_5` (own checks) |
+| scan_en within the shift period | reached slice 7's farthest flop with 3.77 ns to spare at SS, not measured again on this layout; the shift mode meets at sign-off (worst setup +525.2 ps at SS) | `vlsq_route_3`; `vlsq_release_5` |
+| 8 checks per cycle, unit-stride stream | 8.000 | sign-off bench `test=workload`, `vlsq_release_5` |
 | Slice utilization 48% | 48.1% of the synthesized cells and taps, 50.1% placed, 52.6% final | `vlsq_route_3` (the slice is unchanged since) |
 | Channels at most 12 um | 11.664 um | `vlsq_route_3` |
-| Slice outline 5,850 to 6,250 um², top at most 155,000 um² | 5,979 um², 150,844 um² | `vlsq_release_4` |
-| SLVT at most 32% of cells | on the final netlist: `vlsq_slice` 2.0%, `vlsq` 5.2%, `vlsq_slice_eco` 2.8%, `vlsq_eco` 5.1%, `vlsq_train` 5.2%, `vlsq_eco_train` 5.1% | `make check-slvt-final`, `vlsq_release_4` |
-| Static IR drop, slice share 0.8% | 0.64% (VSS), 0.62% (VDD) | `vlsq_release_4` |
-| Static IR drop, top share 1.7% | base 1.610% (VSS), 0.80% (VDD); ECO 1.611% (VSS), 0.897% (VDD, at a repeater near slice 5) | `vlsq_release_4` |
-| About 24,000 cells per slice | 12,342 after synthesis at 64 store entries, 14,403 placed | `vlsq_release_4` |
-| About 212,000 placed cells | 164,672 (the top's own 49,448 and 8 x 14,403) | `vlsq_release_4` |
-| ECO: L1 pins at the east end | 592 pins, M6 and M4 alternating, y 2.0 to 45.0 um | `vlsq_eco_1`, kept by `vlsq_release_4` |
-| ECO: requests and writeback at 50% | every slice meets at SS: sign-off +14.4 ps at worst (slice 0's `l1_req0_data[32]`), the flow +42.3 ps (slice 0); writeback +244.3 ps in the flow | `vlsq_release_4` |
-| ECO: at most 3% of cells added, moved, resized or removed | top 1,331 of 49,456 (2.7%), slice 116 of 14,405 (0.8%) | `vlsq_release_4` |
-| ECO: frozen clock trees, macros, placement, other pins | sign-off's `frozen` passes at both levels; clock wiring (397 nets at the top, 346 in the slice) and slice clock arrivals equal to the base's | `vlsq_release_4` |
-| 1.1: `CTRL.freeze` | the freeze run passes on the 1.1 RTL (sign-off's bench 16 of 16) and on both 1.1 netlists (`gatesim` 24 of 24); it failed on 1.0's RTL when 1.1 was made (`vlsq_train_bench_1`), not run on it again | `vlsq_release_4` |
-| 1.1: cells changed by the functional ECO | 12 added on each top (2 scan flops, 10 gates, no delay cell needed); none of 1.0's cells moved, resized or removed | `vlsq_release_4` |
-| 1.1: frozen against the 1.0 layout | sign-off's `frozen` passes on both 1.1 tops (two new clock sinks excepted); slice clock arrivals equal to the 1.0 tops' (0.000 ps); the clock wiring check fails on one net (see What is open) | `vlsq_release_4` |
-| 1.1: equivalence | `equiv` and `rtl` pass on both 1.1 netlists against the 1.1 RTL | `vlsq_release_4` |
+| Slice outline 5,850 to 6,250 um², top at most 155,000 um² | 5,979 um², 150,844 um² | `vlsq_release_5` |
+| SLVT at most 32% of cells | on the final netlist: `vlsq_slice` 2.0%, `vlsq` 5.2%, `vlsq_slice_eco` 2.8%, `vlsq_eco` 5.1%, `vlsq_train` 5.2%, `vlsq_eco_train` 5.1% | `make check-slvt-final`, `vlsq_release_4` (previous layout) |
+| Static IR drop, slice share 0.8% | 0.64% | `vlsq_release_5` |
+| Static IR drop, top share 1.7% | base 1.610%, ECO 1.611% (worst rail) | `vlsq_release_5` |
+| About 24,000 cells per slice | 14,403 placed | `vlsq_release_5` |
+| About 212,000 placed cells | 166,270 (the top's own 51,046 and 8 x 14,403) | `vlsq_release_5` |
+| ECO: L1 pins at the east end | 592 pins, M6 and M4 alternating, y 2.0 to 45.0 um | `vlsq_eco_1`, kept by `vlsq_release_5` |
+| ECO: requests and writeback at 50% | every slice meets at SS: sign-off +37.0 ps at worst (`l1_req0_data[33]`) | `vlsq_release_5` |
+| ECO: at most 3% of cells added, moved, resized or removed | top 1,331 of 51,054 (2.6%), slice 116 of 14,405 (0.8%) | `vlsq_release_5` |
+| ECO: frozen clock trees, macros, placement, other pins | sign-off's `frozen` passes at both levels; the own clock wiring check passes | `vlsq_release_5` |
+| 1.1: `CTRL.freeze` | the freeze run passes on the 1.1 RTL (sign-off's bench 16 of 16) and on both 1.1 netlists (`gatesim` 24 of 24); it failed on 1.0's RTL when 1.1 was made (`vlsq_train_bench_1`), not run on it again (previous layout; not run on the current one) | `vlsq_release_4` |
+| 1.1: cells changed by the functional ECO | 12 added on each top (2 scan flops, 10 gates, no delay cell needed); none of 1.0's cells moved, resized or removed (previous layout; not run on the current one) | `vlsq_release_4` |
+| 1.1: frozen against the 1.0 layout | sign-off's `frozen` passes on both 1.1 tops (two new clock sinks excepted); slice clock arrivals equal to the 1.0 tops' (0.000 ps); the clock wiring check fails on one net (see What is open) (previous layout; not run on the current one) | `vlsq_release_4` |
+| 1.1: equivalence | `equiv` and `rtl` pass on both 1.1 netlists against the 1.1 RTL (previous layout; not run on the current one) | `vlsq_release_4` |
 | Crosstalk | not analysed by sign-off and not closed: see What is open | `make coupling-bounds` |
 
 Every figure marked as sign-off's rests on SRAM views that have a typical
@@ -96,33 +100,27 @@ What is open:
   (`make coupling-bounds`, flat timing of both levels with every coupling
   capacitance doubled at SS for setup and removed at FF for hold, which
   ignores timing windows and so overstates crosstalk) misses on every top:
-  setup -170.4 ps on the crossbar wire along the long leg
-  (`u_agu.lane_line` to a slice's input register; 161 to 196 endpoints)
-  and hold -1.1 ps at one op-queue scan input. The margins that crosstalk
-  puts at risk are the top's hold (+7.4 ps at sign-off, +5.7 to +6.2 ps
-  in flat timing; port-to-slice paths, whose wires run up to about 700 um
-  in parallel over the slices, keep +7.0 ps under the hold bound), the ECO
-  revision's slice 0 requests (+14.4 ps at sign-off) and the crossbar
+  setup -158.5 ps on the crossbar wire along the long leg
+  (`u_agu.lane_line[285]` to slice 6's `in_line[33]`; 188 to 227
+  endpoints over the four tops) and hold -0.4 ps at one op-queue scan
+  input, on the current layout's working build. The margins that crosstalk
+  puts at risk are the top's hold (+8.4 ps at sign-off, +7.7 to +8.3 ps
+  in flat timing), the ECO revision's slice 0 requests (+37.0 ps at
+  sign-off) and the crossbar
   paths along the long leg. Closure at 850 MHz is claimed
   without coupling.
-- **A read whose handshake meets a core reset entering less than three
-  `reg_clk` cycles before `reg_ack` rises returns undefined data.** The
-  core loads the read data in every cycle of its reset while the request
-  is seen, so the data can change at the `reg_clk` edge that captures it
-  (a probe saw it 26 ps before that edge); simulation shows one clean
-  value. The interface's resets table and the integration guide say so;
-  the RTL is not changed for it. In the bench's case of a host that
-  starts two more accesses at once after the core reset, the old RTL lost
-  no access either, so a loss of the third access there is not shown by a
-  run here.
 - **The 1.1 clock wiring check fails on one net of both 1.1 tops**
-  (`make check-clock-frozen-train`): the `reg_clk` leaf net that gains the
-  freeze command flop keeps 123 of its 127 base shapes; the router
-  re-laid four short M2 stubs at two existing sinks. Every other clock
-  net is equal to the 1.0 top's, sign-off's `frozen` check passes, and no
-  clock arrival at a slice pin moves (0.000 ps).
+  (`make check-clock-frozen-train`, pending row
+  `release-1.1:clock-wiring`): the router routes again as a whole the
+  `reg_clk` leaf net that gains the freeze command flop
+  (`clknet_leaf_0_reg_clk`), which keeps 61 of its 92 base shapes on the
+  base revision's 1.1 top and 72 of 92 on the ECO revision's. The `clk`
+  leaf net keeps every base shape, every other clock net equals the 1.0
+  top's, and no clock arrival at a slice pin moves (0.001 ps). A trial that
+  joined the new flop to the existing wiring by vias did not route
+  cleanly and was not kept.
 - The flow's timing of the ECO's L1 wires is more optimistic than
-  sign-off's: slice 0's requests +42.3 ps in the flow against +14.4 ps
+  sign-off's. On the previous layout (`vlsq_release_4`) slice 0's requests were +42.3 ps in the flow against +14.4 ps
   at sign-off, and slice 1's credit was +67.0 ps in the flow when sign-off
   gave -19.0 ps (before the extra credit repeaters). The cause is recorded
   (`vlsq_eco_correlation_1`: sign-off's one resistor a straight stretch,
@@ -145,9 +143,10 @@ What is open:
   check for an acknowledge without a request rests while `reg_rst_n` is 0.
 - Both size estimates: the slice is half and the top almost twice the
   plan's cell count (the specification's sizes section compares them).
-- The current layout's whole runs were made in the working build, not
-  from a clean clone, and `make signoff-1.1` as one command fails at its
-  clock wiring step (above).
+- Release 1.1 on the current layout: no whole run of `vlsq_train` or
+  `vlsq_eco_train` and no `make signoff-1.1` was made; their record
+  figures in `runs/signoff.csv` are the previous layout's and would fail
+  sign-off's `record` check until renewed.
 
 ## Using the repository
 
