@@ -17,17 +17,16 @@ Every measured figure below names the run that measured it. The base
 revision's figures are renewed with each build of the base. Look up the
 run before you rely on a figure.
 
-The figures below are those of the current layout (run
-``vlsq_release_4``): the RTL mended for three defects (a register access
-across a core reset, dispatch after a flush of 128 ops, and an assertion
-that could overflow), both revisions laid out again, and both 1.1 tops
-made again by the functional ECO. Each of the six configurations signed
-off at the release bars in the working build; no clean checkout of that
-commit has been built. Release 1.0 (commit ``444aa8c``, run
+The figures below are those of the current layout. Release 1.0's four
+configurations of it (both revisions, both levels) signed off at the
+release bars from a clean checkout of commit ``1b658e4`` (run
+``vlsq_release_5``). The two 1.1 tops of this layout have not had a
+sign-off run; the 1.1 figures below are those of the previous layout (run
+``vlsq_release_4``). Release 1.0 (commit ``444aa8c``, run
 ``vlsq_release_1``) and release 1.1 (see `Release 1.1`_, commit
 ``250996b``, run ``vlsq_release_2``) were signed off from clean checkouts
-and carry the three defects, so build the hand-off views from the current
-commit.
+and carry register-port defects that the current RTL mends, so build the
+hand-off views from the current commit.
 
 
 Revisions
@@ -75,33 +74,31 @@ partition budgets).
      - ``vlsq_slice``
      - SIGNOFF PASS at the release bars, 29 checks. Setup +62.3 ps at SS,
        hold +8.2 ps at FF.
-     - ``vlsq_release_4``
+     - ``vlsq_release_5``
    * - Base
      - ``vlsq``
-     - SIGNOFF PASS at the release bars, 30 checks. Setup +81.6 ps at SS,
-       hold +7.4 ps at FF, static drop 1.610%.
-     - ``vlsq_release_4``
+     - SIGNOFF PASS at the release bars, 30 checks. Setup +77.8 ps at SS,
+       hold +8.4 ps at FF, static drop 1.610%.
+     - ``vlsq_release_5``
    * - Base
      - Both, flat
-     - Setup +50.6 ps at SS, hold +5.7 ps at FF, with both levels' SPEF.
-     - ``vlsq_release_4``
+     - Setup +50.6 ps at SS, hold +8.3 ps at FF, with both levels' SPEF.
+     - ``vlsq_release_5``
    * - ECO
      - ``vlsq_slice_eco``
      - SIGNOFF PASS at the release bars, 30 checks. Setup +62.3 ps at SS,
        hold +7.6 ps at FF, 116 cells swapped in place (0.8%).
-     - ``vlsq_release_4``
+     - ``vlsq_release_5``
    * - ECO
      - ``vlsq_eco``
-     - SIGNOFF PASS at the release bars, 31 checks. Setup +70.3 ps at SS
-       (slice 0's credit), requests +14.4 ps at 50% (``l1_req0_data[32]``),
-       hold +7.4 ps at FF, static drop 1.611%.
-     - ``vlsq_release_4``
+     - SIGNOFF PASS at the release bars, 31 checks. Setup +37.0 ps at SS
+       (requests at 50%, ``l1_req0_data[33]``), hold +8.4 ps at FF, static
+       drop 1.611%.
+     - ``vlsq_release_5``
    * - ECO
      - Both, flat
-     - Setup +38.4 ps at SS, hold +6.2 ps at FF, with both levels' SPEF;
-       in the flow every request path meets its 50% at SS, by +42.3 ps at
-       worst (slice 0).
-     - ``vlsq_release_4``
+     - Setup +37.3 ps at SS, hold +7.7 ps at FF, with both levels' SPEF.
+     - ``vlsq_release_5``
 
 Release 1.1
 -----------
@@ -141,19 +138,22 @@ gates added in the short leg and nothing else moved:
      - Run
    * - Base, 1.1
      - ``vlsq_train``
-     - SIGNOFF PASS at the release bars, 32 checks. Setup +81.6 ps at SS,
-       hold +7.4 ps at FF, static drop 1.610%.
+     - Not signed off on the current layout (no whole run made). On the
+       previous layout: SIGNOFF PASS at the release bars, 32 checks, setup
+       +81.6 ps at SS, hold +7.4 ps at FF, static drop 1.610%.
      - ``vlsq_release_4``
    * - ECO, 1.1
      - ``vlsq_eco_train``
-     - SIGNOFF PASS at the release bars, 32 checks. Setup +70.3 ps at SS
-       (slice 0's credit), requests +14.4 ps at 50%, hold +7.4 ps at FF,
-       static drop 1.611%.
+     - Not signed off on the current layout (no whole run made). On the
+       previous layout: SIGNOFF PASS at the release bars, 32 checks, setup
+       +70.3 ps at SS (slice 0's credit), requests +14.4 ps at 50%, hold
+       +7.4 ps at FF, static drop 1.611%.
      - ``vlsq_release_4``
    * - Both, 1.1
      - Both, flat
-     - Base revision: setup +50.6 ps at SS, hold +6.2 ps at FF; ECO
-       revision: +38.1 ps, +5.8 ps; with both levels' SPEF.
+     - Previous layout: base revision setup +50.6 ps at SS, hold +6.2 ps
+       at FF; ECO revision +38.1 ps, +5.8 ps; with both levels' SPEF. Not
+       measured on the current layout.
      - ``vlsq_release_4``
 
 
