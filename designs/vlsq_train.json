@@ -74,7 +74,7 @@
       "+test=reg_core +seed=9",
       "+test=flush_window +seed=10",
       "+test=bank_hold +seed=11",
-      "+test=cases +group=1,2,3,4,5",
+      "+test=cases +group=1,2,3,4,5,12",
       "+test=random +seed=1 +random_ops=720",
       "+test=freeze +seed=8"
     ]

@@ -1268,6 +1268,17 @@ commits a load only after its data returns from an L1 model of realistic
 latency. It prints the element checks completed per cycle over a steady
 window of 1,000 cycles, which must be 8.0.
 
+The load-wait table's index is checked one ``pc`` bit at a time by the
+directed cases of group 12 (run ``+test=cases``). For each bit b of
+``pc[31:8]``, a load at ``pc`` 1 << b is squashed, which trains the counter
+at index 1 << (b mod 8), and then a load at ``pc`` 1 << (b mod 8) must wait
+behind a late store that it does not overlap. An index bit taken from
+another ``pc`` bit, or from none or several, leaves that load's counter
+untrained, and the run fails at the first such bit. Sign-off's ``faults``
+check of the top plants one such fault, the index taken from
+``pc[22:15]`` in place of ``pc[23:16]``, and requires the bench to fail on
+it.
+
 The testbench matches every L1 request to its op and element by
 ``l1_req<i>_id``. It checks that ``disp_ready`` is 0 whenever
 ``squash_valid`` is 1, and that an op id returns to a new op no earlier

@@ -826,6 +826,32 @@ def group_eleven():
     return cases
 
 
+def group_twelve():
+    """The load-wait table's index, one pc bit at a time. For every bit b of pc[31:8], a load at pc 1 << b is
+    squashed, which trains the counter at index 1 << (b % 8), and then a load at pc 1 << (b % 8), which reads that
+    counter alone, must wait behind a late store that it does not overlap, and retires, which sets the counter back.
+    While every earlier bit has been right, a pc bit that reaches another index bit, or none, or more than one,
+    leaves the second load's counter untrained, so it goes ahead and the bench fails at the first such bit. The bench
+    resets the core before the group, so every counter starts at 01."""
+    base = MEMORY + 0xE00_0000
+    regions = iter(range(base, base + 0x10_0000, 0x1000))
+    table = reference.LoadWaitTable()
+    cases = []
+    for bit in range(8, 32):
+        index = 1 << bit % 8
+        trainer, reader = 1 << bit, index
+        assert reference.table_index(trainer) == reference.table_index(reader) == index
+        assert table.counters[index] == 1, f"pc bit {bit}: counter {index} is not at 01"
+        cases.append(squash_case(12, f"pc bit {bit}: a load at pc {trainer:#010x} is squashed (counter {index:#04x}, "
+                                 "1 to 2)", trainer, next(regions)))
+        cases.append(clear_case(12, f"pc bit {bit}: a load at pc {reader:#010x} waits and retires (counter "
+                                f"{index:#04x}, 2 to 1)", reader, next(regions)))
+        for case in cases[-2:]:
+            case.outcome(table)
+        assert case.waits[1], f"pc bit {bit}: the reference model lets the reading load go ahead"
+    return cases
+
+
 def hex_word(value, bits):
     return f"{value & ((1 << bits) - 1):0{bits // 4}x}"
 
@@ -894,7 +920,8 @@ def main():
     arguments = parser.parse_args()
     os.makedirs(arguments.out, exist_ok=True)
     write(group_one() + group_two() + group_three() + group_four() + group_five() + group_six() + group_seven()
-          + group_eight() + group_nine() + group_ten() + group_eleven(), arguments.out)
+          + group_eight() + group_nine() + group_ten() + group_eleven()
+          + group_twelve(), arguments.out)
     return 0
 
 

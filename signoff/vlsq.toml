@@ -76,3 +76,9 @@ reason = "scan flops and chains are inserted in the layout, and the top's own sc
 what = "unread_input"
 names = ["disp_op[14]", "disp_op[31]", "reg_wdata[1]", "reg_wdata[2]", "reg_wdata[3]", "reg_wdata[4]", "reg_wdata[5]", "reg_wdata[6]", "reg_wdata[7]", "reg_wdata[8]", "reg_wdata[9]", "reg_wdata[10]", "reg_wdata[11]", "reg_wdata[12]", "reg_wdata[13]", "reg_wdata[14]", "reg_wdata[15]", "reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]", "wb0_data[49]", "wb0_data[50]", "wb0_data[51]", "wb0_data[52]", "wb0_data[53]", "wb0_data[54]", "wb0_data[55]", "wb0_data[56]", "wb0_data[57]", "wb0_data[58]", "wb0_data[59]", "wb0_data[60]", "wb0_data[61]", "wb0_data[62]", "wb0_data[63]", "wb1_data[49]", "wb1_data[50]", "wb1_data[51]", "wb1_data[52]", "wb1_data[53]", "wb1_data[54]", "wb1_data[55]", "wb1_data[56]", "wb1_data[57]", "wb1_data[58]", "wb1_data[59]", "wb1_data[60]", "wb1_data[61]", "wb1_data[62]", "wb1_data[63]"]
 reason = "reserved op-descriptor bits 14 and 31; register writes use bit 0 alone (CTRL has one bit and a counter clears on any write); writeback bits 49 to 63 cannot change a 48-bit address or a stride, which is taken as its low 49 bits with bit 48 as its sign"
+
+# The load-wait table's index with one pc bit moved: the bench's case group
+# 12, which trains and reads the counters one pc bit at a time, must fail
+[[fault]]
+patch = "tests/faults/lwt_index_pc_bits.patch"
+fails = "bench"
