@@ -22,7 +22,9 @@ integration is [doc/integration.rst](doc/integration.rst).
 
 **The current layout is built from the inputs of commit `840664e`, and
 release 1.0's four configurations of it sign off from a clean checkout of
-`1b658e4`** (later commits change documents and run records only): one
+`1b658e4`** (of the later commits, `5857864` adds a bench case group and
+a planted fault, described below, and the rest change documents and run
+records only): one
 `make signoff SIGNOFF_FLAGS=--release` on a fresh clone, with an empty
 build folder, an empty HOME and the locked limits beside it, gave SIGNOFF
 PASS for `vlsq_slice`, `vlsq`, `vlsq_slice_eco` and `vlsq_eco` and passed
@@ -30,7 +32,12 @@ the own checks of both revisions, in 1 h 31 min (`runs/vlsq_release_5.rst`).
 The RTL was mended at `e6b96cd` so that the register port's read data no
 longer changes while the register side can load it across a core reset,
 shown by the `read_window_sweep` case of the bench's `reg_core` run, which
-fails on the RTL before the mend and passes after it. Both levels of the
+fails on the RTL before the mend and passes after it. Commit `5857864`
+adds the bench's case group 12, which checks the load-wait table's index
+one `pc` bit at a time, and plants an index taken from `pc[22:15]` in
+sign-off's `faults` check of the top, which the bench catches; the RTL
+and the layout are unchanged, and the whole sign-off runs have not yet
+been made again on that commit. Both levels of the
 base were laid out again, the ECO revision made again on them by its
 script, and both 1.1 tops by the functional ECO on those.
 
