@@ -19,8 +19,9 @@ run before you rely on a figure.
 
 The figures below are those of the current layout. Release 1.0's four
 configurations of it (both revisions, both levels) signed off at the
-release bars from a clean checkout of commit ``1b658e4`` (run
-``vlsq_release_5``). The two 1.1 tops of this layout have not had a
+release bars from a clean checkout of commit ``5857864`` (run
+``vlsq_release_6``, which rebuilt the layout of run ``vlsq_release_5``
+with the same figures). The two 1.1 tops of this layout have not had a
 sign-off run; the 1.1 figures below are those of the previous layout (run
 ``vlsq_release_4``). Release 1.0 (commit ``444aa8c``, run
 ``vlsq_release_1``) and release 1.1 (see `Release 1.1`_, commit

@@ -76,3 +76,7 @@ vlsq_release_5,vlsq_slice,signoff PASS (release; clean checkout),0.0623,0.000,0.
 vlsq_release_5,vlsq,signoff PASS (release; clean checkout),0.0778,0.000,0.0084,,0,,1b658e4
 vlsq_release_5,vlsq_slice_eco,signoff PASS (release; clean checkout),0.0623,0.000,0.0076,,0,,1b658e4
 vlsq_release_5,vlsq_eco,signoff PASS (release; clean checkout),0.0370,0.000,0.0084,,0,,1b658e4
+vlsq_release_6,vlsq_slice,signoff PASS (release; clean checkout),0.0623,0.000,0.0082,,0,,5857864
+vlsq_release_6,vlsq,signoff PASS (release; clean checkout),0.0778,0.000,0.0084,,0,,5857864
+vlsq_release_6,vlsq_slice_eco,signoff PASS (release; clean checkout),0.0623,0.000,0.0076,,0,,5857864
+vlsq_release_6,vlsq_eco,signoff PASS (release; clean checkout),0.0370,0.000,0.0084,,0,,5857864

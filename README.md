@@ -22,24 +22,22 @@ integration is [doc/integration.rst](doc/integration.rst).
 
 **The current layout is built from the inputs of commit `840664e`, and
 release 1.0's four configurations of it sign off from a clean checkout of
-`1b658e4`** (of the later commits, `5857864` adds a bench case group and
-a planted fault, described below, and the rest change documents and run
-records only): one
+`5857864`** (later commits change documents and run records only): one
 `make signoff SIGNOFF_FLAGS=--release` on a fresh clone, with an empty
 build folder, an empty HOME and the locked limits beside it, gave SIGNOFF
 PASS for `vlsq_slice`, `vlsq`, `vlsq_slice_eco` and `vlsq_eco` and passed
-the own checks of both revisions, in 1 h 31 min (`runs/vlsq_release_5.rst`).
-The RTL was mended at `e6b96cd` so that the register port's read data no
-longer changes while the register side can load it across a core reset,
-shown by the `read_window_sweep` case of the bench's `reg_core` run, which
-fails on the RTL before the mend and passes after it. Commit `5857864`
-adds the bench's case group 12, which checks the load-wait table's index
-one `pc` bit at a time, and plants an index taken from `pc[22:15]` in
-sign-off's `faults` check of the top, which the bench catches; the RTL
-and the layout are unchanged, and the whole sign-off runs have not yet
-been made again on that commit. Both levels of the
-base were laid out again, the ECO revision made again on them by its
-script, and both 1.1 tops by the functional ECO on those.
+the own checks of both revisions, in 1 h 49 min (`runs/vlsq_release_6.rst`).
+It rebuilt the same layout as the clean-checkout run of `1b658e4`
+(`vlsq_release_5`), with the same figures. The RTL was mended at
+`e6b96cd` so that the register port's read data no longer changes while
+the register side can load it across a core reset, shown by the
+`read_window_sweep` case of the bench's `reg_core` run, which fails on the
+RTL before the mend and passes after it. The bench's case group 12 checks
+the load-wait table's index one `pc` bit at a time, and sign-off's
+`faults` check of the top plants an index taken from `pc[22:15]`, which
+the bench catches. Both levels of the base were laid out again, the ECO
+revision made again on them by its script, and both 1.1 tops by the
+functional ECO on those.
 
 **Release 1.1 is not signed off on this layout.** `make signoff-1.1` was
 not run on it: its whole runs of `vlsq_train` and `vlsq_eco_train` have
@@ -64,30 +62,30 @@ changes no other cell.
 
 | Target (the requirements) | Measured | Run |
 |---|---|---|
-| `vlsq_slice` signed off | SIGNOFF PASS at the release bars from a clean checkout, 29 checks, `lock` and `record` judged | `vlsq_release_5` |
-| `vlsq` signed off | SIGNOFF PASS at the release bars from a clean checkout, 30 checks; setup +77.8 ps at SS, hold +8.4 ps at FF, static drop 1.610%, 120.9 mW | `vlsq_release_5` |
-| `vlsq_slice_eco` signed off | SIGNOFF PASS at the release bars from a clean checkout, 30 checks; 116 cells swapped to SLVT in place | `vlsq_release_5` |
-| `vlsq_eco` signed off | SIGNOFF PASS at the release bars from a clean checkout, 31 checks; setup +37.0 ps (requests at 50%, `l1_req0_data[33]`), hold +8.4 ps at FF, static drop 1.611%, 122.4 mW | `vlsq_release_5` |
+| `vlsq_slice` signed off | SIGNOFF PASS at the release bars from a clean checkout, 29 checks, `lock` and `record` judged | `vlsq_release_6` |
+| `vlsq` signed off | SIGNOFF PASS at the release bars from a clean checkout, 31 checks (its `faults` check plants the load-wait index fault); setup +77.8 ps at SS, hold +8.4 ps at FF, static drop 1.610%, 120.9 mW | `vlsq_release_6` |
+| `vlsq_slice_eco` signed off | SIGNOFF PASS at the release bars from a clean checkout, 30 checks; 116 cells swapped to SLVT in place | `vlsq_release_6` |
+| `vlsq_eco` signed off | SIGNOFF PASS at the release bars from a clean checkout, 31 checks; setup +37.0 ps (requests at 50%, `l1_req0_data[33]`), hold +8.4 ps at FF, static drop 1.611%, 122.4 mW | `vlsq_release_6` |
 | 1.1: `vlsq_train` signed off | not on the current layout: no whole run made; its record figures are the previous layout's | (open) |
 | 1.1: `vlsq_eco_train` signed off | not on the current layout: no whole run made; its record figures are the previous layout's | (open) |
-| 850 MHz at SS with 5% OCV, slice | setup +62.3 ps, hold at FF +8.2 ps (sign-off) | `vlsq_release_5` |
-| 850 MHz at SS with 5% OCV, top | setup +77.8 ps at SS, hold +8.4 ps at FF (sign-off) | `vlsq_release_5` |
-| Flat timing across both levels | base: setup +50.6 ps at SS, hold +8.3 ps at FF; ECO: +37.3 ps, +7.7 ps; the 1.1 tops not measured on this layout | `vlsq_release_5` (own checks) |
-| Clock skew across both levels, clk | 38.5 ps at SS over 39,815 flops (window 58.8 ps), base revision | `vlsq_release_5` (own checks) |
-| scan_en within the shift period | reached slice 7's farthest flop with 3.77 ns to spare at SS, not measured again on this layout; the shift mode meets at sign-off (worst setup +525.2 ps at SS) | `vlsq_route_3`; `vlsq_release_5` |
-| 8 checks per cycle, unit-stride stream | 8.000 | sign-off bench `test=workload`, `vlsq_release_5` |
+| 850 MHz at SS with 5% OCV, slice | setup +62.3 ps, hold at FF +8.2 ps (sign-off) | `vlsq_release_6` |
+| 850 MHz at SS with 5% OCV, top | setup +77.8 ps at SS, hold +8.4 ps at FF (sign-off) | `vlsq_release_6` |
+| Flat timing across both levels | base: setup +50.6 ps at SS, hold +8.3 ps at FF; ECO: +37.3 ps, +7.7 ps; the 1.1 tops not measured on this layout | `vlsq_release_6` (own checks) |
+| Clock skew across both levels, clk | 38.5 ps at SS over 39,815 flops (window 58.8 ps), base revision | `vlsq_release_6` (own checks) |
+| scan_en within the shift period | reached slice 7's farthest flop with 3.77 ns to spare at SS, not measured again on this layout; the shift mode meets at sign-off (worst setup +525.2 ps at SS) | `vlsq_route_3`; `vlsq_release_6` |
+| 8 checks per cycle, unit-stride stream | 8.000 | sign-off bench `test=workload`, `vlsq_release_6` |
 | Slice utilization 48% | 48.1% of the synthesized cells and taps, 50.1% placed, 52.6% final | `vlsq_route_3` (the slice is unchanged since) |
 | Channels at most 12 um | 11.664 um | `vlsq_route_3` |
-| Slice outline 5,850 to 6,250 um², top at most 155,000 um² | 5,979 um², 150,844 um² | `vlsq_release_5` |
+| Slice outline 5,850 to 6,250 um², top at most 155,000 um² | 5,979 um², 150,844 um² | `vlsq_release_6` |
 | SLVT at most 32% of cells | on the final netlist: `vlsq_slice` 2.0%, `vlsq` 5.2%, `vlsq_slice_eco` 2.8%, `vlsq_eco` 5.1%, `vlsq_train` 5.2%, `vlsq_eco_train` 5.1% | `make check-slvt-final`, `vlsq_release_4` (previous layout) |
-| Static IR drop, slice share 0.8% | 0.64% | `vlsq_release_5` |
-| Static IR drop, top share 1.7% | base 1.610%, ECO 1.611% (worst rail) | `vlsq_release_5` |
-| About 24,000 cells per slice | 14,403 placed | `vlsq_release_5` |
-| About 212,000 placed cells | 166,270 (the top's own 51,046 and 8 x 14,403) | `vlsq_release_5` |
-| ECO: L1 pins at the east end | 592 pins, M6 and M4 alternating, y 2.0 to 45.0 um | `vlsq_eco_1`, kept by `vlsq_release_5` |
-| ECO: requests and writeback at 50% | every slice meets at SS: sign-off +37.0 ps at worst (`l1_req0_data[33]`) | `vlsq_release_5` |
-| ECO: at most 3% of cells added, moved, resized or removed | top 1,331 of 51,054 (2.6%), slice 116 of 14,405 (0.8%) | `vlsq_release_5` |
-| ECO: frozen clock trees, macros, placement, other pins | sign-off's `frozen` passes at both levels; the own clock wiring check passes | `vlsq_release_5` |
+| Static IR drop, slice share 0.8% | 0.64% | `vlsq_release_6` |
+| Static IR drop, top share 1.7% | base 1.610%, ECO 1.611% (worst rail) | `vlsq_release_6` |
+| About 24,000 cells per slice | 14,403 placed | `vlsq_release_6` |
+| About 212,000 placed cells | 166,270 (the top's own 51,046 and 8 x 14,403) | `vlsq_release_6` |
+| ECO: L1 pins at the east end | 592 pins, M6 and M4 alternating, y 2.0 to 45.0 um | `vlsq_eco_1`, kept by `vlsq_release_6` |
+| ECO: requests and writeback at 50% | every slice meets at SS: sign-off +37.0 ps at worst (`l1_req0_data[33]`) | `vlsq_release_6` |
+| ECO: at most 3% of cells added, moved, resized or removed | top 1,331 of 51,054 (2.6%), slice 116 of 14,405 (0.8%) | `vlsq_release_6` |
+| ECO: frozen clock trees, macros, placement, other pins | sign-off's `frozen` passes at both levels; the own clock wiring check passes | `vlsq_release_6` |
 | 1.1: `CTRL.freeze` | the freeze run passes on the 1.1 RTL (sign-off's bench 16 of 16) and on both 1.1 netlists (`gatesim` 24 of 24); it failed on 1.0's RTL when 1.1 was made (`vlsq_train_bench_1`), not run on it again (previous layout; not run on the current one) | `vlsq_release_4` |
 | 1.1: cells changed by the functional ECO | 12 added on each top (2 scan flops, 10 gates, no delay cell needed); none of 1.0's cells moved, resized or removed (previous layout; not run on the current one) | `vlsq_release_4` |
 | 1.1: frozen against the 1.0 layout | sign-off's `frozen` passes on both 1.1 tops (two new clock sinks excepted); slice clock arrivals equal to the 1.0 tops' (0.000 ps); the clock wiring check fails on one net (see What is open) (previous layout; not run on the current one) | `vlsq_release_4` |
